@@ -1,0 +1,143 @@
+OLONGAPO-TL1 design review
+==========================
+
+The plan of OLONGAPO-TL1 was reviewed before design work by working concrete cases through it: area and
+pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and
+the pipeline's own hazards. Each fault below was shown with a failing case, and the plan was fixed as
+stated. A second review of the fixed plan found five more cases (R2-1 to R2-5). Each row names the
+testbench run (``test=NAME``) or the flow run that covers it. None of these runs has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A miss on line X in set 5 is followed one and two cycles later by two more requests for X. Both read
+       the tags before the miss writes its tag, so X is allocated three times. A request for the line that
+       the miss has just evicted hits the victim way and returns X's bytes.
+     - high
+     - Lookups in s1 and s2 are corrected by every recent allocation in their set. A match on the new tag
+       is a hit on the allocated way, and a hit on a way just taken as a victim becomes a miss.
+     - ``test=hazards``, ``test=random``
+   * - DR-2
+     - A prefetch allocates line Y. A later demand for Y hits, finds the queue empty, bypasses it and
+       reads the banks before the fill, returning the old line's bytes.
+     - high
+     - A request bypasses the queue, and the queue head issues, only when its line is not pending.
+     - ``test=hazards`` (demand after its prefetch, fills before and after the demand reaches E3)
+   * - DR-3
+     - A fill beat is written in the cycle after its capture, but a hit that entered the issue register at
+       the capture edge checked the banks before the beat was visible. Both use the banks at once.
+     - high
+     - Each beat is staged and written two edges after capture. The issue logic reads the input register,
+       a cycle ahead of the write, and holds the read for that cycle.
+     - ``test=misses`` (beats at every phase of a hit stream, both beat orders, interleaved lines)
+   * - DR-4
+     - A prefetch whose RRIP victim is pinned picks an unpinned way instead, evicts a line that was just
+       hit and ages the set, so the pinned drop is never counted. With all ways pinned, or no miss buffer
+       or credit, the prefetch holds the pipeline for an L2 round trip.
+     - high
+     - The prefetch victim is chosen among non-pending ways before aging. A pinned victim, or no such way,
+       drops the prefetch with no RRPV change. A prefetch enters only with a free miss buffer and credit,
+       never holds, and returns to the candidate buffer if it has lost them at its decision.
+     - ``test=prefetch_drops``, checked against the counters
+   * - DR-5
+     - A prefetch looks up in an idle slot, but its tag write later takes a demand's slot. ``req_ready``
+       falls, and a stream with one gap in 16 cycles loses a second request.
+     - medium
+     - The prefetch's tag write also waits for an idle tag slot.
+     - ``test=workload`` (periodic one-cycle gaps, throughput and latency checked exactly)
+   * - DR-6
+     - Eight misses are outstanding when ``rst_n`` pulses. After the sweep a new miss reuses miss buffer
+       0, and the old fill for buffer 0 is returned as the new line. The old credits push the count above
+       8.
+     - high
+     - The compute unit holds ``rst_n`` until L2 has returned every fill and credit. The block ignores
+       fills and credits while in reset.
+     - ``test=core_reset`` (L2 draining during reset), the integration notes
+   * - DR-7
+     - ``rst_n`` falls with ``req_valid`` high, and the registered ``req_ready`` still reads 1, so the
+       address unit counts a request that the block drops. The AXI4-Lite readys behave the same.
+     - medium
+     - Each ready output is gated low by its domain's synchronized reset after its flip-flop. With R2-4
+       the gating starts at the second edge, and a transfer accepted before it is discarded with the rest
+       of the state.
+     - ``test=core_reset``, ``test=axi_reset``
+   * - DR-8
+     - Requests arrive in every cycle and a miss at E3 finds all ways pinned. The ready seen at that edge
+       was registered a cycle earlier, so a further request is accepted with no register to hold it.
+     - high
+     - A two-entry skid buffer at the west input. A holding stage reads its macro again, because read
+       data are valid only in the cycle after a read.
+     - ``test=hazards`` (holds from pinned sets, no credit and a full queue)
+   * - DR-9
+     - The targets are at SS, 0.63 V, but IR drop was budgeted at 0.7 V. At 0.63 V the 3% limit is
+       18.9 mV and each data macro draws 6.35 mA, so a grid sized for 21 mV shows about 23 mV.
+     - high
+     - IR drop is budgeted and judged at the slow corner.
+     - signoff ir at SS on the routed database
+   * - DR-10
+     - Drops of levels add, but the block takes the whole 3% with an ideal feed at the compute unit's M8
+       straps.
+     - medium
+     - Not adopted. The block is one level and the 3% is its own share. The feed assumption and the
+       exclusion of the compute unit's own drop are stated for the compute unit.
+     - the integration notes
+   * - DR-11
+     - Every bank's address pins are at the macro's outer end, about 226 um from an issue register at the
+       band's west end, not the 140 um budgeted.
+     - medium
+     - One copy of the issue register per column pair on the band's centre line, with its own budget for
+       the wire from the queue.
+     - the placed timing report (each bank's address path)
+   * - DR-12
+     - The budget used 50 ps clock-to-output and a 150 ps compare, but the SS Liberty gives 57 to 99 ps for
+       ``SDFHx1`` and about 270 ps for the compare and hit.
+     - medium
+     - The budgets are restated with the Liberty figures.
+     - the placed timing report
+   * - R2-1
+     - A committed prefetch's tag write waits for an idle slot. Meanwhile demands read the set, see the old
+       line in the prefetch's way, and either allocate the prefetched line a second time or hit the old
+       line and return the prefetched bytes. A window of two cycles does not cover a write that waits.
+     - high
+     - A ``prefetch_write`` record corrects s1 and s2 from the cycle after commit until the write, and only
+       one prefetch is in flight at a time. Its way is not a victim until the write.
+     - ``test=hazards``, ``test=prefetch_drops``, ``test=random``
+   * - R2-2
+     - A demand miss holds at E3 for lack of a credit. An allocation in its set made while it holds is
+       outside its forwarding window, so when it resumes it allocates a line that is already allocated, or
+       hits a way that has been replaced.
+     - high
+     - The corrections are written back into the held s2 in every cycle.
+     - ``test=hazards`` (hold with no credit behind an allocation in the same set), ``test=random``
+   * - R2-3
+     - ``clk`` and ``axi_clk`` arrive through separate buffers of the compute unit. With their rising edges
+       apart by a few tens of picoseconds at the fast corner, the paths between the configuration registers
+       and the core, timed with aligned edges, fail hold.
+     - medium
+     - At most 20 ps of skew between the two pins at every corner is required of the compute unit. The SDC
+       adds 20 ps to the setup and hold uncertainty of every path between the clocks.
+     - the integration notes, the placed timing report
+   * - R2-4
+     - The reset asserts asynchronously into flip-flops with synchronous reset logic. When ``rst_n`` falls
+       just before an edge, some registers take their reset values at that edge and others one edge later.
+       The miss buffers clear while the L2 request register still sends a request, and a ready output
+       falls in the middle of a cycle.
+     - medium
+     - Assertion and release both pass through the two synchronizer flip-flops. The ready outputs are gated
+       by that synchronized reset.
+     - ``test=core_reset``, ``test=axi_reset``
+   * - R2-5
+     - The invalidate starts when the queue is empty and no line is pending. A miss then in s2 allocates
+       after the sweep has passed its set, or a waiting prefetch tag write lands after it, and a valid line
+       survives the invalidate.
+     - high
+     - The sweep starts only when the skid buffer, s0, s1, s2, both allocation records, the queue and the
+       issue register are empty and no miss buffer is valid.
+     - ``test=invalidate``

@@ -1,0 +1,643 @@
+OLONGAPO-TL1 texture L1 cache
+=============================
+
+OLONGAPO-TL1 is the texture L1 cache of one compute unit of the GPU. It is a read-only, 32 KB, 4-way
+cache with 64 sets of 128-byte lines, built in ASAP7 for a core clock of 1.125 GHz (889 ps). It takes
+texel requests from the texture address unit on its west edge and returns up to sixteen 32-bit texels
+per request to the filter unit on its east edge. It fetches missing lines from L2 over its south edge
+and is configured over AXI4-Lite on its north edge. Hits stream at one request per cycle (64 bytes per
+cycle, 72 GB/s), and requests leave in the order in which they arrived.
+
+The whole block is one level, the module ``tl1``, which the compute-unit top places 96 times. It is
+implemented flat with its 20 SRAM macros. Sign-off's timing of the block is therefore its flat timing,
+and no separate flat-timing script is needed.
+
+You find what the block shows at its ports and registers in the interface document
+(``doc/interface.rst``), and what the compute unit must provide in the integration notes
+(``doc/integration.rst``). This document gives the design behind them.
+
+Units
+-----
+
+Four units stand around the macros, with the register block beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Module
+     - Function
+   * - ``tl1_tag_pipe``
+     - Skid buffer, request register, tag lookup and compare, forwarding of recent allocations, the
+       tag-ahead queue, the issue register copies and the tag sweep.
+   * - ``tl1_pfctl``
+     - Stride table, candidate buffer, prefetch filter, RRPV and prefetched-unused state, set dueling.
+   * - ``tl1_fill``
+     - South input register, staging register, eight miss buffers, credit count and the L2 request
+       register.
+   * - ``tl1_xbar``
+     - Bank read capture, the 1,024-bit line register and the texel register.
+   * - ``tl1_csr``
+     - AXI4-Lite slave, the configuration registers, the invalidate handshake and the six event
+       counters.
+
+The macros sit behind the wrappers ``tl1_data_sram`` and ``tl1_tag_sram``, the clock gates behind
+``tl1_clock_gate`` and the reset synchronizers behind ``tl1_reset_sync``. The top has one parameter,
+``FILTER_ENTRIES`` (32).
+
+Memories and address mapping
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 14 36
+
+   * - Instances
+     - Macro
+     - Words x bits
+     - Contents
+   * - ``g_bank[0..15].u_data_bank.u_macro``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - Bank ``k`` holds bytes ``8k`` to ``8k+7`` of every line at address ``{set, way}``
+   * - ``g_tag[0..3].u_tag_way.u_macro``
+     - ``fakeram7_64x28``
+     - 64 x 28
+     - Way ``w`` holds ``{valid, tag[26:0]}`` of each set, valid in bit 27
+
+A request carries a 33-bit line address (the byte address divided by 128). The set is
+``line_addr[5:0]`` and the tag is ``line_addr[32:6]``. The data bank address is ``{set[5:0],
+way[1:0]}``. The 32-bit word ``n`` of a line (bytes ``4n`` to ``4n+3``) lies in bank ``n/2``, in its low
+half for even ``n``. A hit reads all 16 banks at one address, so the whole line arrives at the
+crossbar in one cycle.
+
+Both macros are single-port. Read data are valid only in the cycle after a read, so a stage that holds
+reads its macro again. The kit gives one view of each macro, at the typical corner only, so every figure
+that rests on them is an estimate, and sign-off derates them by 10%. The simulation models in ``sim/``
+have the kit's pins. In any cycle that does not follow a read, their output shows the inverted word, so
+that logic which uses stale read data fails its tests.
+
+Pipeline
+--------
+
+Edge E0 is the rising edge of ``clk`` at which ``req_valid`` and ``req_ready`` are both high. A hit
+without contention takes these steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - Edge
+     - Captured by
+     - Work in the cycle before the edge
+   * - E0
+     - s0 request register (or the skid buffer)
+     - Port to flip-flop
+   * - E1
+     - Tag macros (set index), s1 lookup stage
+     - Set index from s0 to the four tag macros
+   * - E2
+     - s2 compare register
+     - Tag compare in four ways, forwarding corrections, hit vector
+   * - E3
+     - Issue register (four copies), queue, miss buffer, RRPV state
+     - Hit or miss decision, victim, queue bypass or enqueue, pinned, pending and fill check
+   * - E4
+     - Data macros (``{set, way}``), xbar sideband register
+     - Address from each issue copy to its four banks
+   * - E5
+     - Line register, 1,024 bits
+     - Bank outputs to the crossbar
+   * - E6
+     - Texel register, drives ``tex_*``
+     - 32-to-1 word select in each of 16 lanes
+   * - E7
+     - Filter unit samples ``tex_*``
+     - Texel register to the east pins
+
+The hit latency, from E0 to the edge at which the filter unit samples ``tex_valid``, is 7 cycles
+against the limit of 8. The spare cycle is held in reserve for a wire stage.
+
+West input
+~~~~~~~~~~
+
+``req_ready`` comes from a flip-flop, gated by the core reset. At each edge the flop loads 1 when the
+skid buffer will hold at most one entry after that edge and the pipeline is accepting. The pipeline is
+not accepting during reset, during a tag sweep, and from the edge at which an invalidate is taken until
+it completes. An accepted request goes straight to s0 when the skid buffer is empty and s0 is free or
+moving on. Otherwise it enters the two-entry skid buffer, and s0 loads from the skid head first. The skid
+buffer lets ``req_ready`` stay registered while a hold is found as late as E3.
+
+Tag port
+~~~~~~~~
+
+The four tag macros take one common address and do one operation per edge. By priority, the operation is:
+
+#. the sweep's write of one set (after reset or during an invalidate);
+#. a demand allocation's tag write, in the cycle after its E3 decision;
+#. a read for a held s1 that has no valid read data;
+#. a read for the request moving from s0 into s1;
+#. a prefetch's delayed tag write, only when 2, 3 and 4 are not wanted;
+#. a prefetch candidate's lookup, only when 2, 3 and 4 are not wanted and the prefetch entry rule holds.
+
+s1 carries a flag (``rd_ok``) that says its read data are valid in the present cycle. s1 moves to s2 only
+with ``rd_ok`` and s2 free. A held s1 whose data were valid reads its own set again, so that it has data
+in the next cycle, unless a write takes the port. A prefetch never takes a slot that a demand request
+wants, so it never lengthens a hit's latency.
+
+Forwarding corrections
+~~~~~~~~~~~~~~~~~~~~~~
+
+A lookup that read its set before a tag write must see that write. Two allocation records serve this.
+``alloc_q`` holds a demand allocation ``{set, way, tag}`` and is valid in the one cycle of its tag write.
+``prefetch_write`` holds a committed prefetch and is valid from the cycle after its commit through the
+cycle of its delayed tag write. In every cycle, for each valid record R and each lookup L in s1 (with
+``rd_ok``) and in s2 whose set equals R's set, L sees way R.way as valid with tag R.tag, and its hit bit
+for that way becomes the comparison of its own tag with R.tag. A match on the new tag is therefore a hit
+on the allocated way, and a hit on a way just taken as a victim becomes a miss.
+
+The corrected s2 is written back into s2 while it holds, and s2 captures the corrected s1. The rule
+follows the progress of the pipeline rather than a count of cycles, so it holds for a held s2 and for a
+prefetch write that waits. At most one prefetch is in s1, in s2 or awaiting its tag write at a time.
+
+Decisions at E3
+~~~~~~~~~~~~~~~
+
+In the s2 cycle the block decides for the request in s2:
+
+* A demand hit sets the way's RRPV to 0, clears its prefetched-unused mark, and enters the queue or
+  bypasses it.
+* A demand miss chooses a victim, allocates a miss buffer and a credit, records ``alloc_q`` for the tag
+  write in the next cycle, loads the L2 request register in the next cycle, and enters the queue with the
+  victim way. A miss that cannot allocate holds s2 and retries in every cycle.
+* A prefetch is dropped, returned to the candidate buffer or committed (see Prefetch).
+
+A way is pinned while any valid queue entry or the issue register holds its ``{set, way}``. It is pending
+while a valid miss buffer holds its ``{set, way}``, from allocation until both beats of the fill are
+written. The way of a committed prefetch whose tag write is still waiting also counts as pending for
+victim choice, until that write is done. It does not count as pending for issue.
+
+Queue, bypass and issue
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every demand request, hit or miss, leaves s2 into the tag-ahead queue with its ``{set, way}``, unless it
+bypasses the queue. The queue has 16 entries, each ``{set, way, word_sel, lane_mask, wave_id, req_id}``,
+and issues in order.
+
+* A request bypasses the queue only when the queue is empty, its line is not pending, and the banks are
+  free in the next cycle.
+* The queue head issues when its line is not pending and the banks are free in the next cycle. The head
+  and the request in s2 can both move at one edge.
+* A full queue holds s2.
+* The banks are not free while the south input register holds a valid fill beat, because that beat's
+  write takes the banks in the cycle that the read would use.
+
+A hit behind a miss therefore waits, and a hit on a line that a prefetch has just allocated waits for the
+fill. With hits only and no fill beats, the queue stays empty and one request issues per cycle.
+
+Issue register and crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The issue register has four copies, one per column pair ``p`` (banks ``2p``, ``2p+1``, ``2p+8``,
+``2p+9``). Each copy holds ``{read, write, beat, address[7:0]}``, already chosen between the read and the
+fill write, so the bank pins come straight from flip-flops. For bank ``k`` in half ``h = k/8``, chip
+enable is ``read | (write & beat == h)``, write enable is ``write & beat == h``, and the address is the
+copy's address. The copies carry ``(* keep *)`` so that synthesis does not merge them, and the flow
+checks that it doesn't. A sideband register beside them carries ``word_sel``, ``lane_mask``, ``wave_id``,
+``req_id`` and a valid bit to the crossbar.
+
+The crossbar captures the sideband at E4, the 16 bank outputs into the line register at E5, and the
+texels into the texel register at E6. Lane ``i`` takes word ``n = word_sel[5i+4:5i]`` from line bits
+``[32n+31:32n]``, and an inactive lane gives 0. The texel register drives ``tex_*`` and holds its value
+while ``tex_valid`` is low.
+
+Fill path
+---------
+
+A miss takes the lowest-numbered free miss buffer, which records ``{set, way}`` and which beats have been
+written. Its index is the L2 request identifier. The L2 request register is loaded in the cycle after the
+allocation from the allocation record, so ``l2_req_valid`` is high for one cycle per request. The credit
+count starts at 8 after reset, falls by one at each allocation, and rises by one for each credit pulse
+captured by the south input register. A demand or a prefetch allocates only with a free miss buffer and a
+credit.
+
+A fill beat moves through three edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Edge
+     - Captured by
+     - Work
+   * - F0
+     - South input register
+     - ``l2_fill_*`` and ``l2_req_credit`` from the pins. While it holds a valid beat, no read issues at F1.
+   * - F1
+     - Staging register (512 bits), issue copies (write)
+     - The beat moves into the band. The issue copies take the write with the miss buffer's
+       ``{set, way}``.
+   * - F2
+     - Data macros
+     - Beat ``b`` writes banks ``8b`` to ``8b+7``. Banks ``k`` and ``k+8`` take staging bits
+       ``[64(k mod 8)+63 : 64(k mod 8)]``.
+
+The miss buffer frees at the F2 edge of its second written beat, and the queue head that waits on that
+line issues at the next edge at the earliest. Beats of one line may arrive in either order and may
+interleave with beats of other lines. While the core is in reset, the south input register is held in
+reset, so fill beats and credits are ignored.
+
+Replacement
+-----------
+
+Each line has a 2-bit re-reference prediction value (RRPV), reset to 3, and a prefetched-unused mark. A
+demand hit sets the RRPV to 0 and clears the mark.
+
+For a demand miss the victim is the lowest-numbered invalid way. If every way is valid, the victim is
+chosen among the ways that are neither pinned nor pending, as the highest RRPV with the lowest number on a
+tie. With no such way the miss holds. The ways of the set that are neither pinned nor pending are then aged
+by ``3 - RRPV(victim)``, saturating at 3, and the victim takes its insertion value.
+
+Insertion by set dueling:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Sets
+     - Demand insertion
+   * - 0, 16, 32, 48
+     - Static leaders, RRPV 2
+   * - 8, 24, 40, 56
+     - Bimodal leaders, bimodal insertion
+   * - All other 56 sets
+     - Bimodal when ``PSEL[9]`` is 1, else static
+
+The selector ``PSEL`` has 10 bits, resets to 511 and saturates at 0 and 1023. A demand miss in a static
+leader adds 1, and a demand miss in a bimodal leader subtracts 1, so the followers use the policy that
+misses less. Bimodal insertion uses one block-wide 5-bit counter, reset to 0. An insertion made while it
+reads 0 is at RRPV 2, every other one at RRPV 3, and each bimodal insertion then increments it, so every
+32nd bimodal insertion is at 2. ``PSEL`` and the counter change only at a demand miss's allocation.
+
+A prefetch inserts at RRPV 3 and sets the prefetched-unused mark. A dropped prefetch changes no RRPV.
+
+Prefetch
+--------
+
+Stride table
+~~~~~~~~~~~~
+
+The controller keeps one entry for each of the 16 most recent waves, ``{wave_id, last, stride,
+confidence}``, replaced least recently used. ``last`` and ``stride`` are 33 bits and arithmetic wraps at
+33 bits. For each demand request that leaves s2 (hit or miss), with wave W and line A:
+
+#. If W has no entry, the LRU entry is replaced with ``last = A``, ``stride = 0``, ``confidence = 0``.
+#. Else if ``A == last``, nothing changes.
+#. Else ``delta = A - last``. If ``delta == stride``, confidence rises by one, saturating at 3.
+   Otherwise ``stride = delta`` and ``confidence = 0``. Then ``last = A``.
+#. After a change in step 3, if ``confidence >= THRESHOLD``, ``stride != 0`` and ``PREFETCH_ENABLE`` is
+   1, the candidate ``A + stride * (DISTANCE + 1)`` is offered to the candidate buffer.
+
+The entry becomes the most recent on every request of its wave. The confidence threshold plays the part of
+the access-count threshold in An Efficient Instruction Prefetching Scheme Based on the Page Access
+Information, section 3.
+
+Candidate buffer and entry rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The candidate buffer holds four line addresses in order. An offered candidate is discarded, and not
+counted, when it equals an entry already there or the buffer is full. The head enters s1 when all of these
+hold:
+
+* the tag port has an idle slot (operation 6 of the tag port);
+* no other prefetch is in s1, in s2 or awaiting its tag write;
+* a miss buffer is free and the credit count is above 0;
+* ``PREFETCH_ENABLE`` is 1;
+* no invalidate is taken or in progress, and no sweep runs.
+
+Candidates stay in the buffer while ``PREFETCH_ENABLE`` is 0. The buffer is emptied when an invalidate is
+taken and takes no candidate until the invalidate completes.
+
+Drop order at E3
+~~~~~~~~~~~~~~~~
+
+A prefetch in s2 takes the first outcome that applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Step
+     - Condition
+     - Outcome
+   * - 1
+     - A valid way holds its tag, after corrections. A pending line counts
+     - Dropped, ``PREFETCH_DROP_PRESENT`` counts
+   * - 2
+     - Victim by RRIP among ways not pending (invalid first, then highest RRPV, lowest number), before any
+       aging. No such way, or the victim is pinned
+     - Dropped, ``PREFETCH_DROP_PINNED`` counts
+   * - 3
+     - ``FILTER_ENABLE`` is 1 and the line is in the filter
+     - Dropped, ``PREFETCH_DROP_FILTERED`` counts, the filter entry becomes the most recent
+   * - 4
+     - No free miss buffer or no credit
+     - Returned to the head of the candidate buffer, nothing counted. Discarded if the buffer is full
+   * - 5
+     - Otherwise
+     - Committed: allocation, RRPV 3, mark set, ``l2_req_prefetch`` = 1, ``PREFETCH_ISSUED`` counts,
+       ``prefetch_write`` recorded for the delayed tag write
+
+A prefetch never holds the pipeline. It can, however, take the last miss buffer or credit ahead of a later
+demand miss, which then holds until a fill or a credit frees one.
+
+Filter
+------
+
+The filter follows the block address lookup scheme (Dynamic Prefetch Filtering Schemes to enhance
+Utilization of Data Cache, section 3.3). It is an exact-address table of ``FILTER_ENTRIES`` (32) line
+addresses ordered by recency, each with a valid bit, and it is used only while ``FILTER_ENABLE`` is 1.
+
+* When an allocation, demand or prefetch, replaces a valid line whose prefetched-unused mark is set, the
+  line's address ``{old tag, set}`` enters as the most recent entry, in a free entry if there is one, else
+  in place of the least recent one. An address already in the table becomes the most recent instead.
+* A prefetch that matches an entry is dropped and makes the entry the most recent.
+* A demand miss whose line matches an entry removes that entry at its allocation. When one allocation both
+  removes its own line and inserts its victim, the removal is made first.
+
+The filter is exact, so it cannot lock up the way a hashed counter table can. Its contents are kept while
+``FILTER_ENABLE`` is 0. Reset and the invalidate sweep empty it. ``FILTER_ENTRIES`` may be set between 16
+and 48 after trial synthesis.
+
+Invalidate
+----------
+
+A write of 1 to ``COMMAND.INVALIDATE`` sets ``invalidate_request`` in the AXI domain. The core takes the
+command at the next ``clk`` edge at which it sees the request out of reset with no sweep or invalidate in
+progress, raises
+``invalidate_acknowledge``, and lowers it once the request is low. When taken, the core stops accepting
+requests and prefetch entries and empties the candidate buffer. It starts the sweep only when the skid
+buffer, s0, s1, s2, both allocation records, the queue and the issue register are empty and no miss buffer
+is valid. The sweep takes 64 cycles, one set per cycle in all four ways. It clears every valid bit, sets
+every RRPV to 3, clears every prefetched-unused mark and empties the filter. Then the core accepts again.
+The stride table, ``PSEL``, the bimodal counter and the event counters are kept.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` is the core clock at 889 ps. ``axi_clk`` is the AXI4-Lite clock at 1,778 ps, divided from the
+core clock by the compute unit and delivered with rising edges aligned, within 20 ps at the pins at every
+corner. Paths between the two domains are ordinary timed paths with no synchronizer. The SDC adds 20 ps to
+the setup and hold uncertainty of every path between the two clocks.
+
+Each domain has its own reset pin (``rst_n``, ``axi_rst_n``) and its own synchronizer
+(``u_core_reset_sync``, ``u_axi_reset_sync``). A synchronizer is two plain flip-flops, ``stage_first``
+and ``stage_second``, with no reset pin, and its output is active high. Both assertion and release are
+synchronous. They take effect at the second rising edge of the domain's clock after the pin changes.
+Every other flip-flop has a synchronous reset from its domain's synchronizer, because ASAP7 has no scan
+flip-flop with an asynchronous reset. The synchronized reset also gates the ready outputs after their
+flip-flops, so no port accepts a transfer at an edge at which the logic behind it is in reset. The clock
+must run while a reset pin is asserted, for at least 3 cycles of its domain.
+
+After the core reset, the block sweeps the tag macros (64 cycles) with ``req_ready`` low. The interface
+document gives the exact edges. L2 is not reset
+with the block, so the compute unit holds ``rst_n`` asserted until L2 has returned every fill and credit
+for the block's earlier requests. A reset of the AXI domain alone returns the configuration to its
+defaults and leaves the cache running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 889 ps, ``axi_clk`` 1,778 ps
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` and ``axi_clk`` both 5 ns (200 MHz)
+
+``scan_mode`` bypasses both reset synchronizers, so that the tester controls the resets from the pins.
+
+Scan
+----
+
+Scan is full. The flow swaps in scan flip-flops and stitches 16 chains with its own OpenROAD scripts,
+because the kit's flow cannot insert scan on ASAP7. Chains 0 to 14 hold the ``clk`` flip-flops and chain
+15 holds the ``axi_clk`` flip-flops, so no chain crosses a clock and no lock-up latch is needed. The four
+synchronizer flip-flops are left out of the chains. In RTL, ``scan_out`` is tied low and ``scan_in`` is
+unused. The clock gates take ``scan_en`` as their test enable, so every flip-flop shifts.
+
+With about 9,600 flip-flops on ``clk`` (see Budgets), each ``clk`` chain holds about 640, and chain 15
+holds the roughly 100 flip-flops of the AXI domain. A load takes about 640 shift cycles, 3.2 us at
+200 MHz. The flow balances the chains and reports their lengths.
+
+Floorplan
+---------
+
+The core size follows from the cell and macro area at the starting utilization and aspect ratio.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Area or size
+   * - Standard cells (the plan's estimate)
+     - 7,000 um²
+   * - Data macros, 16 x 16.72 x 42 um
+     - 11,236 um²
+   * - Tag macros, 4 x 14.63 x 6 um
+     - 351 um²
+   * - Core at 48% utilization, (7,000 + 11,587) / 0.48
+     - 38,723 um²
+   * - Width, the square root of 1.6 x 38,723
+     - 249 um (east to west)
+   * - Height, 249 / 1.6
+     - 156 um
+
+These are the plan's figures. The flow recomputes width and height from the synthesized cell area with the
+same utilization and aspect ratio, and the outline is fixed at RTL freeze.
+
+.. code-block:: text
+
+    north: clk, axi_clk, resets, scan, AXI4-Lite
+   +------------+-----------------------------------------------------+
+   | AXI regs   | banks 0..7    (pairs, read data facing the band)    |
+   |            +-----------------------------------------------------+
+   | tag macros | issue copies, fill staging, line register, xbar,    | east: tex_*
+   | tag pipe   | texel register                                      |
+   | queue      +-----------------------------------------------------+
+   | pfctl      | banks 8..15   (pairs, flipped, read data facing up) |
+   |            | fill input registers                                |
+   +------------+-----------------------------------------------------+
+    west: req_*                south: l2_*
+
+The data macros stand in two rows of eight, north and south, with the crossbar in the band between them.
+Bank ``k`` stands above bank ``k+8``, so each column's fill slice rises straight from the south pins. Each
+macro has its pins on its 42 um west edge on M4, read data at the bottom and address at the top. The banks
+stand in facing pairs around vertical pin channels about 12 um wide. In the north row the left bank of each
+pair is mirrored (MY) and the right one is not (R0). The south row is flipped about the horizontal axis
+(R180 left, MX right), so that read data face the band in both rows and the address pins are at the outer
+ends. A pair with its channel is about 45 um wide, so the four pairs take about 190 um and the west region
+about 55 um.
+
+Each column pair has its issue copy on the band's centre line below its channel, about 80 um from the
+address pins of its four banks. The four tag macros stand in a column in the west region, mirrored so their
+pins face east towards the compare logic. The tag pipeline, queue, miss buffers and controller fill the
+west region, and the AXI4-Lite registers sit in its north-west corner under their pins. Macros obstruct M1
+to M4 only, so M5 to M7 carry the read and fill buses over them. Signals use M1 to M7. M8 and M9 are left
+to the compute unit.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps over the core, a macro grid from M5 onto each macro's M4
+supply pins, and vertical M7 straps that are the block's supply pins. The block is fed where the compute
+unit's horizontal M8 straps cross its M7 straps, every 20 um along each strap. Static IR drop is judged at
+the slow corner (0.63 V) with the limit of 3% per rail, 18.9 mV. The 3% is the block's own share. The drop
+in the compute unit's grid is the compute unit's.
+
+The macros draw 68 mW at SS, 16 x 4 mW for the data banks (6.35 mA each at 0.63 V) and 4 x 1 mW for the
+tags. With the plan's estimate of 40 mW of logic the block draws about 108 mW, 171 mA on each rail. The
+drop concentrates at the data banks, whose current enters through their M4 pins, so the macro grid takes
+a strap on every macro. The grid script sets the strap pitches, and signoff ir at SS on the routed
+database judges them.
+
+Clock structure
+---------------
+
+The core clock has one tree for the registers and the 20 macro clock pins, with its root at the centre of
+the band and its pin on the north edge above it. Port delays count from the mean clock arrival at the
+registers, so insertion delay does not use up the port budgets. The registers on port paths must arrive
+within 5% of the period (44 ps) of the mean, so the tree is balanced across all four edges. ``axi_clk``
+has a small tree in the north-west corner, built to the same mean arrival as ``clk`` so that the paths
+between the domains see little skew. The clock gates are ASAP7 ICG cells (``ICGx1_ASAP7_75t_L``) behind
+``tl1_clock_gate``, on the wide enabled register groups: fill input and staging data, the line register,
+the texel register, each queue entry, the filter entries and the stride-table entries.
+
+The design has no multicycle or false path inside a clock. The reset pins are asynchronous inputs, each
+captured only by its synchronizer's first flip-flop. Each exception in the SDC carries its reason beside
+it.
+
+Budgets
+-------
+
+Timing at SS, 0.63 V, 100 C, with the Liberty figures. A flip-flop's clock-to-output is 57 to 99 ps at SS
+for the scan flip-flop (``SDFHx1``) at 1 to 8 fF, so the table uses 80 ps, and 25 ps for its setup. A
+macro's clock-to-output is 218 ps and its setup 50 ps at the typical corner, 240 ps and 55 ps with the 10%
+derate. Each total adds 5% derate and 27 ps of setup uncertainty against the 889 ps period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Path
+     - Estimate (ps)
+     - Total (ps)
+     - Margin (ps)
+   * - Tag macro output, 27-bit compare, hit, into s2
+     - 240 + 270, setup 25
+     - 587
+     - 302
+   * - s2 through queue logic, about 150 um to the issue copies
+     - 80 + 150 + 120, setup 25
+     - 420
+     - 469
+   * - Issue copy to its four banks' address pins, about 80 um
+     - 80 + 70, macro setup 55
+     - 240
+     - 649
+   * - Bank output, about 110 um to the line register
+     - 240 + 110, setup 25
+     - 420
+     - 469
+   * - Line register, fan-out of 16, 32-to-1 select
+     - 80 + 80 + 180, setup 25
+     - 409
+     - 480
+   * - Texel register to an east pin, 400 ps output delay
+     - 80 + 100, then 400
+     - 616
+     - 273
+
+The forwarding corrections add a final multiplexer of about 30 ps after the compare, within the first
+row's margin. The port budgets are west 355 ps, east 400 ps, south 485 ps, and AXI4-Lite 890 ps against
+``axi_clk``.
+
+Size and power, all the plan's estimates until the first synthesis and placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Plan
+   * - Cells
+     - About 50,000 after scan: crossbar 12,000, tag pipeline and queue 10,000, controller 10,000, fill
+       path 5,000, registers 2,000, clock, scan and repair 11,000
+   * - Flip-flops
+     - About 9,700: queue 1,900, line register and its sideband 1,250, fill input and staging 1,040,
+       texel register 540, stride table 1,260, filter 1,250, RRPV and marks 780, request stages and skid
+       840, CSR 320, the rest about 500. The plan rounds this to 10,000
+   * - Vt
+     - LVT for flip-flops, clock buffers and most logic. SLVT at most 32% of cells
+   * - Power at SS
+     - 68 mW in macros (16 x 4 mW and 4 x 1 mW), about 40 mW of logic
+   * - IR drop
+     - 3% of each rail, 18.9 mV at 0.63 V
+
+The cell count is sized through ``FILTER_ENTRIES``. The filter's 32 entries of 34 bits hold about 1,100
+flip-flops, so each step of 8 entries moves about 270 flip-flops and their compare logic.
+
+Verification
+------------
+
+The reference model (``tb/tl1_ref_model.sv``) and the self-checking testbench (``tb/tl1_tb.sv``) are
+written from the interface document. The model predicts each texel output from the L2 line image and the
+order of acceptance, holds the L2 link to its rules, and replays the replacement, prefetch and filter rules
+in the runs in which the timing of the pipeline does not decide them. The testbench has one run for each
+name below, all under 40 s together. None of these runs has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it shows
+   * - ``test=latency``
+     - A hit in every way and every bank, latency exactly 7, printing ``FIGURE hit_latency_cycles``
+   * - ``test=workload``
+     - Sustained hits, with periodic one-cycle gaps filled by prefetches, printing
+       ``FIGURE hit_bytes_per_cycle`` (64). It gives the activity for power
+   * - ``test=misses``
+     - Misses with fills in either beat order, interleaved, with fill beats at every phase of a hit stream,
+       all miss buffers and credits in use
+   * - ``test=prefetch_drops``
+     - Each drop case and the return to the candidate buffer, checked against the counters
+   * - ``test=filter``
+     - Insertion of lines evicted unused, the drop, recency, removal by a demand miss, the enable
+   * - ``test=hazards``
+     - Back-to-back requests to one line and one set, a line just taken as a victim, a demand after its
+       prefetch at short and long L2 latencies, holds from pinned sets, no credit and a full queue
+   * - ``test=core_reset``
+     - ``rst_n`` in mid-traffic with ``req_valid`` high, L2 draining during reset, a request at the first
+       edge at which ``req_ready`` is high
+   * - ``test=axi_reset``
+     - ``axi_rst_n`` in mid-traffic, the cache running on, an access at the first edge after release
+   * - ``test=invalidate``
+     - The invalidate in mid-traffic, a second command while busy, the first access after it
+   * - ``test=registers``
+     - Every register, WSTRB, SLVERR, when a configuration write takes effect, ``CLEAR_COUNTERS`` against
+       events
+   * - ``test=random``
+     - Random requests, fills and register writes against the reference model
+
+The hit latency figure is printed only for hits without contention, and sign-off holds it to the
+specification's limit of 8. The throughput figure is the number of texel bytes returned per cycle over the
+workload's steady window.
