@@ -5,7 +5,9 @@ The plan of OLONGAPO-TL1 was reviewed before design work by working concrete cas
 pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and
 the pipeline's own hazards. Each fault below was shown with a failing case, and the plan was fixed as
 stated. A second review of the fixed plan found five more cases (R2-1 to R2-5). Each row names the
-testbench run (``test=NAME``) or the flow run that covers it. None of these runs has been made yet.
+testbench run (``test=NAME``), the flow run or the model that covers it. The tag pipeline model is the
+Murphi model of the tag pipeline described in the model document (``doc/model.rst``). None of the
+testbench or flow runs has been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +25,7 @@ testbench run (``test=NAME``) or the flow run that covers it. None of these runs
      - high
      - Lookups in s1 and s2 are corrected by every recent allocation in their set. A match on the new tag
        is a hit on the allocated way, and a hit on a way just taken as a victim becomes a miss.
-     - ``test=hazards``, ``test=random``
+     - ``test=hazards``, ``test=random``, the tag pipeline model
    * - DR-2
      - A prefetch allocates line Y. A later demand for Y hits, finds the queue empty, bypasses it and
        reads the banks before the fill, returning the old line's bytes.
@@ -44,14 +46,15 @@ testbench run (``test=NAME``) or the flow run that covers it. None of these runs
      - high
      - The prefetch victim is chosen among non-pending ways before aging. A pinned victim, or no such way,
        drops the prefetch with no RRPV change. A prefetch enters only with a free miss buffer and credit,
-       never holds, and returns to the candidate buffer if it has lost them at its decision.
-     - ``test=prefetch_drops``, checked against the counters
+       never holds, and stays at the head of the candidate buffer if it has lost them at its decision.
+     - ``test=prefetch_drops``, checked against the counters, the tag pipeline model
    * - DR-5
      - A prefetch looks up in an idle slot, but its tag write later takes a demand's slot. ``req_ready``
        falls, and a stream with one gap in 16 cycles loses a second request.
      - medium
      - The prefetch's tag write also waits for an idle tag slot.
-     - ``test=workload`` (periodic one-cycle gaps, throughput and latency checked exactly)
+     - ``test=workload`` (periodic one-cycle gaps, throughput and latency checked exactly), the tag
+       pipeline model
    * - DR-6
      - Eight misses are outstanding when ``rst_n`` pulses. After the sweep a new miss reuses miss buffer
        0, and the old fill for buffer 0 is returned as the new line. The old credits push the count above
@@ -74,7 +77,7 @@ testbench run (``test=NAME``) or the flow run that covers it. None of these runs
      - high
      - A two-entry skid buffer at the west input. A holding stage reads its macro again, because read
        data are valid only in the cycle after a read.
-     - ``test=hazards`` (holds from pinned sets, no credit and a full queue)
+     - ``test=hazards`` (holds from pinned sets, no credit and a full queue), the tag pipeline model
    * - DR-9
      - The targets are at SS, 0.63 V, but IR drop was budgeted at 0.7 V. At 0.63 V the 3% limit is
        18.9 mV and each data macro draws 6.35 mA, so a grid sized for 21 mV shows about 23 mV.
@@ -106,16 +109,20 @@ testbench run (``test=NAME``) or the flow run that covers it. None of these runs
        line in the prefetch's way, and either allocate the prefetched line a second time or hit the old
        line and return the prefetched bytes. A window of two cycles does not cover a write that waits.
      - high
-     - A ``prefetch_write`` record corrects s1 and s2 from the cycle after commit until the write, and only
-       one prefetch is in flight at a time. Its way is not a victim until the write.
-     - ``test=hazards``, ``test=prefetch_drops``, ``test=random``
+     - A ``prefetch_write`` record corrects s1 from the cycle after commit until the write, s2 keeps the
+       corrected tags it captures, and only one prefetch is in flight at a time. Its way is reserved, so
+       it is not a demand's victim until the write.
+     - ``test=hazards``, ``test=prefetch_drops``, ``test=random``, the tag pipeline model
    * - R2-2
      - A demand miss holds at E3 for lack of a credit. An allocation in its set made while it holds is
        outside its forwarding window, so when it resumes it allocates a line that is already allocated, or
        hits a way that has been replaced.
      - high
-     - The corrections are written back into the held s2 in every cycle.
-     - ``test=hazards`` (hold with no credit behind an allocation in the same set), ``test=random``
+     - s2 stores the corrected tags and hit vector it captures, including the allocation that its own
+       decision makes at the capture edge. Only s2's decision allocates, so nothing can allocate while s2
+       holds, and the stored values stay correct.
+     - ``test=hazards`` (hold with no credit behind an allocation in the same set), ``test=random``, the tag
+       pipeline model
    * - R2-3
      - ``clk`` and ``axi_clk`` arrive through separate buffers of the compute unit. With their rising edges
        apart by a few tens of picoseconds at the fast corner, the paths between the configuration registers

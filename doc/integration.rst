@@ -51,6 +51,19 @@ be taken for a new request. After ``rst_n`` is released, the block clears its ta
 
 A reset of the AXI domain alone returns the configuration registers to their defaults and leaves the cache
 running. The AXI4-Lite manager should be reset with it, because responses owed at the reset are not given.
+With R the first ``axi_clk`` edge at which ``axi_rst_n`` is sampled high, the slave's readys can rise at
+R+2, so the first transfer is accepted at R+3 at the earliest.
+
+AXI4-Lite
+---------
+
+The slave raises ``s_axi_awready`` and ``s_axi_wready`` together, for one cycle, only after it has seen both
+``s_axi_awvalid`` and ``s_axi_wvalid`` high, and ``s_axi_arready`` only after it has seen
+``s_axi_arvalid``. The AXI rules allow this, but your manager must drive W without waiting for
+``s_axi_awready``, or no write completes. Each transfer costs one ``axi_clk`` cycle more than a slave with
+its ready held high, and the slave takes one write and one read at a time. A ``COMMAND.INVALIDATE`` write
+made while ``INVALIDATE_BUSY`` is 1 is dropped. Nothing is lost by this, because the invalidate already
+requested or running still clears every line present at the write.
 
 Supply
 ------

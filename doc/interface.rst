@@ -331,26 +331,34 @@ While the core is in reset, the block ignores ``l2_fill_*`` and ``l2_req_credit`
 AXI4-Lite
 ---------
 
-The slave takes one write and one read at a time.
+The slave takes one write and one read at a time. All edges in this section are ``axi_clk`` edges.
 
-* ``s_axi_awready`` and ``s_axi_wready`` are high when their channel holds nothing and no write response is
-  waiting. When you offer AW and W together, both are accepted at the same edge. If you offer one alone, it
-  is accepted and held, and its ready stays low until the write completes.
-* The write takes effect at the edge at which the later of AW and W is accepted (the write edge).
-  ``s_axi_bvalid`` is high from that edge, so the B handshake can complete at the next edge at the earliest.
-  Both write readys are low from the write edge until the B handshake and are high again after it.
-* ``s_axi_arready`` is high when no read response is waiting. ``s_axi_rvalid``, ``s_axi_rdata`` and
-  ``s_axi_rresp`` are loaded at the edge at which AR is accepted, with the register's value just before that
-  edge. ``s_axi_arready`` is low until the R handshake and high again after it.
-* A write and a read accepted at the same edge are independent. A read of the register being written
-  returns the old value.
+* ``s_axi_awready`` and ``s_axi_wready`` come from one flip-flop and are always equal. The flip-flop loads
+  1 at an edge at which both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, no write is captured or
+  waiting for its response, and the readys were low. AW and W are then accepted together at the next edge
+  (the accept edge), and never one without the other. The readys are high for that one cycle only.
+* The write takes effect at the edge after the accept edge (the write edge W), and ``s_axi_bvalid`` is high
+  from W, so the B handshake can complete at W+1 at the earliest.
+* ``s_axi_arready`` behaves in the same way. It loads 1 at an edge at which ``s_axi_arvalid`` is high, no
+  read is captured or waiting for its response, and it was low, and AR is accepted at the next edge.
+  ``s_axi_rvalid``, ``s_axi_rdata`` and ``s_axi_rresp`` are loaded at the edge after the accept edge, with
+  the register's value in the cycle just before that edge.
+* Each ready stays low while a transfer is captured or its response is waiting, and in the cycle after an
+  accept. A transfer therefore takes at least four edges from the first edge that sees its valid to the
+  handshake of its response, and the next ready can rise at the edge after that handshake. Keep each valid
+  high until it is accepted, as the AXI rules require. Note that the slave waits for both ``s_axi_awvalid``
+  and ``s_axi_wvalid`` before it raises either write ready, so a manager that holds back W until it sees
+  ``s_axi_awready`` never completes a write.
+* A write and a read are independent. A read whose data are loaded at the write edge of a write to the same
+  register returns the old value.
 * ``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` hold their values until the next response, and are
   0 after an AXI reset.
 
-Writable fields honour ``s_axi_wstrb``. All writable fields lie in byte 0, so a write with
-``wstrb[0] = 0`` changes nothing and starts no command. Writes to read-only registers get OKAY and are
-ignored. An address outside the map (``0x014`` to ``0x01C`` and ``0x038`` to ``0xFFC``) gets SLVERR, has no
-effect, and reads 0. Reserved bits read 0.
+Only ``s_axi_wstrb[0]`` is used, because every writable field and command bit lies in byte 0. A write with
+``wstrb[0] = 0`` changes nothing, starts no command, and gets OKAY within the map. Writes to read-only
+registers get OKAY and are ignored. Bits ``[1:0]`` of the address are ignored, so ``0x007`` reads
+``CONTROL``. An address outside the map (``0x014`` to ``0x01C`` and ``0x038`` to ``0xFFC``) gets SLVERR,
+has no effect, and reads 0. Reserved bits read 0.
 
 Register map
 ------------
@@ -383,8 +391,8 @@ Register map
      - ``COMMAND``
      - W, R
      - ``0x00000000``
-     - Write: [0] ``INVALIDATE`` (1 starts), [1] ``CLEAR_COUNTERS`` (1 clears all six counters). Read: [0]
-       ``INVALIDATE_BUSY``
+     - Write: [0] ``INVALIDATE`` (1 starts, ignored while busy), [1] ``CLEAR_COUNTERS`` (1 clears all six
+       counters). Read: [0] ``INVALIDATE_BUSY``
    * - ``0x010``
      - ``STATUS``
      - RO
@@ -422,11 +430,18 @@ Register map
      - Prefetches dropped by the filter
 
 ``CONTROL`` and ``PREFETCH`` live in the AXI domain and are reset by ``axi_rst_n``. The six counters are 32
-bits, wrap, live in the core domain and are reset by ``rst_n`` and by ``CLEAR_COUNTERS``. A demand request
-counts in ``HIT_COUNT`` or ``MISS_COUNT`` at the edge after the one at which it leaves the compare stage
-(edge E0+4 without contention). A prefetch counts at the edge after its decision. ``STATUS.READY`` is 1
-when the core is out of reset, its reset sweep has finished and ``INVALIDATE_BUSY`` is 0. During a core
-reset ``STATUS`` reads ``READY`` 0, ``CREDITS`` 8 and ``MISS_BUFFERS_BUSY`` 0, and the counters read 0.
+bits, wrap, live in the core domain and are reset by ``rst_n`` and by ``CLEAR_COUNTERS``. Each event is
+registered at its decision and counted one edge later. A demand request counts in ``HIT_COUNT`` or
+``MISS_COUNT`` at the edge after the one at which it leaves the compare stage (edge E0+4 without
+contention), and a prefetch at the edge after its decision. A read returns the counts made up to the last
+``clk`` edge before the edge at which its data are loaded.
+
+``STATUS.READY`` is 1 when the core is out of reset, its reset sweep has finished, and no invalidate has been
+taken and not yet completed. It rises at the same edge as ``req_ready``. It does not look at the invalidate
+request in the AXI domain. In the one cycle between the end of a sweep and the edge at which the core takes a
+request that was set during a core reset or its sweep, ``READY`` is 1 while ``INVALIDATE_BUSY`` is 1.
+``STATUS.CREDITS`` and ``STATUS.MISS_BUFFERS_BUSY`` are exact at every edge. During a core reset ``STATUS``
+reads ``READY`` 0, ``CREDITS`` 8 and ``MISS_BUFFERS_BUSY`` 0, and the counters read 0.
 
 For traffic that starts after a clear or a core reset and has stopped, the counters obey these
 identities: ``HIT_COUNT + MISS_COUNT`` equals the number of requests returned, ``MISS_COUNT`` the number of
@@ -438,77 +453,97 @@ Cache behaviour
 A line is identified by its 33-bit address. The set is ``line_addr[5:0]`` and the tag ``line_addr[32:6]``.
 The rules below decide hits, victims and prefetches. The plan gives the same rules with their hardware.
 
-A demand request hits when its line is valid in its set, including a line that an earlier request or
-prefetch has just allocated and that is still being filled. A hit sets the line's RRPV to 0 and clears its
-prefetched-unused mark. A miss picks its victim as the lowest invalid way, else the way with the highest
-RRPV (lowest number on a tie) among the ways neither pinned nor pending. It then ages those ways by
-``3 - RRPV(victim)`` (saturating at 3) and inserts the line at RRPV 2 (static) or by bimodal insertion
-(RRPV 2 when the 5-bit bimodal counter reads 0, else 3, then the counter increments). Sets 0, 16, 32 and 48
-are static, sets 8, 24, 40 and 56 bimodal, and the other sets are bimodal while ``PSEL[9]`` is 1. ``PSEL``
-(10 bits, reset 511, saturating) rises by 1 on a miss in a static leader and falls by 1 on a miss in a
-bimodal leader. A miss with no possible victim, no free miss buffer or no credit holds the pipeline and
-tries again in every cycle.
+A demand request hits when its line is valid in its set, including a line that an earlier request or prefetch
+has just allocated and that is still being filled. A hit sets the line's RRPV to 0 and clears its
+prefetched-unused mark. A miss picks its victim as the lowest invalid way, else the way with the highest RRPV
+(lowest number on a tie) among the ways neither pinned, pending nor reserved. It then ages those ways by ``3 -
+RRPV(victim)`` (saturating at 3), also when the victim is an invalid way, and inserts the line at RRPV 2
+(static) or by bimodal insertion (RRPV 2 when the 5-bit bimodal counter reads 0, else 3, then the counter
+increments). Sets 0, 16, 32 and 48 are static, sets 8, 24, 40 and 56 bimodal, and the other sets are bimodal
+while ``PSEL[9]`` is 1. ``PSEL`` (10 bits, reset 511, saturating) rises by 1 on a miss in a static leader and
+falls by 1 on a miss in a bimodal leader. ``PSEL`` and the bimodal counter change only on a miss that
+allocates. A miss with no possible victim, no free miss buffer or no credit holds the pipeline and tries again
+in every cycle.
 
 A way is pinned while an earlier request that holds it has not yet been read from the banks. Seen from the
 ports, a way is pinned for the decision of request X if an earlier request holds it and that request's
 texels are sampled at or after edge E3+3 of X (E3 = E0+3 without contention). A way is pending from its
 allocation until both beats of its fill have been captured and written (two edges after the capture of the
-later beat). The way of a committed prefetch also counts as pending for victim choice until the prefetch's
-tag write, which waits for a cycle in which no demand request uses the tag macros.
+later beat). The way of a committed prefetch is reserved until the prefetch's tag write, which waits for a
+cycle in which no demand request uses the tag macros. A reserved way is never a demand's victim and is not
+aged, but it does not delay the issue of hits on it once its fill is written.
 
-Prefetch. Each demand request updates the stride-table entry of its wave (16 entries, least recently used
-replaced, 33-bit ``last`` and ``stride``). With ``A`` the request's line, an absent wave gets a new entry
-with ``last = A``, ``stride = 0`` and confidence 0, and ``A == last`` changes nothing. Otherwise
-``delta = A - last`` (33-bit wrap). If ``delta == stride`` the confidence rises by one (at most 3), else
-``stride = delta`` and the confidence is 0, and ``last = A``. After such a change, if the confidence is at
-least ``THRESHOLD``, ``stride`` is not 0 and ``PREFETCH_ENABLE`` is 1, the line ``A + stride * (DISTANCE +
-1)`` (33-bit wrap) is offered to the 4-entry candidate buffer, which discards it if it is already there or
-full. Candidates are looked up in order, one prefetch at a time, in tag cycles that no demand wants, and
-only with a free miss buffer and a credit. With the tag macros idle, a candidate offered by a request that
-leaves the compare stage at edge E3 is decided by edge E3+6, and its L2 request is sampled by edge E3+8.
+Prefetch. Each demand request updates the stride-table entry of its wave (16 entries, 33-bit ``last``,
+16-bit signed ``stride``) and makes it the most recent. With ``A`` the request's line, an absent wave takes
+the lowest-numbered invalid entry, else the least recently used one, with ``last = A``, ``stride = 0`` and
+confidence 0, and ``A == last`` changes nothing else. Otherwise ``delta = A - last`` (33-bit wrap). A
+``delta`` outside -32,768 to 32,767 sets ``stride`` and the confidence to 0, so it never prefetches. Else,
+if ``delta == stride`` the confidence rises by one (at most 3), else ``stride = delta`` and the confidence
+is 0. In each of these cases ``last = A``. After such a change, if the confidence is at least
+``THRESHOLD``, ``stride`` is not 0 and ``PREFETCH_ENABLE`` is 1, the line ``A + stride * (DISTANCE + 1)``
+(33-bit wrap) is offered to the 4-entry candidate buffer. The buffer discards it if it is full or already
+holds it, counting the prefetch in flight, which stays at the head until its decision. Candidates are
+looked up in order, one prefetch at a time, in tag cycles that no demand wants, and only with a free miss
+buffer and a credit. A candidate offered by a request that leaves the compare stage at edge E3 reaches the
+candidate buffer at edge E3+6. With the tag macros idle and nothing ahead of it, it enters the lookup at
+E3+7 and is decided at E3+9, and L2 samples its request at E3+11.
+
 At its decision a prefetch takes the first of these outcomes: present or pending (drop, count
-``PREFETCH_DROP_PRESENT``), victim among ways not pending (invalid first, else highest RRPV, lowest
-number, before any aging) is pinned or there is none (drop, count
-``PREFETCH_DROP_PINNED``), line in the filter with ``FILTER_ENABLE`` = 1 (drop, count
-``PREFETCH_DROP_FILTERED``), no free miss buffer or credit (back to the head of the candidate buffer, or
-discarded if it is full, not counted), otherwise commit (RRPV 3, mark set, no aging, L2 request with
-``l2_req_prefetch`` = 1, count ``PREFETCH_ISSUED``). A dropped prefetch changes no RRPV.
+``PREFETCH_DROP_PRESENT``), victim among ways not pending (invalid first, else highest RRPV, lowest number,
+before any aging) is pinned or there is none (drop, count ``PREFETCH_DROP_PINNED``), line in the filter with
+``FILTER_ENABLE`` = 1 (drop, count ``PREFETCH_DROP_FILTERED``), no free miss buffer or credit (kept at the
+head of the candidate buffer for a later lookup, not counted), otherwise commit (RRPV 3, mark set, no aging,
+L2 request with ``l2_req_prefetch`` = 1, count ``PREFETCH_ISSUED``). A dropped prefetch changes no RRPV.
 
-Filter. While ``FILTER_ENABLE`` is 1, a line evicted with its prefetched-unused mark set enters the
-32-entry filter as the most recent entry (replacing the least recent when full, or refreshing an entry
-that already holds it). A prefetch that matches an entry is dropped and refreshes it. A demand miss that
-matches an entry removes it. While ``FILTER_ENABLE`` is 0 the filter is neither used nor changed.
+Filter. While ``FILTER_ENABLE`` is 1, a line evicted with its prefetched-unused mark set enters the 32-entry
+filter as the most recent entry, and the least recent entry is dropped when the filter is full. A prefetch
+that matches an entry is dropped and makes the entry the most recent. A demand miss that matches an entry
+removes it. When the same miss also inserts its victim, the victim still enters as the most recent entry, and
+no other entry is dropped. While ``FILTER_ENABLE`` is 0 the filter is neither used nor changed. An inserted
+line is not compared with the table, so a line can be held twice only after ``FILTER_ENABLE`` has been turned
+off and on again. A demand miss then removes every copy.
 
 Configuration changes
 ---------------------
 
-A write to ``CONTROL`` or ``PREFETCH`` takes effect at its write edge W (an ``axi_clk`` edge, also a
-``clk`` edge). Every decision of the core made at a ``clk`` edge after W uses the new value, and every
-decision made at W or earlier uses the old one. A request's stride update is made at the edge at which it
-leaves the compare stage, so that edge decides which ``THRESHOLD``, ``DISTANCE`` and ``PREFETCH_ENABLE`` it
-sees. Clearing ``PREFETCH_ENABLE`` stops new candidates and new lookups, but keeps the candidates already
-in the buffer and lets a prefetch already looked up finish. Setting it again lets those candidates enter.
-Candidates already offered keep the address computed with the old ``DISTANCE``.
+A write to ``CONTROL`` or ``PREFETCH`` takes effect at its write edge W, the ``axi_clk`` edge after its
+accept edge (also a ``clk`` edge). Every decision of the core made at a ``clk`` edge after W uses the new
+value, and every decision made at W or earlier uses the old one. For a request that leaves the compare
+stage at edge E3, the stride table decides at E3+3 whether to form a candidate, with that edge's
+``THRESHOLD`` and ``PREFETCH_ENABLE``, and computes its address at E3+4 with that edge's ``DISTANCE``.
+Clearing ``PREFETCH_ENABLE`` stops new candidates and new lookups, but keeps the candidates already in the
+buffer, lets candidates already past E3+3 reach it, and lets a prefetch already looked up finish. Setting it
+again lets those candidates enter. Candidates already formed keep the address computed with the old
+``DISTANCE``.
 
-A write of 1 to ``CLEAR_COUNTERS`` at write edge W holds the six counters at 0 at ``clk`` edges W+1 and
+A write of 1 to ``CLEAR_COUNTERS`` with write edge W holds the six counters at 0 at ``clk`` edges W+1 and
 W+2. An increment that falls on either of those edges is lost, because the clear wins. An increment at W
-is made and then cleared. A read accepted at W returns the old value, and one accepted at W+2 or later
-sees only increments made after W+2.
+is made and then cleared. A read accepted at the same edge as the clearing write returns the old value,
+and one accepted at W or later sees only increments made after W+2. ``CLEAR_COUNTERS`` and ``INVALIDATE``
+can be written together, and both act.
 
 Invalidate
 ----------
 
-A write of 1 to ``COMMAND.INVALIDATE`` at write edge W sets the invalidate request, so a read of
-``COMMAND`` accepted after W returns ``INVALIDATE_BUSY`` = 1 until the invalidate has completed. The core
-takes the command at edge W+1, unless it is in reset, sweeping or already invalidating, in which case it
-takes it at the first edge after that ends. From the edge at which it takes the command, the core accepts no
-request (``req_ready`` low from that edge) and starts no prefetch. It then serves every request already
-accepted, waits until every outstanding fill has been written, and clears the whole cache in 64 cycles.
-``req_ready`` rises in the cycle after the last set is cleared.
+A write of 1 to ``COMMAND.INVALIDATE`` with write edge W sets the invalidate request at W if
+``INVALIDATE_BUSY`` is 0 in the cycle before W. Otherwise the write is dropped and answered with OKAY. Every
+line present at the dropped write is still cleared, because the sweep of the invalidate already requested or
+running ends after the write, and no line is allocated once that sweep has started. A read of
+``COMMAND`` accepted at W or later returns ``INVALIDATE_BUSY`` = 1 until the invalidate has completed.
+
+The core takes the command at ``clk`` edge W+1 (T), unless it is in reset or sweeping after a reset, in
+which case it takes it at the first edge after the sweep ends. ``req_ready`` is low from just after T, so T
+is the last edge at which a request can be accepted. The core starts no new prefetch lookup after T. A
+prefetch that entered its lookup at T is still decided, and may still be sent to L2. The candidate buffer
+is emptied at T+1, and candidates formed until the invalidate completes are discarded. The core then
+serves every request already accepted and waits until every outstanding fill has been written. Once
+nothing is left in flight, the sweep starts at the next edge and clears sets 0 to 63 at the 64 edges after
+it, one set per edge. At the edge of the last set ``req_ready`` and ``STATUS.READY`` rise and
+``INVALIDATE_BUSY`` falls, so a request can be accepted at the edge after it.
 
 After the invalidate every line is invalid, every RRPV is 3, no line is marked, the filter and the
-candidate buffer are empty. The stride table, ``PSEL``, the bimodal counter and the counters are kept.
-``INVALIDATE_BUSY`` falls at the same time as ``req_ready`` rises.
+candidate buffer are empty. RRPVs, marks and the filter are cleared at the first edge of the sweep. The
+stride table, ``PSEL``, the bimodal counter and the counters are kept.
 
 Resets
 ------
@@ -534,20 +569,27 @@ Core reset (``rst_n``, ``clk`` edges):
   ``l2_req_prefetch`` = 0. Credits are 8, every miss buffer is free, every RRPV is 3, no line is marked,
   the filter, the stride table and the candidate buffer are empty, ``PSEL`` is 511 and the bimodal counter
   is 0. The counters read 0.
-* An invalidate in progress is abandoned. An invalidate request still set in the AXI domain is taken
-  after the reset sweep, so an invalidate taken just before the reset may run again after it.
+* An invalidate in progress is abandoned. An invalidate request still set in the AXI domain is taken at
+  R+66, the first edge after the reset sweep, so an invalidate taken just before the reset may run again
+  after it. ``req_ready`` is high in the cycle before R+66, so a request accepted at R+66 is served before
+  that invalidate's sweep.
 * The AXI domain is unaffected, and ``CONTROL`` and ``PREFETCH`` keep their values.
 
 AXI reset (``axi_rst_n``, ``axi_clk`` edges):
 
-* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from just after edge A+1. Transfers
-  accepted at A or A+1 are lost with the rest of the state. A write made at A or A+1 is undone at A+2, and
-  its response is not given. A response already valid before A+2 can still complete at A+2.
+* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from just after edge A+1, so A+1 is
+  the last edge at which a transfer can be accepted.
 * At edges A+2 to R+1 the AXI domain takes its reset values. ``CONTROL`` and ``PREFETCH`` hold their
-  defaults, which the core uses from the first ``clk`` edge after A+2.
+  defaults, which the core uses from the first ``clk`` edge after A+2. Every configuration write made
+  before A+2 is therefore undone.
+* A response that is valid in the cycle before A+2 can still complete at A+2. This includes the response
+  of a transfer accepted at A, whose write takes effect at A+1. A transfer accepted at A+1, and every
+  response not completed by A+2, is lost. A command written at A+1 still clears the counters, and still
+  invalidates unless the core is in reset or in its reset sweep at that time.
 * The invalidate request is cleared. An invalidate that the core has already taken completes.
 * The cache keeps running. Requests, texels, fills and counters are not affected.
-* The first transfer after the reset can be accepted at edge R+2 and sees the reset values.
+* The readys can rise at R+2 at the earliest, so the first transfer after the reset is accepted at R+3 at
+  the earliest and sees the reset values.
 
 When both resets are asserted, each domain behaves as it does alone.
 
@@ -613,9 +655,10 @@ resource. "Order is free" marks the few cases whose outcome depends on timing in
      - The first waiting request is sampled 7 edges after the capture of the later beat, if nothing else
        contends.
    * - A prefetch against a demand miss for the last miss buffer or credit
-     - The one that reaches its decision first takes it. A prefetch never waits: if it finds none, it goes
-       back to the candidate buffer. A demand miss that finds none holds until a fill frees a miss buffer
-       or L2 returns a credit, including when an earlier prefetch took the last one.
+     - The one that reaches its decision first takes it. A prefetch never holds the pipeline. If it finds
+       none, it stays at the head of the candidate buffer for a later lookup. A demand miss that finds none
+       holds until a fill frees a miss buffer or L2 returns a credit, including when an earlier prefetch
+       took the last one.
    * - A returned credit and a request in the same cycle
      - Both are counted. The credit can be used at the second edge after its capture.
    * - A prefetch's tag write still waiting when its fill completes
@@ -631,23 +674,22 @@ resource. "Order is free" marks the few cases whose outcome depends on timing in
      - The texel stream and the L2 link go on unchanged. Configuration returns to its defaults from the
        first ``clk`` edge after A+2. Open AXI transfers are lost.
    * - First access after the AXI reset
-     - Accepted at R+2 at the earliest. ``CONTROL`` reads ``0x3`` and ``PREFETCH`` ``0x2``.
+     - Accepted at R+3 at the earliest. ``CONTROL`` reads ``0x3`` and ``PREFETCH`` ``0x2``.
    * - Invalidate in mid-traffic
      - Every request accepted up to the edge at which the command is taken is served with correct data.
        None is accepted until the sweep ends. The first request after it misses.
    * - A write to ``CONTROL`` or ``PREFETCH`` in mid-traffic
      - Decisions at ``clk`` edges after the write edge use the new value.
-   * - A ``COMMAND.INVALIDATE`` write while the request is still set
-     - Merged into that invalidate, whose sweep starts after this write. ``INVALIDATE_BUSY`` stays 1.
-   * - A ``COMMAND.INVALIDATE`` write while the core is invalidating and the request is clear
-     - A second full invalidate follows the first. ``INVALIDATE_BUSY`` stays 1 until it completes.
+   * - A ``COMMAND.INVALIDATE`` write while ``INVALIDATE_BUSY`` is 1
+     - Dropped, with OKAY. The invalidate already requested or running clears every line present at the
+       write. ``INVALIDATE_BUSY`` stays 1 until that invalidate completes.
    * - A ``COMMAND.INVALIDATE`` write during a core reset
-     - Taken after the reset sweep.
+     - Taken at R+66, the first edge after the reset sweep. A request accepted at R+66 is served first.
    * - AXI reset in the cycle in which the core takes an invalidate
      - Order is free: the invalidate either runs in full or does not run.
    * - ``CLEAR_COUNTERS`` against an event in the same cycle
      - The clear wins. Increments at ``clk`` edges W+1 and W+2 are lost.
-   * - Write and read of one register at the same edge
+   * - Write and read of one register accepted at the same edge
      - The read returns the old value.
    * - Both ``COMMAND`` bits written together
      - Both actions take place.

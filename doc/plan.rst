@@ -135,14 +135,14 @@ The four tag macros take one common address and do one operation per edge. By pr
 
 #. the sweep's write of one set (after reset or during an invalidate);
 #. a demand allocation's tag write, in the cycle after its E3 decision;
-#. a read for a held s1 that has no valid read data;
+#. a read of its own set for a held s1;
 #. a read for the request moving from s0 into s1;
 #. a prefetch's delayed tag write, only when 2, 3 and 4 are not wanted;
 #. a prefetch candidate's lookup, only when 2, 3 and 4 are not wanted and the prefetch entry rule holds.
 
 s1 carries a flag (``rd_ok``) that says its read data are valid in the present cycle. s1 moves to s2 only
-with ``rd_ok`` and s2 free. A held s1 whose data were valid reads its own set again, so that it has data
-in the next cycle, unless a write takes the port. A prefetch never takes a slot that a demand request
+with ``rd_ok`` and s2 free. A held s1 reads its own set again in every cycle in which no write takes the
+port, so that it has valid data in the next cycle. A prefetch never takes a slot that a demand request
 wants, so it never lengthens a hit's latency.
 
 Forwarding corrections
@@ -151,12 +151,15 @@ Forwarding corrections
 A lookup that read its set before a tag write must see that write. Two allocation records serve this.
 ``alloc_q`` holds a demand allocation ``{set, way, tag}`` and is valid in the one cycle of its tag write.
 ``prefetch_write`` holds a committed prefetch and is valid from the cycle after its commit through the
-cycle of its delayed tag write. In every cycle, for each valid record R and each lookup L in s1 (with
-``rd_ok``) and in s2 whose set equals R's set, L sees way R.way as valid with tag R.tag, and its hit bit
-for that way becomes the comparison of its own tag with R.tag. A match on the new tag is therefore a hit
-on the allocated way, and a hit on a way just taken as a victim becomes a miss.
+cycle of its delayed tag write. In every cycle, for each valid record R, the read data of s1 (with
+``rd_ok``) are corrected when s1's set equals R's set. s1 then sees way R.way as valid with tag R.tag, and
+its hit bit for that way becomes the comparison of its own tag with R.tag. A match on the new tag is
+therefore a hit on the allocated way, and a hit on a way just taken as a victim becomes a miss.
 
-The corrected s2 is written back into s2 while it holds, and s2 captures the corrected s1. The rule
+s2 stores the corrected ways, tags and hit vector that it captures from s1. The allocation that s2's own
+decision makes at the capture edge, whose record starts at that edge, is applied to them as well. Only
+the decision in s2 allocates, so no allocation can be made while s2 holds, and the stored values stay
+correct for as long as it holds. This gives the same result as correcting s2 in every cycle. The rule
 follows the progress of the pipeline rather than a count of cycles, so it holds for a held s2 and for a
 prefetch write that waits. At most one prefetch is in s1, in s2 or awaiting its tag write at a time.
 
@@ -168,14 +171,19 @@ In the s2 cycle the block decides for the request in s2:
 * A demand hit sets the way's RRPV to 0, clears its prefetched-unused mark, and enters the queue or
   bypasses it.
 * A demand miss chooses a victim, allocates a miss buffer and a credit, records ``alloc_q`` for the tag
-  write in the next cycle, loads the L2 request register in the next cycle, and enters the queue with the
-  victim way. A miss that cannot allocate holds s2 and retries in every cycle.
-* A prefetch is dropped, returned to the candidate buffer or committed (see Prefetch).
+  write in the next cycle, and enters the queue with the victim way. A miss that cannot allocate holds s2
+  and retries in every cycle.
+* A prefetch is dropped, kept in the candidate buffer for a later lookup, or committed (see Prefetch).
 
 A way is pinned while any valid queue entry or the issue register holds its ``{set, way}``. It is pending
 while a valid miss buffer holds its ``{set, way}``, from allocation until both beats of the fill are
-written. The way of a committed prefetch whose tag write is still waiting also counts as pending for
-victim choice, until that write is done. It does not count as pending for issue.
+written. The way of a committed prefetch whose tag write is still waiting is reserved until that write is
+done. A demand miss never takes a reserved way as its victim and does not age it, because the delayed
+write would later overwrite the demand's tag. A reserved way does not count as pending for issue, so hits
+on it issue once its fill is written.
+
+The hit, miss and prefetch outcomes are registered at E3 and counted by the event counters one edge
+later.
 
 Queue, bypass and issue
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -188,7 +196,7 @@ and issues in order.
   free in the next cycle.
 * The queue head issues when its line is not pending and the banks are free in the next cycle. The head
   and the request in s2 can both move at one edge.
-* A full queue holds s2.
+* A full queue holds s2, even in a cycle in which the head issues, because the full flag is registered.
 * The banks are not free while the south input register holds a valid fill beat, because that beat's
   write takes the banks in the cycle that the read would use.
 
@@ -215,11 +223,13 @@ Fill path
 ---------
 
 A miss takes the lowest-numbered free miss buffer, which records ``{set, way}`` and which beats have been
-written. Its index is the L2 request identifier. The L2 request register is loaded in the cycle after the
-allocation from the allocation record, so ``l2_req_valid`` is high for one cycle per request. The credit
-count starts at 8 after reset, falls by one at each allocation, and rises by one for each credit pulse
-captured by the south input register. A demand or a prefetch allocates only with a free miss buffer and a
-credit.
+written. Its index is the L2 request identifier. At the allocation edge (E3) a request record is loaded,
+and the L2 request register is loaded from it at the next edge, so L2 samples the request at E5 and
+``l2_req_valid`` is high for one cycle per request. The credit count starts at 8 after reset, falls by one
+at each allocation edge, and rises by one for each credit pulse captured by the south input register.
+Because the count falls at the allocation rather than when the request leaves, two allocations at
+consecutive edges never spend the same credit. A demand or a prefetch allocates only with a free miss
+buffer and a credit. ``STATUS.MISS_BUFFERS_BUSY`` is exact at every edge.
 
 A fill beat moves through three edges.
 
@@ -244,8 +254,9 @@ A fill beat moves through three edges.
 
 The miss buffer frees at the F2 edge of its second written beat, and the queue head that waits on that
 line issues at the next edge at the earliest. Beats of one line may arrive in either order and may
-interleave with beats of other lines. While the core is in reset, the south input register is held in
-reset, so fill beats and credits are ignored.
+interleave with beats of other lines. A beat whose identifier names a free miss buffer still blocks the
+banks for one cycle, but it is not written. While the core is in reset, the south input register is held
+in reset, so fill beats and credits are ignored.
 
 Replacement
 -----------
@@ -253,10 +264,11 @@ Replacement
 Each line has a 2-bit re-reference prediction value (RRPV), reset to 3, and a prefetched-unused mark. A
 demand hit sets the RRPV to 0 and clears the mark.
 
-For a demand miss the victim is the lowest-numbered invalid way. If every way is valid, the victim is
-chosen among the ways that are neither pinned nor pending, as the highest RRPV with the lowest number on a
-tie. With no such way the miss holds. The ways of the set that are neither pinned nor pending are then aged
-by ``3 - RRPV(victim)``, saturating at 3, and the victim takes its insertion value.
+For a demand miss the victim is the lowest-numbered invalid way. If every way is valid, the victim is chosen
+among the ways that are neither pinned, pending nor reserved, as the highest RRPV with the lowest number on a
+tie. With no such way the miss holds. Those ways of the set are then aged by ``3 - RRPV(victim)``, saturating
+at 3, and the victim takes its insertion value. A victim that is an invalid way ages the set in the same way,
+so after a sweep, when every RRPV is 3, the step is 0.
 
 Insertion by set dueling:
 
@@ -279,7 +291,8 @@ misses less. Bimodal insertion uses one block-wide 5-bit counter, reset to 0. An
 reads 0 is at RRPV 2, every other one at RRPV 3, and each bimodal insertion then increments it, so every
 32nd bimodal insertion is at 2. ``PSEL`` and the counter change only at a demand miss's allocation.
 
-A prefetch inserts at RRPV 3 and sets the prefetched-unused mark. A dropped prefetch changes no RRPV.
+A prefetch inserts at RRPV 3 and sets the prefetched-unused mark at its commit (E3), before its delayed
+tag write. A dropped prefetch changes no RRPV.
 
 Prefetch
 --------
@@ -288,35 +301,50 @@ Stride table
 ~~~~~~~~~~~~
 
 The controller keeps one entry for each of the 16 most recent waves, ``{wave_id, last, stride,
-confidence}``, replaced least recently used. ``last`` and ``stride`` are 33 bits and arithmetic wraps at
-33 bits. For each demand request that leaves s2 (hit or miss), with wave W and line A:
+confidence}``. ``last`` is 33 bits, ``stride`` is 16 bits signed, and address arithmetic wraps at 33 bits.
+For each demand request that leaves s2 (hit or miss), with wave W and line A:
 
-#. If W has no entry, the LRU entry is replaced with ``last = A``, ``stride = 0``, ``confidence = 0``.
+#. If W has no entry, it takes the lowest-numbered invalid entry, else the least recently used one, with
+   ``last = A``, ``stride = 0``, ``confidence = 0``.
 #. Else if ``A == last``, nothing changes.
-#. Else ``delta = A - last``. If ``delta == stride``, confidence rises by one, saturating at 3.
-   Otherwise ``stride = delta`` and ``confidence = 0``. Then ``last = A``.
+#. Else ``delta = A - last``. If ``delta`` lies outside -32,768 to 32,767, ``stride = 0`` and
+   ``confidence = 0``. Else if ``delta == stride``, confidence rises by one, saturating at 3. Otherwise
+   ``stride = delta`` and ``confidence = 0``. In every case ``last = A``.
 #. After a change in step 3, if ``confidence >= THRESHOLD``, ``stride != 0`` and ``PREFETCH_ENABLE`` is
    1, the candidate ``A + stride * (DISTANCE + 1)`` is offered to the candidate buffer.
 
-The entry becomes the most recent on every request of its wave. The confidence threshold plays the part of
-the access-count threshold in An Efficient Instruction Prefetching Scheme Based on the Page Access
-Information, section 3.
+A stride too large for 16 bits is therefore stored as 0, never matches and never prefetches. The entry
+becomes the most recent on every request of its wave, including one with ``A == last``. The confidence
+threshold plays the part of the access-count threshold in An Efficient Instruction Prefetching Scheme Based
+on the Page Access Information, section 3.
+
+The table is pipelined over five stages behind s2: wave lookup and write of ``last``, subtraction, stride
+compare and trigger, scaling by ``DISTANCE + 1``, and the final addition. A request that leaves s2 at E3
+is looked up in the cycle after E3, its trigger is decided at E3+3 with the ``THRESHOLD`` and
+``PREFETCH_ENABLE`` of that cycle, its offset at E3+4 with that cycle's ``DISTANCE``, and its candidate
+reaches the candidate buffer at E3+6. Each stage writes its result before the next request of the wave
+reads it, so back-to-back requests of one wave see each other's updates.
 
 Candidate buffer and entry rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The candidate buffer holds four line addresses in order. An offered candidate is discarded, and not
-counted, when it equals an entry already there or the buffer is full. The head enters s1 when all of these
-hold:
+counted, when it equals an entry already there or the buffer is full. The head stays in the buffer while
+its prefetch is in flight and is removed when the prefetch is dropped or committed, so the duplicate check
+includes the prefetch in flight. Whether the buffer is full is judged before a removal in the same cycle.
+The head enters s1 from the cycle after it reaches the buffer, when all of these hold:
 
 * the tag port has an idle slot (operation 6 of the tag port);
 * no other prefetch is in s1, in s2 or awaiting its tag write;
 * a miss buffer is free and the credit count is above 0;
 * ``PREFETCH_ENABLE`` is 1;
-* no invalidate is taken or in progress, and no sweep runs.
+* no invalidate is in progress, and no sweep runs.
 
-Candidates stay in the buffer while ``PREFETCH_ENABLE`` is 0. The buffer is emptied when an invalidate is
-taken and takes no candidate until the invalidate completes.
+The invalidate condition reads the registered invalidate flag, so a prefetch can still enter in the cycle
+before the edge at which an invalidate is taken. That prefetch is decided before the sweep starts.
+``PREFETCH_ENABLE`` is checked both when a candidate is formed and when it enters. Candidates stay in the
+buffer while it is 0. The buffer is emptied one edge after an invalidate is taken and is kept empty until
+the invalidate completes, so candidates formed in that time are discarded.
 
 Drop order at E3
 ~~~~~~~~~~~~~~~~
@@ -342,7 +370,7 @@ A prefetch in s2 takes the first outcome that applies.
      - Dropped, ``PREFETCH_DROP_FILTERED`` counts, the filter entry becomes the most recent
    * - 4
      - No free miss buffer or no credit
-     - Returned to the head of the candidate buffer, nothing counted. Discarded if the buffer is full
+     - Kept at the head of the candidate buffer for a later lookup, nothing counted
    * - 5
      - Otherwise
      - Committed: allocation, RRPV 3, mark set, ``l2_req_prefetch`` = 1, ``PREFETCH_ISSUED`` counts,
@@ -359,11 +387,17 @@ Utilization of Data Cache, section 3.3). It is an exact-address table of ``FILTE
 addresses ordered by recency, each with a valid bit, and it is used only while ``FILTER_ENABLE`` is 1.
 
 * When an allocation, demand or prefetch, replaces a valid line whose prefetched-unused mark is set, the
-  line's address ``{old tag, set}`` enters as the most recent entry, in a free entry if there is one, else
-  in place of the least recent one. An address already in the table becomes the most recent instead.
+  line's address ``{old tag, set}`` enters as the most recent entry. The entries before the first free
+  one move back by one place. With no free entry, the least recent entry is dropped.
 * A prefetch that matches an entry is dropped and makes the entry the most recent.
 * A demand miss whose line matches an entry removes that entry at its allocation. When one allocation both
-  removes its own line and inserts its victim, the removal is made first.
+  removes its own line and inserts its victim, the victim enters as the most recent entry and the
+  entries ahead of the removed one move back into its place, so no other entry is dropped.
+
+The inserted address is not compared with the table. While ``FILTER_ENABLE`` stays 1 it cannot already be
+there, because a prefetch of a filtered line is dropped and a demand miss removes its line. An address can
+be held twice only after ``FILTER_ENABLE`` has been turned off and on again. A demand miss then removes
+every copy, and a filtered drop moves the most recent copy to the front.
 
 The filter is exact, so it cannot lock up the way a hashed counter table can. Its contents are kept while
 ``FILTER_ENABLE`` is 0. Reset and the invalidate sweep empty it. ``FILTER_ENTRIES`` may be set between 16
@@ -372,15 +406,20 @@ and 48 after trial synthesis.
 Invalidate
 ----------
 
-A write of 1 to ``COMMAND.INVALIDATE`` sets ``invalidate_request`` in the AXI domain. The core takes the
-command at the next ``clk`` edge at which it sees the request out of reset with no sweep or invalidate in
-progress, raises
-``invalidate_acknowledge``, and lowers it once the request is low. When taken, the core stops accepting
-requests and prefetch entries and empties the candidate buffer. It starts the sweep only when the skid
-buffer, s0, s1, s2, both allocation records, the queue and the issue register are empty and no miss buffer
-is valid. The sweep takes 64 cycles, one set per cycle in all four ways. It clears every valid bit, sets
-every RRPV to 3, clears every prefetched-unused mark and empties the filter. Then the core accepts again.
-The stride table, ``PSEL``, the bimodal counter and the event counters are kept.
+A write of 1 to ``COMMAND.INVALIDATE`` sets ``invalidate_request`` in the AXI domain when ``INVALIDATE_BUSY``
+(request, acknowledge or core invalidate in progress) is 0. A write made while it is 1 is dropped. Nothing is
+lost by this, because the sweep of the invalidate already requested or running ends after the write, and no
+line is allocated once that sweep has started. The request is cleared at the first ``axi_clk`` edge that sees
+``invalidate_acknowledge``.
+
+The core takes the command at the next ``clk`` edge at which it sees the request out of reset with no sweep
+or invalidate in progress, raises ``invalidate_acknowledge``, and lowers it once the request is low. When
+taken, the core stops accepting requests and prefetch entries and, one edge later, empties the candidate
+buffer. It starts the sweep only when the skid buffer, s0, s1, s2, both allocation records, the queue and
+the issue register are empty and no miss buffer is valid. The sweep takes 64 cycles and clears the valid
+bits of one set per cycle in all four ways. At its first edge it also sets every RRPV to 3, clears every
+prefetched-unused mark and empties the filter. Then the core accepts again. The stride table, ``PSEL``,
+the bimodal counter and the event counters are kept.
 
 Clocks, resets and modes
 ------------------------
@@ -399,11 +438,11 @@ flip-flop with an asynchronous reset. The synchronized reset also gates the read
 flip-flops, so no port accepts a transfer at an edge at which the logic behind it is in reset. The clock
 must run while a reset pin is asserted, for at least 3 cycles of its domain.
 
-After the core reset, the block sweeps the tag macros (64 cycles) with ``req_ready`` low. The interface
-document gives the exact edges. L2 is not reset
-with the block, so the compute unit holds ``rst_n`` asserted until L2 has returned every fill and credit
-for the block's earlier requests. A reset of the AXI domain alone returns the configuration to its
-defaults and leaves the cache running.
+After the core reset, the block sweeps the tag macros (64 cycles) with ``req_ready`` low, in the same way as
+an invalidate. ``STATUS.READY`` and ``req_ready`` rise at the same edge. The interface document gives the
+exact edges. L2 is not reset with the block, so the compute unit holds ``rst_n`` asserted until L2 has
+returned every fill and credit for the block's earlier requests. A reset of the AXI domain alone returns the
+configuration to its defaults and leaves the cache running.
 
 .. list-table::
    :header-rows: 1
@@ -619,7 +658,7 @@ name below, all under 40 s together. None of these runs has been made yet.
      - Misses with fills in either beat order, interleaved, with fill beats at every phase of a hit stream,
        all miss buffers and credits in use
    * - ``test=prefetch_drops``
-     - Each drop case and the return to the candidate buffer, checked against the counters
+     - Each drop case and the prefetch kept in the candidate buffer, checked against the counters
    * - ``test=filter``
      - Insertion of lines evicted unused, the drop, recency, removal by a demand miss, the enable
    * - ``test=hazards``
@@ -641,3 +680,14 @@ name below, all under 40 s together. None of these runs has been made yet.
 The hit latency figure is printed only for hits without contention, and sign-off holds it to the
 specification's limit of 8. The throughput figure is the number of texel bytes returned per cycle over the
 workload's steady window.
+
+Model checking
+~~~~~~~~~~~~~~
+
+Two Murphi models under ``model/`` check the tag pipeline and the L2 link at the smallest size at which
+requests collide. The tag pipeline model (``model/tag_pipe.m``) steps the skid buffer, the stages, the
+allocation records, the queue, the miss buffers and the credits one clock edge at a time, with only the
+holds and bypasses given above. The L2 link model (``model/l2_link.m``) checks the request, credit and fill
+messages across a core reset. ``make model`` runs both outside CI. The model document (``doc/model.rst``)
+gives what each model checks and what it leaves out. The tag pipeline model covers the design
+review's rows DR-1, DR-4, DR-5, DR-8, R2-1 and R2-2 together with the testbench runs named there.
