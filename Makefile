@@ -7,7 +7,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/tl1.toml
 
-.PHONY: help ci bench mutants early check-floorplan signoff model
+.PHONY: help ci function bench mutants early check-floorplan check-floorplan-fault signoff model
 
 help:
 	@echo "make ci          the CI run: lock, design, bench, mutants, flow to placement, early sign-off, floorplan check"
@@ -22,6 +22,35 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+# The function checks that CI runs
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/function
+
+# CI
+ci:
+	scripts/ci.sh
+
+# Constraints and taps on the placed database
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_OUT) --out build/signoff/early
+
+# Floorplan and scan targets on the placed database
+CHECK_FLOORPLAN = CHECK_DB=$(1) CHECK_SETTINGS=$(2) CHECK_SYNTH=$(SYNTH_OUT) \
+  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: place
+	$(call CHECK_FLOORPLAN,$(PLACE_OUT),flow/config.mk)
+
+# The same check on a database with a turned bank and a moved pin, and settings with a higher routing layer
+check-floorplan-fault: place
+	openroad -no_init -no_splash -exit tests/cases/floorplan_fault.tcl
+	! $(call CHECK_FLOORPLAN,build/ci/floorplan_fault.odb,tests/cases/floorplan_fault_settings.mk) \
+	  > build/ci/floorplan_fault.txt
+	grep -q "bank 3 has orientation" build/ci/floorplan_fault.txt
+	grep -q "pin tex_valid is on side" build/ci/floorplan_fault.txt
+	grep -q "top routing layer is not M7" build/ci/floorplan_fault.txt
+	echo "check-floorplan failed on the bad input as it should"
 
 include flow/flow.mk
 include model/model.mk

@@ -165,7 +165,7 @@ module tl1_csr (
   end
 
   // Invalidate request
-  // Drop a command while one is requested or running, because that invalidate has not yet cleared the lines.
+  // Drop a command while another is requested or running, since that one still clears every line present now.
   assign invalidate_busy = invalidate_request | invalidate_acknowledge | invalidate_active;
   assign invalidate_start = command_write & write_low_field[0] & ~invalidate_busy;
 
