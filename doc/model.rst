@@ -1,8 +1,8 @@
 Model checking
 ==============
 
-Two Murphi models check the L2 link and the tag pipeline of the cache before the tag pipeline's
-RTL is written. They are explicit-state models at the smallest sizes at which requests collide on
+Two Murphi models check the L2 link and the tag pipeline of the cache. They were written from the
+specification alongside the tag pipeline's RTL, not ahead of it. They are explicit-state models at the smallest sizes at which requests collide on
 one line, one set, one way, one miss buffer and one credit. You run them with ``make model``, which
 is not part of CI. It needs the Debian package ``rumur``, and it builds each verifier with
 ``gcc -O2 -mcx16`` and runs it on two threads (``MODEL_THREADS``) with a limit of 300 s per run.
