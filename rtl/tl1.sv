@@ -77,7 +77,7 @@ module tl1 #(
   logic [7:0]           read_req_id;
 
   // Tag pipeline to controller
-  logic [5:0]           s1_set;
+  logic [32:0]          s1_line;
   logic                 s2_load;
   logic                 s2_valid;
   logic                 s2_prefetch;
@@ -178,7 +178,7 @@ module tl1 #(
     .read_lane_mask         (read_lane_mask),
     .read_wave_id           (read_wave_id),
     .read_req_id            (read_req_id),
-    .s1_set                 (s1_set),
+    .s1_line                (s1_line),
     .s2_load                (s2_load),
     .s2_valid               (s2_valid),
     .s2_prefetch            (s2_prefetch),
@@ -235,7 +235,7 @@ module tl1 #(
     .prefetch_distance     (prefetch_distance),
     .invalidate_pending    (invalidate_pending),
     .clear_state           (clear_state),
-    .s1_set                (s1_set),
+    .s1_line               (s1_line),
     .s2_load               (s2_load),
     .s2_valid              (s2_valid),
     .s2_prefetch           (s2_prefetch),

@@ -7,8 +7,9 @@ module tl1_filter #(
   input  logic        core_reset,
   input  logic        scan_en,
   input  logic        clear,
+  input  logic [32:0] probe_line,
+  output logic        probe_match,
   input  logic [32:0] lookup_line,
-  output logic        lookup_match,
   input  logic        remove,
   input  logic        refresh,
   input  logic        insert,
@@ -18,6 +19,8 @@ module tl1_filter #(
   logic [ENTRIES-1:0]        entry_valid;
   logic [ENTRIES-1:0][32:0]  entry_line;
   logic [ENTRIES-1:0]        match;
+  logic [ENTRIES-1:0]        probe_hit;
+  logic                      lookup_match;
   logic [ENTRIES-1:0]        up_to_match;
   logic [ENTRIES-1:0]        up_to_free;
   logic [ENTRIES-1:0]        shift;
@@ -39,6 +42,14 @@ module tl1_filter #(
   end
 
   assign lookup_match = |match;
+
+  // Probe for the next decision
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++)
+      probe_hit[i] = entry_valid[i] && (entry_line[i] == probe_line);
+  end
+
+  assign probe_match = |probe_hit;
 
   // Choose the positions that shift toward the back
   // The front insertion shifts every position up to the lowest match, or else up to the lowest invalid entry,

@@ -12,7 +12,7 @@ module tl1_pfctl #(
   input  logic [1:0]       prefetch_distance,
   input  logic             invalidate_pending,
   input  logic             clear_state,
-  input  logic [5:0]       s1_set,
+  input  logic [32:0]      s1_line,
   input  logic             s2_load,
   input  logic             s2_valid,
   input  logic             s2_prefetch,
@@ -79,7 +79,13 @@ module tl1_pfctl #(
   logic [1:0]                  insert_rrpv;
 
   // Filter
-  logic                        filter_match;
+  logic [5:0]                  s1_set;
+  logic                        held_valid;
+  logic [5:0]                  held_set;
+  logic [3:0][1:0]             held_rrpv;
+  logic [3:0]                  held_mark;
+  logic                        filter_probe_match;
+  logic                        s2_filter_match;
   logic                        filter_insert;
   logic [3:0]                  evicted_way;
   logic [26:0]                 evicted_tag;
@@ -94,6 +100,7 @@ module tl1_pfctl #(
   logic                        buffer_pop;
   logic                        in_flight;
 
+  assign s1_set = s1_line[5:0];
   assign s2_set = s2_line[5:0];
 
   // Pick the lowest way of the highest RRPV within a mask
@@ -125,7 +132,7 @@ module tl1_pfctl #(
   // Decide the prefetch drop in order of reason
   assign drop_present = s2_hit != '0;
   assign drop_pinned = !drop_present && (!prefetch_victim_found || prefetch_victim_pinned);
-  assign drop_filtered = !drop_present && !drop_pinned && filter_enable && filter_match;
+  assign drop_filtered = !drop_present && !drop_pinned && filter_enable && s2_filter_match;
   assign prefetch_drop = drop_present || drop_pinned || drop_filtered;
 
   // Choose the insertion value
@@ -170,23 +177,44 @@ module tl1_pfctl #(
 
   assign row_write = demand_hit || demand_miss || prefetch_commit;
 
+  // Hold the updated row for one cycle
+  // Write the row into the arrays a cycle after the decision, so that the decision does not drive the
+  // enables of all 64 rows. The read below takes the held row while it is not yet written.
+  always_ff @(posedge clk) begin
+    if (core_reset || clear_state)
+      held_valid <= 1'b0;
+    else
+      held_valid <= row_write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_write) begin
+      held_set <= s2_set;
+      held_rrpv <= row_rrpv_next;
+      held_mark <= row_mark_next;
+    end
+  end
+
   // Write the row back
   always_ff @(posedge clk) begin
     if (core_reset || clear_state) begin
       rrpv <= {(Sets*4){2'd3}};
       unused_mark <= '0;
-    end else if (row_write) begin
-      rrpv[s2_set] <= row_rrpv_next;
-      unused_mark[s2_set] <= row_mark_next;
+    end else if (held_valid) begin
+      rrpv[held_set] <= held_rrpv;
+      unused_mark[held_set] <= held_mark;
     end
   end
 
-  // Read the row for s2, taking this cycle's write to the same set
+  // Read the row for s2, taking this cycle's update and the held row of the same set
   always_ff @(posedge clk) begin
     if (s2_load) begin
       if (row_write && s2_set == s1_set) begin
         row_rrpv <= row_rrpv_next;
         row_mark <= row_mark_next;
+      end else if (held_valid && held_set == s1_set) begin
+        row_rrpv <= held_rrpv;
+        row_mark <= held_mark;
       end else begin
         row_rrpv <= rrpv[s1_set];
         row_mark <= unused_mark[s1_set];
@@ -209,6 +237,14 @@ module tl1_pfctl #(
     end
   end
 
+  // Probe the filter a cycle ahead
+  // Look up the line in s1 and register the result, so that the drop decision at E3 has no 32-entry compare in it.
+  // A change that the request ahead makes at the same edge is not seen, as the specification states.
+  always_ff @(posedge clk) begin
+    if (s2_load)
+      s2_filter_match <= filter_probe_match;
+  end
+
   // Record evictions of unused prefetched lines
   assign evicted_way = demand_miss ? demand_victim : prefetch_victim;
   assign filter_insert = filter_enable && (demand_miss || prefetch_commit) && ((evicted_way & s2_tag_valid & row_mark) != '0);
@@ -227,8 +263,9 @@ module tl1_pfctl #(
     .core_reset   (core_reset),
     .scan_en      (scan_en),
     .clear        (clear_state),
+    .probe_line   (s1_line),
+    .probe_match  (filter_probe_match),
     .lookup_line  (s2_line),
-    .lookup_match (filter_match),
     .remove       (demand_miss && filter_enable),
     .refresh      (s2_valid && s2_prefetch && drop_filtered),
     .insert       (filter_insert),

@@ -34,7 +34,7 @@ module tl1_tag_pipe (
   output logic [7:0]       read_req_id,
 
   // Prefetch and insertion controller
-  output logic [5:0]       s1_set,
+  output logic [32:0]      s1_line,
   output logic             s2_load,
   output logic             s2_valid,
   output logic             s2_prefetch,
@@ -145,6 +145,7 @@ module tl1_tag_pipe (
   request_t        s2_request;
   logic            s2_clk;
   logic [26:0]     s2_tag;
+  logic [5:0]      s1_set;
   logic [5:0]      s2_set;
   logic            s2_demand;
   logic            s2_hit_any;
@@ -368,6 +369,7 @@ module tl1_tag_pipe (
   // Lookup stage (s1)
 
   assign s1_load = s0_move || prefetch_enter;
+  assign s1_line = s1_request.line;
   assign s1_set = s1_request.line[5:0];
   assign s1_tag = s1_request.line[32:6];
 
