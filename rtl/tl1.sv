@@ -1,7 +1,7 @@
 // Texture L1 cache
 
 module tl1 #(
-  parameter int FILTER_ENTRIES = 32
+  parameter int FILTER_ENTRIES = 48
 ) (
   input  logic          clk,
   input  logic          axi_clk,
