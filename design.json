@@ -17,62 +17,37 @@
   ],
   "inc": [],
   "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.889,
-      "target_ns": 0.889
-    },
-    {
-      "port": "axi_clk",
-      "period_ns": 1.778,
-      "target_ns": 1.778
-    }
+    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
+    {"port": "axi_clk", "period_ns": 1.778, "target_ns": 1.778}
   ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "axi_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "tl1_tb",
-    "files": [
-      "tb/tl1_tb.sv"
-    ],
+    "files": ["tb/tl1_ref_model.sv", "tb/tl1_l2_model.sv", "tb/tl1_axi_master.sv", "tb/tl1_tb.sv"],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=latency"
+      "+test=latency",
+      "+test=workload",
+      "+test=misses",
+      "+test=prefetch_drops",
+      "+test=filter",
+      "+test=hazards",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=invalidate",
+      "+test=registers",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/tl1_ref_model.sv",
-  "macros": [
-    "fakeram_256x64",
-    "fakeram7_64x28"
-  ],
+  "macros": ["fakeram_256x64", "fakeram7_64x28"],
   "platform": "asap7",
-  "flow": {
-    "config": "flow/config.mk",
-    "sdc": [
-      "constraints/tl1_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": null,
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": [
-      "Dynamic Prefetch Filtering Schemes to enhance Utilization of Data Cache"
-    ]
-  }
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tl1_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Dynamic Prefetch Filtering Schemes to enhance Utilization of Data Cache"]}
 }
