@@ -32,3 +32,21 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chains stitched after synthesis"
+
+# Scan ports in functional mode, where scan_en holds them out of every path
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.444]
+
+# Shift mode, at 5 ns from the tester
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]

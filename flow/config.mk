@@ -1,0 +1,92 @@
+# Flow settings for tl1
+
+# Design and kit
+export DESIGN := tl1
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+export THREADS := 8
+BUILD_DIR ?= build/tl1
+export BUILD_DIR
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES
+export SDC_FUNC := constraints/tl1_func.sdc
+export SDC_SHIFT := constraints/tl1_shift.sdc
+
+# Libraries by threshold voltage and corner (SS at 0.63 V and 100 C, FF at 0.77 V and 25 C)
+vt_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+export FLOP_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x28.lib
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export DATA_MACRO := fakeram_256x64
+export TAG_MACRO := fakeram7_64x28
+
+# Synthesis
+export SYNTH_VT := LVT SLVT
+export SYNTH_LIBS := $(foreach vt,$(SYNTH_VT),$(call vt_libs,$(vt),SS))
+export SYNTH_CLOCK_PS := 889
+export SYNTH_DRIVER := BUFx2_ASAP7_75t_L
+export SYNTH_LOAD_FF := 4
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFLQ* DHL* DLL* SDF* ICG*
+export TIE_HIGH := TIEHIx1_ASAP7_75t_L H
+export TIE_LOW := TIELOx1_ASAP7_75t_L L
+export BUFFER := BUFx2_ASAP7_75t_L A Y
+export SLVT_MAX_PCT := 32
+export KEEP_COPIES := *g_copy*copy_address* 32 *g_copy*copy_read* 4 *g_copy*copy_write* 4 *g_copy*copy_beat* 4
+SYNTH_SETTINGS := SYNTH_VT SYNTH_CLOCK_PS SYNTH_DRIVER SYNTH_LOAD_FF DONT_USE TIE_HIGH TIE_LOW BUFFER SLVT_MAX_PCT KEEP_COPIES RTL_FILES
+
+# Floorplan
+export PLACE_VT := LVT SLVT
+export PLACE_LIBS := $(foreach vt,$(PLACE_VT),$(call vt_libs,$(vt),SS))
+export FAST_LIBS := $(foreach vt,$(PLACE_VT),$(call vt_libs,$(vt),FF))
+export STD_LEFS := $(foreach vt,$(PLACE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef)
+export SITE := asap7sc7p5t
+export CORE_UTILIZATION := 48
+export ASPECT_RATIO := 1.6
+export CORE_MARGIN := 2.16
+export PAIR_CHANNEL := 12
+export MACRO_HALO := 2
+export TAG_INSET := 20
+export ROW_MIN_WIDTH := 14
+export TAP_CELL := TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE := 25
+export PIN_LAYER_HORIZONTAL := M4
+export PIN_LAYER_VERTICAL := M5
+FLOORPLAN_SETTINGS := PLACE_VT CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN PAIR_CHANNEL MACRO_HALO TAG_INSET ROW_MIN_WIDTH TAP_CELL TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
+
+# Scan
+export SCAN_CHAINS_CLK := 15
+export SCAN_CHAINS_AXI := 1
+export SCAN_SKIP := stage_first stage_second
+SCAN_SETTINGS := SCAN_CHAINS_CLK SCAN_CHAINS_AXI SCAN_SKIP
+
+# Placement
+export PLACE_DENSITY := 0.62
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M7
+PLACE_SETTINGS := PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLVT_MAX_PCT DONT_USE $(SCAN_SETTINGS)
+
+# Clock tree
+export CLOCK_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+export CLOCK_BUFFERS := BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CLOCK_WIRE_LAYER := M5
+export HOLD_MARGIN_PS := 15
+export MAX_DISPLACEMENT := 60
+export SETUP_MARGIN_PS := 0
+export HOLD_BUFFERS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+CTS_SETTINGS := SLVT_MAX_PCT DONT_USE MAX_DISPLACEMENT CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_WIRE_LAYER HOLD_MARGIN_PS SETUP_MARGIN_PS HOLD_BUFFERS FAST_LIBS
+
+# Routing
+export MIN_CLOCK_LAYER := M4
+export ROUTING_ADJUSTMENT := 0.25
+export FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+ROUTE_SETTINGS := MAX_DISPLACEMENT MIN_CLOCK_LAYER ROUTING_ADJUSTMENT FILL_CELLS
+
+# Final views
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+export STD_GDS := $(foreach vt,$(PLACE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+FINAL_SETTINGS := RCX_RULES STD_GDS

@@ -1,0 +1,183 @@
+# Floorplan of tl1
+
+source flow/common.tcl
+source flow/scan.tcl
+set out $::env(BUILD_DIR)/floorplan
+file mkdir $out
+
+# Read the netlist and constraints
+read_views
+read_verilog $::env(BUILD_DIR)/synth/tl1_synth.v
+link_design $::env(DESIGN)
+read_constraints $::env(SDC_FUNC)
+check_constraints $out/check_setup.txt
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Size the core from the synthesized area at the starting utilization
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite $::env(SITE)] ne "NULL"} {
+    set site [$lib findSite $::env(SITE)]
+  }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set core_height [expr {ceil(sqrt($core_area / $::env(ASPECT_RATIO)) / $row_height) * $row_height}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set margin $::env(CORE_MARGIN)
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+# Create the core, rows and tracks
+initialize_floorplan -site $::env(SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Find the macros by master and number them from their instance names
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $::env(DATA_MACRO) && [regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+    set bank($index) $inst
+  } elseif {$master eq $::env(TAG_MACRO) && [regexp {g_tag\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+    set tag($index) $inst
+  }
+}
+if {[array size bank] != 16 || [array size tag] != 4} {
+  error "expected 16 data and 4 tag macros, found [array size bank] and [array size tag]"
+}
+set bank_width [expr {[[$bank(0) getMaster] getWidth] / double($dbu)}]
+set bank_height [expr {[[$bank(0) getMaster] getHeight] / double($dbu)}]
+set tag_width [expr {[[$tag(0) getMaster] getWidth] / double($dbu)}]
+set tag_height [expr {[[$tag(0) getMaster] getHeight] / double($dbu)}]
+
+# Snap a coordinate in microns down to the placement grid
+proc snap {value pitch} {
+  return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
+# Place the data banks as four column pairs, flush with the north and south core edges and the east end.
+# Each pair faces a pin channel, and the south row is mirrored so that every read port faces the central band.
+set core_left $margin
+set core_bottom $margin
+set core_right [expr {$margin + $core_width}]
+set core_top [expr {$margin + $core_height}]
+set channel $::env(PAIR_CHANNEL)
+set halo $::env(MACRO_HALO)
+set pair_width [expr {2 * $bank_width + $channel}]
+set pair_pitch [expr {$pair_width + 2 * $halo}]
+set array_left [snap [expr {$core_right - 4 * $pair_pitch + $halo}] $site_width]
+set north_y [snap [expr {$core_top - $bank_height}] $row_height]
+set south_y $core_bottom
+for {set pair 0} {$pair < 4} {incr pair} {
+  set left_x [snap [expr {$array_left + $pair * $pair_pitch}] $site_width]
+  set right_x [snap [expr {$left_x + $bank_width + $channel}] $site_width]
+  set channel_left($pair) [expr {$left_x + $bank_width}]
+  set channel_right($pair) $right_x
+  place_macro -macro_name [$bank([expr {2 * $pair}]) getName] -location [list $left_x $north_y] -orientation MY
+  place_macro -macro_name [$bank([expr {2 * $pair + 1}]) getName] -location [list $right_x $north_y] -orientation R0
+  place_macro -macro_name [$bank([expr {2 * $pair + 8}]) getName] -location [list $left_x $south_y] -orientation R180
+  place_macro -macro_name [$bank([expr {2 * $pair + 9}]) getName] -location [list $right_x $south_y] -orientation MX
+}
+set band_bottom [expr {$south_y + $bank_height}]
+set band_top $north_y
+set band_middle [expr {($band_bottom + $band_top) / 2}]
+puts [format "floorplan: bank array from x %.2f, band %.2f to %.2f um" $array_left $band_bottom $band_top]
+
+# Stack the tag macros in the west region, centred on the band, with their pins facing east into it
+set tag_x [snap [expr {$core_left + $::env(TAG_INSET)}] $site_width]
+set tag_pitch [expr {$tag_height + 2 * $halo}]
+set tag_y0 [expr {$band_middle - 2 * $tag_pitch + $halo}]
+if {$tag_x + $tag_width + $halo > $array_left - $halo || 4 * $tag_pitch > $band_top - $band_bottom} {
+  error "the tag column does not fit west of the bank array within the band"
+}
+for {set way 0} {$way < 4} {incr way} {
+  set y [snap [expr {$tag_y0 + (3 - $way) * $tag_pitch}] $row_height]
+  place_macro -macro_name [$tag($way) getName] -location [list $tag_x $y] -orientation MY
+}
+check_macros
+
+# Insert taps, cutting the rows under the macros and their halos.
+# Rows left in the pin channels are too short for a tap, so they are removed with the rest under 14 um.
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $halo -halo_width_y $halo -row_min_width $::env(ROW_MIN_WIDTH)
+
+# Place the pins by edge, in bus order
+proc bus {name} {
+  set pins {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set pin [$bterm getName]
+    if {$pin eq $name} {
+      lappend pins [list 0 $pin]
+    } elseif {[regexp {^(.*)\[(\d+)\]$} $pin -> base index] && $base eq $name} {
+      lappend pins [list $index $pin]
+    }
+  }
+  return [lmap pin [lsort -integer -index 0 $pins] {lindex $pin 1}]
+}
+set west_region_right [expr {$array_left - $halo}]
+set west_pins {}
+foreach name {req_valid req_ready req_line_addr req_word_sel req_lane_mask req_wave_id req_id} {
+  lappend west_pins {*}[bus $name]
+}
+set_io_pin_constraint -pin_names $west_pins -region left:* -group -order
+set east_pins {}
+foreach name {tex_valid tex_lane_mask tex_wave_id tex_req_id tex_data} {
+  lappend east_pins {*}[bus $name]
+}
+set_io_pin_constraint -pin_names $east_pins -region right:$band_bottom-$band_top -group -order
+for {set pair 0} {$pair < 4} {incr pair} {
+  set slice [lrange [bus l2_fill_data] [expr {128 * $pair}] [expr {128 * $pair + 127}]]
+  set x0 [expr {$channel_left($pair) - $bank_width}]
+  set x1 [expr {$channel_right($pair) + $bank_width}]
+  set_io_pin_constraint -pin_names $slice -region bottom:$x0-$x1 -group -order
+}
+set south_control {}
+foreach name {l2_req_valid l2_req_line_addr l2_req_id l2_req_prefetch l2_req_credit l2_fill_valid l2_fill_id l2_fill_beat} {
+  lappend south_control {*}[bus $name]
+}
+set_io_pin_constraint -pin_names $south_control -region bottom:$core_left-$west_region_right -group -order
+set north_west {}
+foreach name {s_axi_awvalid s_axi_awready s_axi_awaddr s_axi_wvalid s_axi_wready s_axi_wdata s_axi_wstrb s_axi_bvalid s_axi_bready s_axi_bresp s_axi_arvalid s_axi_arready s_axi_araddr s_axi_rvalid s_axi_rready s_axi_rdata s_axi_rresp axi_rst_n} {
+  lappend north_west {*}[bus $name]
+}
+lappend north_west scan_in[15] scan_out[15]
+set_io_pin_constraint -pin_names $north_west -region top:$core_left-$west_region_right -group -order
+set array_middle [expr {($array_left + $core_right) / 2}]
+set_io_pin_constraint -pin_names {rst_n clk axi_clk} -region top:[expr {$array_middle - 4}]-[expr {$array_middle + 4}] -group -order
+set scan_west {scan_en scan_mode}
+set scan_east {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  if {$chain < 7} {
+    lappend scan_west scan_in[$chain] scan_out[$chain]
+  } else {
+    lappend scan_east scan_in[$chain] scan_out[$chain]
+  }
+}
+set_io_pin_constraint -pin_names $scan_west -region top:$array_left-[expr {$array_middle - 6}] -group -order
+set_io_pin_constraint -pin_names $scan_east -region top:[expr {$array_middle + 6}]-$core_right -group -order
+place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
+
+# Build the power grid and swap in the scan flops
+source flow/pdn.tcl
+swap_scan_flops
+check_supplies
+check_grid floorplan
+
+# Report and write the checkpoint
+report_design_area
+write_stage floorplan

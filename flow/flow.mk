@@ -1,0 +1,74 @@
+# Physical design flow for tl1
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+FLOW_TCL := flow/common.tcl
+SYNTH_OUT := $(BUILD_DIR)/synth/tl1_synth.v
+FLOORPLAN_OUT := $(BUILD_DIR)/floorplan/tl1_floorplan.odb
+PLACE_OUT := $(BUILD_DIR)/place/tl1_place.odb
+CTS_OUT := $(BUILD_DIR)/cts/tl1_cts.odb
+ROUTE_OUT := $(BUILD_DIR)/route/tl1_route.odb
+FINAL_OUT := $(BUILD_DIR)/final/tl1_final.odb
+
+.PHONY: synth floorplan place cts route final flow-clean FORCE
+
+synth: $(SYNTH_OUT)
+floorplan: $(FLOORPLAN_OUT)
+place: $(PLACE_OUT)
+cts: $(CTS_OUT)
+route: $(ROUTE_OUT)
+final: $(FINAL_OUT)
+
+# Rewrite a stage's stamp only when the content of its inputs or the values of its settings change.
+# Make then compares the stamp's date, so a stage reruns on a real change and never on a touch.
+define stamp
+mkdir -p $(dir $(1))
+{ sha256sum $(2); printf '%s\n' $(foreach setting,$(3),'$(setting)=$($(setting))'); } >$(1).new
+if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+$(BUILD_DIR)/synth/inputs.sha256: FORCE
+	@$(call stamp,$@,$(RTL_FILES) flow/synth.tcl,SYNTH_LIBS MACRO_LIBS FLOP_LIB $(SYNTH_SETTINGS))
+
+$(BUILD_DIR)/floorplan/inputs.sha256: FORCE
+	@$(call stamp,$@,$(SYNTH_OUT) $(FLOW_TCL) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(SDC_FUNC),PLACE_LIBS MACRO_LIBS TECH_LEF STD_LEFS MACRO_LEFS $(FLOORPLAN_SETTINGS))
+
+$(BUILD_DIR)/place/inputs.sha256: FORCE
+	@$(call stamp,$@,$(FLOORPLAN_OUT) $(FLOW_TCL) flow/place.tcl flow/scan.tcl $(SDC_FUNC),$(PLACE_SETTINGS))
+
+$(BUILD_DIR)/cts/inputs.sha256: FORCE
+	@$(call stamp,$@,$(PLACE_OUT) $(FLOW_TCL) flow/cts.tcl $(SDC_FUNC),$(CTS_SETTINGS))
+
+$(BUILD_DIR)/route/inputs.sha256: FORCE
+	@$(call stamp,$@,$(CTS_OUT) $(FLOW_TCL) flow/route.tcl $(SDC_FUNC),$(ROUTE_SETTINGS))
+
+$(BUILD_DIR)/final/inputs.sha256: FORCE
+	@$(call stamp,$@,$(ROUTE_OUT) $(FLOW_TCL) flow/final.tcl $(SDC_FUNC),$(FINAL_SETTINGS))
+
+# Stages
+$(SYNTH_OUT): $(BUILD_DIR)/synth/inputs.sha256
+	@echo "synth: $(words $(RTL_FILES)) RTL files into $@"
+	TMPDIR=/tmp yosys -q -l $(BUILD_DIR)/synth/synth.log -c flow/synth.tcl
+
+$(FLOORPLAN_OUT): $(SYNTH_OUT) $(BUILD_DIR)/floorplan/inputs.sha256
+	$(OPENROAD) -log $(BUILD_DIR)/floorplan/floorplan.log flow/floorplan.tcl
+
+$(PLACE_OUT): $(FLOORPLAN_OUT) $(BUILD_DIR)/place/inputs.sha256
+	$(OPENROAD) -log $(BUILD_DIR)/place/place.log flow/place.tcl
+
+$(CTS_OUT): $(PLACE_OUT) $(BUILD_DIR)/cts/inputs.sha256
+	$(OPENROAD) -log $(BUILD_DIR)/cts/cts.log flow/cts.tcl
+
+$(ROUTE_OUT): $(CTS_OUT) $(BUILD_DIR)/route/inputs.sha256
+	$(OPENROAD) -log $(BUILD_DIR)/route/route.log flow/route.tcl
+
+$(FINAL_OUT): $(ROUTE_OUT) $(BUILD_DIR)/final/inputs.sha256
+	$(OPENROAD) -log $(BUILD_DIR)/final/final.log flow/final.tcl
+
+flow-clean:
+	rm -rf $(BUILD_DIR)

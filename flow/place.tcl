@@ -1,0 +1,49 @@
+# Placement of tl1
+
+source flow/common.tcl
+source flow/scan.tcl
+set out $::env(BUILD_DIR)/place
+file mkdir $out
+
+# Read the floorplan and constraints
+open_stage floorplan
+read_constraints $::env(SDC_FUNC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach pattern $::env(DONT_USE) {
+  set_dont_use [get_lib_cells -quiet */$pattern]
+}
+
+# Buffer the ports before placement, which then places the buffers beside their pins.
+# buffer_ports skips inputs under case analysis, so scan_en and scan_mode get theirs by hand.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+foreach port {scan_en scan_mode} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
+# Place globally, driven by timing
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Stitch the chains along the placed flops, then check that the scan ports are timed
+stitch_scan_chains
+check_constraints $out/check_setup.txt
+
+# Repair slew, capacitance and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+check_supplies
+check_grid place
+
+# Report timing, clocks, utilization and threshold voltages
+estimate_parasitics -placement
+report_stage_timing place
+report_to $out/clocks.txt {report_clock_properties}
+report_to $out/area.txt {report_design_area}
+report_to $out/cell_usage.txt {report_cell_usage}
+puts "place: [exec cat $out/area.txt]"
+report_vt_mix place
+write_stage place
