@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# CI run of tl1
+
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+misses=()
+mkdir -p build/ci
+
+record() {
+  local name=$1
+  local status=$2
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: $name passed at $(date +%H:%M:%S)"
+    tail -n 3 "build/ci/$name.log" | sed 's/^/    /'
+  else
+    failed=$((failed + 1))
+    misses+=("$name")
+    echo "ci: $name FAILED at $(date +%H:%M:%S)"
+    tail -n 40 "build/ci/$name.log" | sed 's/^/    /'
+  fi
+}
+
+step() {
+  local name=$1
+  shift
+  echo "ci: $name started at $(date +%H:%M:%S)"
+  "$@" >"build/ci/$name.log" 2>&1
+  record "$name" $?
+}
+
+# Run the function checks beside the flow, since each takes about half the cores
+echo "ci: function started at $(date +%H:%M:%S)"
+make function >build/ci/function.log 2>&1 &
+function_pid=$!
+step place make place
+wait "$function_pid"
+record function $?
+
+step early make early
+step floorplan make check-floorplan
+step floorplan-fault make check-floorplan-fault
+
+echo "ci: misses: ${misses[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,26 @@
+# Deliberately bad floorplan for the floorplan check
+
+read_db build/tl1/place/tl1_place.odb
+set block [ord::get_db_block]
+
+# Turn bank 3 so that its pins face away from its channel
+foreach inst [$block getInsts] {
+  if {[regexp {^g_bank\\?\[3\\?\]\.u_data_bank\.u_macro$} [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R180
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Move tex_valid to the west edge
+set pin [lindex [[$block findBTerm tex_valid] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set width [expr {[$box xMax] - [$box xMin]}]
+set height [expr {[$box yMax] - [$box yMin]}]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer 0 [expr {[[$block getDieArea] yMax] / 2}] $width [expr {[[$block getDieArea] yMax] / 2 + $height}]
+
+file mkdir build/ci
+write_db build/ci/floorplan_fault.odb
+puts "floorplan_fault: wrote build/ci/floorplan_fault.odb"
