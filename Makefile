@@ -25,7 +25,7 @@ mutants:
 
 # The function checks that CI runs
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
 # CI
 ci:
