@@ -40,7 +40,8 @@
       "+test=axi_reset",
       "+test=invalidate",
       "+test=registers",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=stride"
     ]
   },
   "spec": "doc/plan.rst",

@@ -95,6 +95,9 @@ package tl1_ref_pkg;
     int unsigned drop_pinned;
     int unsigned drop_filtered;
 
+    // RRPV of every way at victim choices in full sets, for the tests
+    bit rrpv_seen [SETS][WAYS][4];
+
     // last decision, for the tests
     int last_way;
     int last_victim_rrpv;
@@ -145,6 +148,14 @@ package tl1_ref_pkg;
       drop_present = 0;
       drop_pinned = 0;
       drop_filtered = 0;
+    endfunction
+
+    function int rrpv_seen_count();
+      int count;
+      count = 0;
+      foreach (rrpv_seen[s, w, r])
+        count += rrpv_seen[s][w][r];
+      return count;
     endfunction
 
     function int lookup(line_t line);
@@ -221,6 +232,7 @@ package tl1_ref_pkg;
       int way;
       int victim;
       int age;
+      bit full;
       set = set_of(line);
       way = lookup(line);
 
@@ -235,6 +247,12 @@ package tl1_ref_pkg;
 
       // victim
       misses++;
+      full = 1;
+      for (int w = 0; w < WAYS; w++)
+        full = full && valid[set][w];
+      if (full)
+        for (int w = 0; w < WAYS; w++)
+          rrpv_seen[set][w][rrpv[set][w]] = 1;
       victim = demand_victim(set, pinned, pending);
       if (victim < 0) begin
         $display("BENCH FAIL reference model: demand miss for line %h would hold, the test did not expect it", line);

@@ -291,6 +291,8 @@ module tl1_tb;
   bit          invalidate_armed = 0;
   bit          sweep_seen = 0;
   int          ready_low_run = 0;
+  bit          ready_at [longint];
+  bit          ready_recording = 0;
   int          refused_total = 0;
   bit          valid_at_first_ready = 0;
   line_t       line_of_index [int];
@@ -388,6 +390,8 @@ module tl1_tb;
     end
     if (req_valid && !req_ready)
       refused_total++;
+    if (ready_recording)
+      ready_at[coming] = req_ready;
     if (!req_ready && !core_reset)
       ready_low_run++;
     else if (req_ready)
@@ -1015,6 +1019,34 @@ module tl1_tb;
     wait_idle();
     check_l2("hits");
     check_counters("misses");
+
+    // replacement in every set, each set visited once in 64 requests so that no way is pinned or pending
+    $display("  replacement in every set and way");
+    u_l2.latency_min = 2;
+    u_l2.latency_max = 12;
+    u_l2.beat_gap_max = 3;
+
+    // Static leaders miss in the first 20 rounds and bimodal leaders after them, so PSEL rises and then falls
+    // back, and the other sets insert by both policies.
+    for (int round = 0; round < 64; round++)
+      for (int s = 0; s < 64; s++) begin
+        line_t line;
+        int    pick;
+        pick = $urandom % 8;
+        if ((s % 16 == 0 && round < 20) || (s % 16 == 8 && round >= 20))
+          line = make_line(27'h6F0_0000 + round, s);
+        else if (s % 8 == 0)
+          line = make_line(27'h600_0000 + 27'h1_0000 * (pick % 2) + s, s);
+        else
+          line = make_line(27'h600_0000 + 27'h1_0000 * ((pick < 4) ? pick % 2 : pick - 2) + s, s);
+        send(line, fresh_wave());
+        void'(replay(line, -1));
+      end
+    wait_idle();
+    check_l2("replacement");
+    check_counters("replacement");
+    $display("  replacement: %0d of %0d RRPV values seen in every way of full sets at demand misses",
+             model.rrpv_seen_count(), SETS * WAYS * 4);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1201,6 +1233,7 @@ module tl1_tb;
     expect_l2(target, 1);
     check_l2("credit returned");
     check_counters("prefetch drops");
+    hazard_prefetch_write_slot();
     check_invariants("prefetch drops");
   endtask
 
@@ -1217,9 +1250,10 @@ module tl1_tb;
       serial(make_line(27'h0D8_0000 + w, 8), fresh_wave(), "fill set 8");
 
     // insert one line more than the filter holds, each evicted unused from bimodal leader set 8
+    // Each tag has every high bit set but one, and the zero walks, so that each entry compares bits of both values.
     $display("  inserting %0d evicted prefetches", FILTER_ENTRIES + 1);
     for (int n = 0; n < FILTER_ENTRIES + 1; n++) begin
-      target = make_line(27'h0D0_0000 + n, 8);
+      target = make_line((27'h7FF_FFC0 & ~(27'(1) << (6 + n % 21))) | 27'(n), 8);
       prefetched.push_back(target);
       prefetch_alone(target, PF_ISSUED, "insert");
       evict(target, 27'h0E0_0000 + 32 * n);
@@ -1227,6 +1261,17 @@ module tl1_tb;
         fail($sformatf("filter: the test did not evict prefetched line %h unused", target));
     end
     check_counters("filter insertion");
+
+    // probe every position, most recent first, so that each drop moves the entry at the next position to the front
+    $display("  probing filter positions 0 to %0d", FILTER_ENTRIES - 1);
+    for (int position = 0; position < FILTER_ENTRIES; position++) begin
+      target = prefetched[FILTER_ENTRIES - position];
+      if (model.filter_find(target) != position)
+        fail($sformatf("filter: line %h is at position %0d of the reference model, expected %0d", target,
+                       model.filter_find(target), position));
+      prefetch_alone(target, PF_FILTERED, $sformatf("position %0d", position));
+    end
+    check_counters("filter positions");
 
     // the first one was replaced as least recent, the second one is still there
     $display("  least recent replaced");
@@ -1480,6 +1525,80 @@ module tl1_tb;
       check_l2($sformatf("R2-1 offset %0d", offset));
     end
     check_counters("R2-1");
+  endtask
+
+  // A prefetch's delayed tag write, or its lookup, must not take a cycle in which an allocation writes the tags
+  // The stream ends with demand misses, so their tag writes fall in the first cycles with no read.
+  task automatic hazard_prefetch_write_slot();
+    line_t fillers [$];
+    int    case_index;
+    set_prefetch(0, 0);
+    u_l2.latency_min = 30;
+    u_l2.latency_max = 40;
+    for (int s = 0; s < 8; s++)
+      fillers.push_back(make_line(27'h190_0000 + s, 10 + s));
+    warm(fillers);
+    case_index = 0;
+    for (int lookup_late = 0; lookup_late < 2; lookup_late++)
+      for (int tail = 1; tail <= 3; tail++)
+        for (int offset = 1; offset <= 3; offset++) begin
+          line_t target;
+          line_t first_line;
+          line_t second_line;
+          line_t candidate;
+          line_t missing [$];
+          int    target_set;
+          int    wave;
+          int    used;
+          target_set = 20 + 2 * case_index;
+          $display("  prefetch %s against %0d allocation writes, %0d more hits before them",
+                   lookup_late ? "lookup" : "tag write", tail, offset);
+
+          // the pair's lines, and new lines for the misses at the end of the stream
+          target = make_line(27'h1A4_0000 + case_index, target_set);
+          prepare_pair(target, first_line, second_line);
+          missing.delete();
+          for (int k = 0; k < tail; k++)
+            missing.push_back(make_line(27'h1A6_0000 + 4 * case_index + k, 56 + k));
+
+          // pair, hits, one gap for the lookup unless it must wait for the end of the stream, then the misses
+          wave = pair_wave();
+          send(first_line, wave);
+          send(second_line, wave);
+          used = 0;
+          for (int n = 0; n < 10; n++)
+            send(fillers[used++ % 8], fresh_wave());
+          send(fillers[used++ % 8], fresh_wave(), lookup_late ? 0 : 1);
+          for (int n = 0; n < offset; n++)
+            send(fillers[used++ % 8], fresh_wave());
+          foreach (missing[k])
+            send(missing[k], fresh_wave());
+          wait_idle();
+
+          // replay, with the prefetch decided before or after the misses
+          candidate = replay_pair(first_line, second_line, wave);
+          if (candidate != target)
+            fail("prefetch write slot: the pair does not aim at its target");
+          for (int n = 0; n < used; n++)
+            void'(replay(fillers[n % 8], -1));
+          if (lookup_late)
+            foreach (missing[k])
+              void'(replay(missing[k], -1));
+          if (model.prefetch(target) != PF_ISSUED)
+            fail("prefetch write slot: the reference model does not commit the prefetch");
+          expect_l2(target, 1);
+          if (!lookup_late)
+            foreach (missing[k])
+              void'(replay(missing[k], -1));
+          check_l2($sformatf("prefetch write slot case %0d", case_index));
+
+          // the prefetched line hits with its own data, with no second L2 request
+          if (model.lookup(target) < 0)
+            fail("prefetch write slot: the reference model lost the prefetched line");
+          serial(target, fresh_wave(), "prefetched line");
+          case_index++;
+        end
+    check_counters("prefetch write slot");
   endtask
 
   // DR-3 and DR-5: hit streams with gaps that prefetches fill, and fill beats at every phase
@@ -1877,6 +1996,80 @@ module tl1_tb;
       fail($sformatf("%s: COMMAND reads %h after the invalidate", where, data));
   endtask
 
+  // Read STATUS and compare READY with req_ready in the cycle whose value the read returns
+  // With no request offered the skid buffer is empty, so req_ready is exactly the core's accepting state.
+  task automatic status_against_ready(output logic [31:0] data, input string where);
+    longint sample;
+    reg_read(ADDR_STATUS, data);
+    sample = u_axi.last_read_accept + 2;
+    if (!ready_at.exists(sample))
+      fail($sformatf("%s: no req_ready record for edge %0d", where, sample));
+    else if (data[0] !== ready_at[sample])
+      fail($sformatf("%s: STATUS %h read at edge %0d has READY %0d, but req_ready was %0d in that cycle", where,
+                     data, sample, data[0], ready_at[sample]));
+  endtask
+
+  // STATUS.READY is 0 from the edge an invalidate is taken until its sweep ends
+  task automatic invalidate_status();
+    logic [31:0] data;
+    int          polls;
+    int          draining_reads;
+    int          sweeping_reads;
+    $display("  STATUS while an invalidate waits for its fills and sweeps");
+    set_control(0, 1);
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 8;
+    u_l2.hold_fills = 1;
+    u_l2.hold_credits = 1;
+    for (int n = 0; n < 3; n++)
+      send(make_line(27'h430_0000 + n, 5 + 9 * n), fresh_wave());
+    tick(60);
+    ready_at.delete();
+    ready_recording = 1;
+    status_against_ready(data, "before the invalidate");
+    if (data !== 32'h0000_0351)
+      fail($sformatf("STATUS %h with three fills held, expected 00000351", data));
+
+    // taken at once, then waiting for the three fills
+    invalidate_armed = 1;
+    ready_low_run = 0;
+    reg_write(ADDR_COMMAND, 32'h1);
+    for (int n = 0; n < 3; n++) begin
+      status_against_ready(data, "invalidate waiting for fills");
+      if (data !== 32'h0000_0350)
+        fail($sformatf("STATUS %h while the invalidate waits for three fills, expected 00000350", data));
+    end
+    reg_expect(ADDR_COMMAND, 32'h1, "INVALIDATE_BUSY while waiting for fills");
+
+    // the fills complete, the sweep runs, and READY rises with req_ready
+    u_l2.hold_fills = 0;
+    draining_reads = 0;
+    sweeping_reads = 0;
+    polls = 0;
+    do begin
+      status_against_ready(data, "invalidate draining or sweeping");
+      polls++;
+      if (data[0] === 1'b0 && data[11:8] != 0)
+        draining_reads++;
+      if (data[0] === 1'b0 && data[11:8] == 0)
+        sweeping_reads++;
+      if (data[7:4] != 4'd5)
+        fail($sformatf("STATUS %h during the invalidate, expected 5 credits", data));
+    end while (data[0] !== 1'b1 && polls < 200);
+    if (data !== 32'h0000_0051)
+      fail($sformatf("STATUS %h after the invalidate, expected 00000051", data));
+    reg_expect(ADDR_COMMAND, 32'h0, "INVALIDATE_BUSY after READY rose");
+    $display("  STATUS: %0d reads while fills completed, %0d while sweeping, READY after %0d reads", draining_reads,
+             sweeping_reads, polls);
+    if (sweeping_reads == 0)
+      fail("no STATUS read fell inside the sweep");
+    ready_recording = 0;
+    u_l2.hold_credits = 0;
+    wait_idle();
+    if (invalidate_armed)
+      fail("STATUS: no sweep seen");
+  endtask
+
   task automatic test_invalidate();
     line_t lines [$];
     bit    fetched [line_t];
@@ -1914,6 +2107,8 @@ module tl1_tb;
           fail($sformatf("invalidate: line %h answered after the sweep without an L2 request", line_of_index[index]));
       check_invariants($sformatf("invalidate %0d", round));
     end
+
+    invalidate_status();
 
     // after a quiet invalidate, every line misses
     $display("  quiet invalidate, then every line again");
@@ -2162,6 +2357,92 @@ module tl1_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // stride: large and negative strides in every table entry, waves interleaved
+
+  // entries that prefetched with bit 10 of the stride set, positive and negative
+  bit stride_fired [WAVES][2];
+  int stride_entry_of [int];
+
+  // Train every wave by one request per round, in a new order each round, checking each prefetch request
+  task automatic stride_phase(string name, int threshold, int distance, int rounds, line_t bases [WAVES],
+                              int strides [WAVES]);
+    int order [WAVES];
+    $display("  %s: threshold %0d, distance %0d, %0d rounds", name, threshold, distance, rounds);
+    set_prefetch(threshold, distance);
+    foreach (order[i])
+      order[i] = i;
+    for (int round = 0; round < rounds; round++) begin
+      order.shuffle();
+      foreach (order[i]) begin
+        int    wave;
+        int    entry;
+        line_t line;
+        line_t stride;
+        wave = 40 + order[i];
+        line = bases[order[i]] + 33'(longint'(strides[order[i]]) * round);
+        serial(line, wave, $sformatf("%s wave %0d round %0d", name, wave, round));
+
+        // after the reset the waves take the entries in the order of their first requests
+        if (!stride_entry_of.exists(wave))
+          stride_entry_of[wave] = stride_entry_of.num();
+        entry = stride_entry_of[wave];
+        stride = 33'(signed'(strides[order[i]]));
+        if (last_candidate_valid && stride[10] && round > 0)
+          stride_fired[entry][stride[32]] = 1;
+      end
+    end
+    check_counters(name);
+  endtask
+
+  task automatic test_stride();
+    line_t bases [WAVES];
+    int    strides [WAVES];
+    int    missing;
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 10;
+
+    // small negative strides, whose bits 10 to 15 are all set
+    for (int e = 0; e < WAVES; e++) begin
+      bases[e] = make_line(27'h2C0_0000 + 27'h1_1111 * e, 3 * e + 1);
+      strides[e] = -(3 + 61 * e);
+    end
+    stride_phase("negative strides", 1, 0, 4, bases, strides);
+
+    // large positive strides, two strides ahead
+    for (int e = 0; e < WAVES; e++) begin
+      bases[e] = make_line(27'h3C0_0000 + 27'h0_2222 * e, 5 * e + 2);
+      strides[e] = 32'h7C00 + 37 * e + 1;
+    end
+    stride_phase("large strides", 2, 1, 5, bases, strides);
+
+    // both kinds, four strides ahead, and confidence must reach 3
+    for (int e = 0; e < WAVES; e++) begin
+      bases[e] = make_line(27'h4A0_0000 + 27'h0_3333 * e, 7 * e + 3);
+      strides[e] = (e % 2) ? 1024 + 5 * e + 1 : -(16384 + 97 * e);
+    end
+    stride_phase("mixed strides", 3, 3, 6, bases, strides);
+
+    // strides too large for 16 bits never prefetch
+    for (int e = 0; e < WAVES; e++) begin
+      bases[e] = make_line(27'h5A0_0000 + 27'h0_4444 * e, 11 * e + 4);
+      strides[e] = (e % 3 == 0) ? 32768 + e : (e % 3 == 1) ? -(1025 + 3 * e) : 2047 - e;
+    end
+    stride_phase("strides out of range", 2, 2, 4, bases, strides);
+
+    // every entry fired with a negative and with a large positive stride
+    missing = 0;
+    for (int e = 0; e < WAVES; e++)
+      if (!stride_fired[e][0] || !stride_fired[e][1]) begin
+        fail($sformatf("stride: entry %0d prefetched with bit 10 set: positive %0d, negative %0d", e,
+                       stride_fired[e][0], stride_fired[e][1]));
+        missing++;
+      end
+    $display("  stride: %0d of %0d entries prefetched with positive and negative strides of 1024 lines or more",
+             WAVES - missing, WAVES);
+    check_invariants("stride");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Run
 
   initial begin
@@ -2196,7 +2477,7 @@ module tl1_tb;
 
   initial begin
     wait (start_test);
-    if (!(test_name inside {"latency", "workload", "misses", "prefetch_drops", "filter", "hazards", "core_reset", "axi_reset", "invalidate", "registers", "random"})) begin
+    if (!(test_name inside {"latency", "workload", "misses", "prefetch_drops", "filter", "hazards", "core_reset", "axi_reset", "invalidate", "registers", "random", "stride"})) begin
       fail({"unknown test ", test_name});
       test_done = 1;
     end
@@ -2278,6 +2559,14 @@ module tl1_tb;
     wait (start_test);
     if (test_name == "registers") begin
       test_registers();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (start_test);
+    if (test_name == "stride") begin
+      test_stride();
       test_done = 1;
     end
   end
