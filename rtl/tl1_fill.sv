@@ -148,9 +148,11 @@ module tl1_fill (
     end
   end
 
+  // Write the set and way into the lowest free buffer in every cycle
+  // A free buffer's set and way are read by nothing, so the allocation does not need to enable the write.
   always_ff @(posedge clk) begin
     for (int m = 0; m < 8; m++) begin
-      if (allocate && allocate_select[m]) begin
+      if (allocate_select[m]) begin
         buffer_set[m] <= allocate_line[5:0];
         buffer_way[m] <= allocate_way;
       end
@@ -188,12 +190,11 @@ module tl1_fill (
       record_valid <= allocate;
   end
 
+  // Load the record in every cycle, since it is sent only after an allocation
   always_ff @(posedge clk) begin
-    if (allocate) begin
-      record_line <= allocate_line;
-      record_id <= allocate_index;
-      record_prefetch <= allocate_prefetch;
-    end
+    record_line <= allocate_line;
+    record_id <= allocate_index;
+    record_prefetch <= allocate_prefetch;
   end
 
   // Send the request

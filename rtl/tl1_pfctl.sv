@@ -48,6 +48,9 @@ module tl1_pfctl #(
   // Replacement state, per set
   logic [Sets-1:0][3:0][1:0]   rrpv;
   logic [Sets-1:0][3:0]        unused_mark;
+  logic [3:0][1:0]             loaded_rrpv;
+  logic [3:0]                  loaded_mark;
+  logic                        use_held;
   logic [3:0][1:0]             row_rrpv;
   logic [3:0]                  row_mark;
   logic [3:0][1:0]             row_rrpv_next;
@@ -104,14 +107,16 @@ module tl1_pfctl #(
   assign s2_set = s2_line[5:0];
 
   // Pick the lowest way of the highest RRPV within a mask
+  // Compare the ways in pairs, so that the choice does not wait for a search level by level.
   function automatic logic [3:0] oldest_way(input logic [3:0] mask, input logic [3:0][1:0] value);
-    logic [3:0] at_level;
-    oldest_way = '0;
-    for (int level = 3; level >= 0; level--) begin
-      for (int w = 0; w < 4; w++)
-        at_level[w] = mask[w] && (value[w] == 2'(level));
-      if (oldest_way == '0 && at_level != '0)
-        oldest_way = at_level & ~(at_level - 4'd1);
+    for (int w = 0; w < 4; w++) begin
+      oldest_way[w] = mask[w];
+      for (int u = 0; u < 4; u++) begin
+        if (u < w && mask[u] && value[u] >= value[w])
+          oldest_way[w] = 1'b0;
+        if (u > w && mask[u] && value[u] > value[w])
+          oldest_way[w] = 1'b0;
+      end
     end
   endfunction
 
@@ -136,8 +141,14 @@ module tl1_pfctl #(
   assign prefetch_drop = drop_present || drop_pinned || drop_filtered;
 
   // Choose the insertion value
-  assign leader_static = (s2_set[3:0] == 4'd0);
-  assign leader_bimodal = (s2_set[3:0] == 4'd8);
+  // Decode the leader sets at s2 load
+  always_ff @(posedge clk) begin
+    if (s2_load) begin
+      leader_static <= (s1_set[3:0] == 4'd0);
+      leader_bimodal <= (s1_set[3:0] == 4'd8);
+    end
+  end
+
   assign use_bimodal = leader_bimodal || (!leader_static && selector[9]);
   assign insert_rrpv = (use_bimodal && bimodal_count != 5'd0) ? 2'd3 : 2'd2;
 
@@ -177,9 +188,9 @@ module tl1_pfctl #(
 
   assign row_write = demand_hit || demand_miss || prefetch_commit;
 
-  // Hold the updated row for one cycle
-  // Write the row into the arrays a cycle after the decision, so that the decision does not drive the
-  // enables of all 64 rows. The read below takes the held row while it is not yet written.
+  // Hold the row of the set in s2 for one cycle
+  // The held row is the set's newest state, updated or not. The arrays take it a cycle after the decision,
+  // so that the decision does not drive the enables of all 64 rows, and s2 reads it while it is newer.
   always_ff @(posedge clk) begin
     if (core_reset || clear_state)
       held_valid <= 1'b0;
@@ -188,11 +199,9 @@ module tl1_pfctl #(
   end
 
   always_ff @(posedge clk) begin
-    if (row_write) begin
-      held_set <= s2_set;
-      held_rrpv <= row_rrpv_next;
-      held_mark <= row_mark_next;
-    end
+    held_set <= s2_set;
+    held_rrpv <= row_rrpv_next;
+    held_mark <= row_mark_next;
   end
 
   // Write the row back
@@ -206,21 +215,31 @@ module tl1_pfctl #(
     end
   end
 
-  // Read the row for s2, taking this cycle's update and the held row of the same set
+  // Read the row for s2, taking the held row while the arrays do not have it yet
   always_ff @(posedge clk) begin
     if (s2_load) begin
-      if (row_write && s2_set == s1_set) begin
-        row_rrpv <= row_rrpv_next;
-        row_mark <= row_mark_next;
-      end else if (held_valid && held_set == s1_set) begin
-        row_rrpv <= held_rrpv;
-        row_mark <= held_mark;
+      if (held_valid && held_set == s1_set) begin
+        loaded_rrpv <= held_rrpv;
+        loaded_mark <= held_mark;
       end else begin
-        row_rrpv <= rrpv[s1_set];
-        row_mark <= unused_mark[s1_set];
+        loaded_rrpv <= rrpv[s1_set];
+        loaded_mark <= unused_mark[s1_set];
       end
     end
   end
+
+  // Use the held row while s2 holds the set that was in s2 a cycle earlier
+  // This takes the update made at the edge at which s2 loaded without putting the decision in front of
+  // the row register, and keeps a held s2 on its newest row.
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      use_held <= 1'b0;
+    else
+      use_held <= s2_valid && (!s2_load || s2_set == s1_set);
+  end
+
+  assign row_rrpv = use_held ? held_rrpv : loaded_rrpv;
+  assign row_mark = use_held ? held_mark : loaded_mark;
 
   // Duel the insertion policies
   always_ff @(posedge clk) begin
@@ -238,12 +257,11 @@ module tl1_pfctl #(
   end
 
   // Probe the filter a cycle ahead
-  // Look up the line in s1 and register the result, so that the drop decision at E3 has no 32-entry compare in it.
-  // A change that the request ahead makes at the same edge is not seen, as the specification states.
-  always_ff @(posedge clk) begin
-    if (s2_load)
-      s2_filter_match <= filter_probe_match;
-  end
+  // Look up the line in s1 and register the result, so that the drop decision at E3 has no filter compare in it.
+  // The probe sees every earlier decision except the one made at the edge at which the prefetch enters s2.
+  // It loads in every cycle, because only a prefetch uses it and a prefetch spends one cycle in s2.
+  always_ff @(posedge clk)
+    s2_filter_match <= filter_probe_match;
 
   // Record evictions of unused prefetched lines
   assign evicted_way = demand_miss ? demand_victim : prefetch_victim;

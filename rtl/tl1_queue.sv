@@ -36,18 +36,16 @@ module tl1_queue (
   logic [Depth-1:0][5:0]  entry_wave_id;
   logic [Depth-1:0][7:0]  entry_req_id;
   logic [3:0]             write_pointer;
-  logic [3:0]             read_pointer;
   logic [4:0]             count;
   logic [4:0]             count_next;
   logic [Depth-1:0]       write_select;
   logic [Depth-1:0]       read_select;
 
-  // Decode pointers
+  // Decode the write pointer
+  // The read pointer is kept one-hot, so that the head select starts from flip-flops.
   always_comb begin
-    for (int i = 0; i < Depth; i++) begin
+    for (int i = 0; i < Depth; i++)
       write_select[i] = push && (write_pointer == 4'(i));
-      read_select[i] = (read_pointer == 4'(i));
-    end
   end
 
   // Store entries
@@ -101,7 +99,7 @@ module tl1_queue (
   always_ff @(posedge clk) begin
     if (core_reset) begin
       write_pointer <= 4'd0;
-      read_pointer <= 4'd0;
+      read_select <= Depth'(1);
       count <= 5'd0;
       empty <= 1'b1;
       full <= 1'b0;
@@ -109,7 +107,7 @@ module tl1_queue (
       if (push)
         write_pointer <= write_pointer + 4'd1;
       if (pop)
-        read_pointer <= read_pointer + 4'd1;
+        read_select <= {read_select[Depth-2:0], read_select[Depth-1]};
       count <= count_next;
       if (push && !pop) begin
         empty <= 1'b0;

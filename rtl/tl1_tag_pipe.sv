@@ -494,7 +494,18 @@ module tl1_tag_pipe (
   // Reserve the way of a prefetch whose tag write still waits
   // A demand must not take it as a victim even after its fill has freed the miss buffer, because the delayed
   // write would later overwrite the demand's tag. It stays out of the pending vector, so hits on it still issue.
-  assign s2_reserved = (prefetch_write_valid && prefetch_write_set == s2_set) ? (4'b0001 << prefetch_write_way) : 4'b0000;
+  // The vector is registered for the set that s2 holds in the next cycle, to keep a set compare out of the
+  // decision. A commit finds no waiting write, since only one prefetch is in flight.
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      s2_reserved <= 4'b0000;
+    else if (prefetch_commit)
+      s2_reserved <= (s2_set == s1_set) ? allocate_way_select : 4'b0000;
+    else if (prefetch_write)
+      s2_reserved <= 4'b0000;
+    else if (s1_move)
+      s2_reserved <= (prefetch_write_valid && prefetch_write_set == s1_set) ? (4'b0001 << prefetch_write_way) : 4'b0000;
+  end
 
   // Decide at E3
   assign s2_demand = s2_valid && !s2_prefetch;
