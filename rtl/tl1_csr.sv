@@ -271,7 +271,9 @@ module tl1_csr (
   for (genvar counter = 0; counter < 6; counter++) begin : g_counter
     logic        count_clk;
     logic        count_enable;
-    logic [31:0] count;
+    logic [15:0] count_low;
+    logic [15:0] count_high;
+    logic        low_full;
 
     assign count_enable = event_pulse[counter] | clear_counters | core_reset;
 
@@ -282,14 +284,23 @@ module tl1_csr (
       .gated_clk   (count_clk)
     );
 
+    // Count in two halves
+    // The high half steps on a registered flag that the low half is full, so no 32-bit carry chain
+    // has to settle in one cycle. The flag follows the low half, which moves only on a counted event.
     always_ff @(posedge count_clk) begin
-      if (core_reset | clear_counters)
-        count <= 32'd0;
-      else
-        count <= count + 32'd1;
+      if (core_reset | clear_counters) begin
+        count_low <= 16'd0;
+        count_high <= 16'd0;
+        low_full <= 1'b0;
+      end else begin
+        count_low <= count_low + 16'd1;
+        low_full <= (count_low == 16'hFFFE);
+        if (low_full)
+          count_high <= count_high + 16'd1;
+      end
     end
 
-    assign event_count[counter] = count;
+    assign event_count[counter] = {count_high, count_low};
   end
 
 endmodule
