@@ -6,8 +6,12 @@ pins against the floorplan, timing budgets across boundaries and corners, the cl
 the pipeline's own hazards. Each fault below was shown with a failing case, and the plan was fixed as
 stated. A second review of the fixed plan found five more cases (R2-1 to R2-5). Each row names the
 testbench run (``test=NAME``), the flow run or the model that covers it. The tag pipeline model is the
-Murphi model of the tag pipeline described in the model document (``doc/model.rst``). None of the
-testbench or flow runs has been made yet.
+Murphi model of the tag pipeline described in the model document (``doc/model.rst``).
+
+All 12 testbench runs pass on the RTL from commit d2227dd on, through sign-off's bench check, and the Murphi
+models pass. The flow has been run through placement (runs place-1 to place-5), and their placed timing reports
+show the paths named in DR-11, DR-12 and R2-3. That timing uses the typical-only macro views, so it is an
+estimate. Sign-off's IR drop check on a routed database has not been run, so DR-9 is not covered yet.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +42,8 @@ testbench or flow runs has been made yet.
      - high
      - Each beat is staged and written two edges after capture. The issue logic reads the input register,
        a cycle ahead of the write, and holds the read for that cycle.
-     - ``test=misses`` (beats at every phase of a hit stream, both beat orders, interleaved lines)
+     - ``test=hazards`` (beats at every phase of a hit stream), ``test=misses`` (both beat orders,
+       interleaved lines)
    * - DR-4
      - A prefetch whose RRIP victim is pinned picks an unpinned way instead, evicts a line that was just
        hit and ages the set, so the pinned drop is never counted. With all ways pinned, or no miss buffer
@@ -53,7 +58,8 @@ testbench or flow runs has been made yet.
        falls, and a stream with one gap in 16 cycles loses a second request.
      - medium
      - The prefetch's tag write also waits for an idle tag slot.
-     - ``test=workload`` (periodic one-cycle gaps, throughput and latency checked exactly), the tag
+     - ``test=hazards`` (periodic one-cycle gaps filled by prefetches, every offer accepted),
+       ``test=prefetch_drops`` (at its end, the delayed tag write yielding to demand tag writes), the tag
        pipeline model
    * - DR-6
      - Eight misses are outstanding when ``rst_n`` pulses. After the sweep a new miss reuses miss buffer
@@ -83,7 +89,7 @@ testbench or flow runs has been made yet.
        18.9 mV and each data macro draws 6.35 mA, so a grid sized for 21 mV shows about 23 mV.
      - high
      - IR drop is budgeted and judged at the slow corner.
-     - signoff ir at SS on the routed database
+     - signoff ir at SS on the routed database, not run yet
    * - DR-10
      - Drops of levels add, but the block takes the whole 3% with an ideal feed at the compute unit's M8
        straps.
@@ -97,13 +103,13 @@ testbench or flow runs has been made yet.
      - medium
      - One copy of the issue register per column pair on the band's centre line, with its own budget for
        the wire from the queue.
-     - the placed timing report (each bank's address path)
+     - the placed timing reports of runs place-1 to place-5 (each bank's address path)
    * - DR-12
      - The budget used 50 ps clock-to-output and a 150 ps compare, but the SS Liberty gives 57 to 99 ps for
        ``SDFHx1`` and about 270 ps for the compare and hit.
      - medium
      - The budgets are restated with the Liberty figures.
-     - the placed timing report
+     - the placed timing reports of runs place-1 to place-5
    * - R2-1
      - A committed prefetch's tag write waits for an idle slot. Meanwhile demands read the set, see the old
        line in the prefetch's way, and either allocate the prefetched line a second time or hit the old
@@ -130,7 +136,7 @@ testbench or flow runs has been made yet.
      - medium
      - At most 20 ps of skew between the two pins at every corner is required of the compute unit. The SDC
        adds 20 ps to the setup and hold uncertainty of every path between the clocks.
-     - the integration notes, the placed timing report
+     - the integration notes, the placed timing reports of runs place-1 to place-5
    * - R2-4
      - The reset asserts asynchronously into flip-flops with synchronous reset logic. When ``rst_n`` falls
        just before an edge, some registers take their reset values at that edge and others one edge later.

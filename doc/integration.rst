@@ -1,12 +1,12 @@
 OLONGAPO-TL1 integration notes
 ==============================
 
-OLONGAPO-TL1 is the texture L1 cache that the compute-unit top places once in each of its 96 compute
-units. It is one hardened level, about 249 um by 156 um in the plan (the flow recomputes the outline from
-the synthesized area), with 20 SRAM macros inside. It sits between the texture address unit on its west
-edge, the filter unit on its east edge and L2 on its south edge, with AXI4-Lite, clocks, resets and scan
-on its north edge. These notes list what you, as the integrator of the compute unit, must provide and what
-you receive. The ports and their behaviour are given in the interface document (``doc/interface.rst``).
+OLONGAPO-TL1 is the texture L1 cache that the compute-unit top places once in each of its 96 compute units. It
+is one hardened level with 20 SRAM macros inside. Its die is 251.53 um by 159.30 um (run place-4), computed by
+the flow from the synthesized area, and will be fixed at RTL freeze. It sits between the texture address unit
+on its west edge, the filter unit on its east edge and L2 on its south edge, with AXI4-Lite, clocks, resets
+and scan on its north edge. These notes list what you, as the integrator of the compute unit, must provide and
+what you receive. The ports and their behaviour are given in the interface document (``doc/interface.rst``).
 
 Clocks
 ------
@@ -33,8 +33,9 @@ paths, with 20 ps added to their setup and hold uncertainty for the skew between
 20 ps at any corner invalidates the block's timing. In scan shift both pins run at 5 ns.
 
 Port delays are counted from the mean clock arrival at the block's registers, so the block's insertion
-delay does not enter your budgets. The budgets that the block meets are west 355 ps, east 400 ps, south
-485 ps, and 890 ps for AXI4-Lite against ``axi_clk``.
+delay does not enter your budgets. The block is built to port budgets of west 355 ps, east 400 ps, south
+485 ps, and 890 ps for AXI4-Lite against ``axi_clk``. The flow has been run through placement only, so the
+block's timing against these budgets is not signed off yet.
 
 Resets
 ------
@@ -73,9 +74,9 @@ crossing the block's M7 straps every 20 um along each strap. The block's static 
 the supply (18.9 mV at 0.63 V, SS), measured from those crossings as ideal sources. That 3% is the block's
 own share. The drop in your grid down to the M8 straps comes on top of it and is yours to budget.
 
-The block draws about 108 mW at SS in the plan: 68 mW in the macros (16 data banks at 4 mW and 4 tag
-macros at 1 mW) and about 40 mW of logic. The figure will be replaced by the workload's power from
-sign-off.
+The plan estimates that the block draws about 108 mW at SS, 68 mW in the macros (16 data banks at 4 mW and
+4 tag macros at 1 mW) and about 40 mW of logic. No power figure has been measured yet. The workload's power
+from sign-off will replace the estimate. Sign-off's IR drop check has not been run yet either.
 
 Routing layers
 --------------
@@ -111,21 +112,22 @@ Pins
      - 144
      - Compute-unit top
 
-West and east pins lie on horizontal layers (M4 and M6) and north and south pins on vertical layers (M5
-and M7), within M1 to M7.
+The flow places the west and east signal pins on M4 and the north and south signal pins on M5. The supply
+pins are the M7 straps.
 
 Hand-off views
 --------------
 
-The Makefile builds each view from the routed database. The targets below are the planned ones, and the
-flow confirms their names and output paths.
+The views below are planned make targets, each to be built from the routed database. None of them exists
+yet, because the flow has been run through placement only. Their names and output paths may change when
+they are added.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 20 60
 
    * - View
-     - Target
+     - Planned target
      - Contents
    * - GDS
      - ``make gds``
@@ -147,25 +149,44 @@ flow confirms their names and output paths.
      - ``make sdc``
      - Constraints of the modes ``func`` and ``shift``
 
-The timing model rests on the typical-only views of the SRAM macros, derated by 10%, so its figures for
-paths through the macros are estimates.
+The timing model will rest on the typical-only views of the SRAM macros, derated by 10%, so its figures for
+paths through the macros will be estimates.
 
 Pin orders for the neighbors
 ----------------------------
 
-The flow writes the final order of each edge's pins, with their coordinates, from the placed database,
-and the lists here are then replaced by that output. Until the first placed run they give the planned
-order.
+The floorplan script places each edge's pins as one ordered group, or as several, in the order below. Each
+bus runs from bit 0 upwards. The pin placer chooses where a group sits within its region, so take the
+coordinates from the placed database of the final run.
 
-West edge, texture address unit, from north to south: ``req_valid``, ``req_ready``, ``req_wave_id[5:0]``,
-``req_id[7:0]``, ``req_line_addr[32:0]``, ``req_lane_mask[15:0]``, ``req_word_sel[79:0]``.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 60
 
-East edge, filter unit, from north to south: ``tex_data`` lanes 15 to 8 (bits 511 down to 256),
-``tex_valid``, ``tex_lane_mask[15:0]``, ``tex_wave_id[5:0]``, ``tex_req_id[7:0]``, then ``tex_data`` lanes
-7 to 0 (bits 255 down to 0). The sideband sits at the height of the central band, where the texel register
-stands.
+   * - Edge and neighbor
+     - Region
+     - Layer
+     - Order
+   * - West, texture address unit
+     - Anywhere along the edge, one group
+     - M4
+     - From south to north: ``req_valid``, ``req_ready``, ``req_line_addr[0:32]``,
+       ``req_word_sel[0:79]``, ``req_lane_mask[0:15]``, ``req_wave_id[0:5]``, ``req_id[0:7]``
+   * - East, filter unit
+     - Within the height of the central band, one group
+     - M4
+     - From south to north: ``tex_valid``, ``tex_lane_mask[0:15]``, ``tex_wave_id[0:5]``,
+       ``tex_req_id[0:7]``, ``tex_data[0:511]``
+   * - South, L2, request and control
+     - Under the west region, west of the bank array, one group
+     - M5
+     - From west to east: ``l2_req_valid``, ``l2_req_line_addr[0:32]``, ``l2_req_id[0:2]``,
+       ``l2_req_prefetch``, ``l2_req_credit``, ``l2_fill_valid``, ``l2_fill_id[0:2]``, ``l2_fill_beat``
+   * - South, L2, fill data
+     - Under each column pair, four groups
+     - M5
+     - From west to east: ``l2_fill_data[128p:128p+127]`` under column pair ``p`` (banks ``2p``,
+       ``2p+1``, ``2p+8`` and ``2p+9``), for ``p`` from 0 to 3
 
-South edge, L2, from west to east: ``l2_req_valid``, ``l2_req_id[2:0]``, ``l2_req_prefetch``,
-``l2_req_line_addr[32:0]``, ``l2_req_credit``, ``l2_fill_valid``, ``l2_fill_id[2:0]``, ``l2_fill_beat``
-under the west region, then ``l2_fill_data`` in eight slices of 64 bits, slice ``j`` (bits ``64j`` to
-``64j+63``) under bank column ``j``, so that each slice rises straight to banks ``j`` and ``j+8``.
+Each fill data group lies below the column pair whose banks it writes, so its bits rise straight to those
+banks. On the east edge the sideband comes first in its group, below the texel data.

@@ -315,8 +315,9 @@ L2 must keep these rules, and the reference model checks the block against them:
 * Return exactly two beats for each request, beat 0 and beat 1 once each, in either order, at any edges
   after the one at which it sampled the request. One beat per edge. Beats of different lines may
   interleave in any way.
-* Send no beat for an identifier without an outstanding request. An identifier is free again once both of
-  its beats have been captured, and the block may then reuse it.
+* Send no beat for an identifier without an outstanding request. An identifier is free again at the edge
+  at which the later of its two beats is written into the banks, two edges after that beat's capture. The
+  block may reuse it for a request allocated at any later edge.
 * Not stall and not be stalled. The block takes every beat and every credit.
 
 A beat with ``l2_fill_beat = b`` for miss buffer ``l2_fill_id`` writes bytes ``64b`` to ``64b+63`` of that
@@ -490,18 +491,32 @@ E3+7 and is decided at E3+9, and L2 samples its request at E3+11.
 
 At its decision a prefetch takes the first of these outcomes: present or pending (drop, count
 ``PREFETCH_DROP_PRESENT``), victim among ways not pending (invalid first, else highest RRPV, lowest number,
-before any aging) is pinned or there is none (drop, count ``PREFETCH_DROP_PINNED``), line in the filter with
-``FILTER_ENABLE`` = 1 (drop, count ``PREFETCH_DROP_FILTERED``), no free miss buffer or credit (kept at the
-head of the candidate buffer for a later lookup, not counted), otherwise commit (RRPV 3, mark set, no aging,
-L2 request with ``l2_req_prefetch`` = 1, count ``PREFETCH_ISSUED``). A dropped prefetch changes no RRPV.
+before any aging) is pinned or there is none (drop, count ``PREFETCH_DROP_PINNED``), line found by the filter
+check (see Filter below) with ``FILTER_ENABLE`` = 1 (drop, count ``PREFETCH_DROP_FILTERED``), no free miss
+buffer or credit (kept at the head of the candidate buffer for a later lookup, not counted), otherwise commit
+(RRPV 3, mark set, no aging, L2 request with ``l2_req_prefetch`` = 1, count ``PREFETCH_ISSUED``). A dropped
+prefetch changes no RRPV.
 
-Filter. While ``FILTER_ENABLE`` is 1, a line evicted with its prefetched-unused mark set enters the 32-entry
+Filter. While ``FILTER_ENABLE`` is 1, a line evicted with its prefetched-unused mark set enters the 48-entry
 filter as the most recent entry, and the least recent entry is dropped when the filter is full. A prefetch
 that matches an entry is dropped and makes the entry the most recent. A demand miss that matches an entry
 removes it. When the same miss also inserts its victim, the victim still enters as the most recent entry, and
-no other entry is dropped. While ``FILTER_ENABLE`` is 0 the filter is neither used nor changed. An inserted
-line is not compared with the table, so a line can be held twice only after ``FILTER_ENABLE`` has been turned
-off and on again. A demand miss then removes every copy.
+no other entry is dropped. A decision made while ``FILTER_ENABLE`` is 0 neither uses nor changes the filter.
+
+Each decision's change to the filter is made one edge after the decision, so the table changes at E3+1, and
+the changes take effect in the order of the decisions. A prefetch is checked against the filter one cycle
+before its decision, against the table as the change then pending will leave it. It therefore sees every
+decision made before the edge at which it enters the compare stage (its E2), and does not see the decision of
+the request immediately ahead of it, which is made at that edge. If that decision put the prefetch's own line
+into the filter, the prefetch is not filtered and may commit. If it commits and its victim is a valid line
+with the prefetched-unused mark, the victim enters as the most recent entry in the place of the prefetch's own
+entry. The prefetch's line leaves the filter, and the least recent entry is not dropped. If its victim is not
+marked, the prefetch's line stays in the filter.
+
+An inserted line is not compared with the table. A line can therefore be held twice after ``FILTER_ENABLE``
+has been turned off and on again, or after a prefetch has committed past its own entry as above and its line
+is later evicted unused. A demand miss removes every copy, and a filtered drop makes the most recent copy the
+most recent entry.
 
 Configuration changes
 ---------------------
@@ -647,6 +662,12 @@ resource. "Order is free" marks the few cases whose outcome depends on timing in
        of demand and prefetch, exactly one L2 request is sent for the line.
    * - A prefetch for a line that is present or being filled
      - Dropped, ``PREFETCH_DROP_PRESENT``.
+   * - A prefetch against the filter change of the request immediately ahead of it
+     - The prefetch's filter check sees every decision made before the edge at which it enters the compare
+       stage, and not the decision made at that edge. If that decision evicted the prefetch's own line into
+       the filter, the prefetch is not filtered and may commit. If it commits with a marked victim, the
+       victim's entry takes the place of the prefetch's entry, so the prefetch's line leaves the filter and
+       no other entry is dropped. With an unmarked victim the prefetch's line stays in the filter.
    * - A fill beat against a read
      - The beat's write never meets a read in the banks. Reads that would issue in the cycle after the
        beat's capture issue one cycle later. Texels and the written line are correct at every phase, in

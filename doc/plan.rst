@@ -43,7 +43,7 @@ Four units stand around the macros, with the register block beside them.
 
 The macros sit behind the wrappers ``tl1_data_sram`` and ``tl1_tag_sram``, the clock gates behind
 ``tl1_clock_gate`` and the reset synchronizers behind ``tl1_reset_sync``. The top has one parameter,
-``FILTER_ENTRIES`` (32).
+``FILTER_ENTRIES`` (48).
 
 Memories and address mapping
 ----------------------------
@@ -252,10 +252,11 @@ A fill beat moves through three edges.
      - Beat ``b`` writes banks ``8b`` to ``8b+7``. Banks ``k`` and ``k+8`` take staging bits
        ``[64(k mod 8)+63 : 64(k mod 8)]``.
 
-The miss buffer frees at the F2 edge of its second written beat, and the queue head that waits on that
-line issues at the next edge at the earliest. Beats of one line may arrive in either order and may
-interleave with beats of other lines. A beat whose identifier names a free miss buffer still blocks the
-banks for one cycle, but it is not written. While the core is in reset, the south input register is held
+A miss buffer frees at the F2 edge of the later of its two beats, the edge at which that beat is written into
+the banks, two edges after its capture. A new miss can take the buffer from the next edge, and the queue head
+that waits on the line issues at the next edge at the earliest. Beats of one line may arrive in either order
+and may interleave with beats of other lines. A beat whose identifier names a free miss buffer still blocks
+the banks for one cycle, but it is not written. While the core is in reset, the south input register is held
 in reset, so fill beats and credits are ignored.
 
 Replacement
@@ -366,7 +367,7 @@ A prefetch in s2 takes the first outcome that applies.
        aging. No such way, or the victim is pinned
      - Dropped, ``PREFETCH_DROP_PINNED`` counts
    * - 3
-     - ``FILTER_ENABLE`` is 1 and the line is in the filter
+     - ``FILTER_ENABLE`` is 1 and the filter check made in s1 found the line (see Filter)
      - Dropped, ``PREFETCH_DROP_FILTERED`` counts, the filter entry becomes the most recent
    * - 4
      - No free miss buffer or no credit
@@ -383,7 +384,7 @@ Filter
 ------
 
 The filter follows the block address lookup scheme (Dynamic Prefetch Filtering Schemes to enhance
-Utilization of Data Cache, section 3.3). It is an exact-address table of ``FILTER_ENTRIES`` (32) line
+Utilization of Data Cache, section 3.3). It is an exact-address table of ``FILTER_ENTRIES`` (48) line
 addresses ordered by recency, each with a valid bit, and it is used only while ``FILTER_ENABLE`` is 1.
 
 * When an allocation, demand or prefetch, replaces a valid line whose prefetched-unused mark is set, the
@@ -394,14 +395,29 @@ addresses ordered by recency, each with a valid bit, and it is used only while `
   removes its own line and inserts its victim, the victim enters as the most recent entry and the
   entries ahead of the removed one move back into its place, so no other entry is dropped.
 
-The inserted address is not compared with the table. While ``FILTER_ENABLE`` stays 1 it cannot already be
-there, because a prefetch of a filtered line is dropped and a demand miss removes its line. An address can
-be held twice only after ``FILTER_ENABLE`` has been turned off and on again. A demand miss then removes
+The update is pipelined. The E3 decision registers its filter command (remove, refresh, or insert with its
+lines), and the command is applied at the next edge, so the table changes at E3+1. The match of the
+decision's own line is found in the decision cycle and the shift in the next, so no path holds both the
+compare and the shift. Commands take effect in decision order, each against the table that the one before
+it left, so demand misses remove and insert exactly.
+
+A prefetch is checked against the filter in s1, against the table as the pending command will leave it, and
+the result is registered at the edge at which the prefetch enters s2. The prefetch therefore sees every
+decision made before that edge. It does not see the decision of the request immediately ahead of it, which
+is made at that same edge. If that decision put the prefetch's own line into the filter, the prefetch is not
+filtered and may commit. If it commits and its victim is a valid line with the prefetched-unused mark, the
+victim's insertion takes the place of the prefetch's own entry, so the prefetch's line leaves the filter and
+the least recent entry is not dropped. If its victim is not marked, the prefetch's line stays in the filter.
+
+The inserted address is not compared with the table. An address can therefore be held twice after
+``FILTER_ENABLE`` has been turned off and on again, or after a prefetch has committed past its own entry as
+above and its line is later evicted unused. In every other case a prefetch of a filtered line is dropped
+and a demand miss removes its line, so an inserted address is not already there. A demand miss removes
 every copy, and a filtered drop moves the most recent copy to the front.
 
 The filter is exact, so it cannot lock up the way a hashed counter table can. Its contents are kept while
-``FILTER_ENABLE`` is 0. Reset and the invalidate sweep empty it. ``FILTER_ENTRIES`` may be set between 16
-and 48 after trial synthesis.
+``FILTER_ENABLE`` is 0. Reset and the invalidate sweep empty it, and discard a pending command.
+``FILTER_ENTRIES`` is 48, the top of the accepted range of 16 to 48 (see Budgets).
 
 Invalidate
 ----------
@@ -500,8 +516,10 @@ The core size follows from the cell and macro area at the starting utilization a
    * - Height, 249 / 1.6
      - 156 um
 
-These are the plan's figures. The flow recomputes width and height from the synthesized cell area with the
-same utilization and aspect ratio, and the outline is fixed at RTL freeze.
+These are the plan's figures. The flow recomputes width and height from the synthesized cell and macro area
+with the same utilization and aspect ratio, and adds a margin of 2.16 um on each side for the die. At 48
+filter entries this gives core 247.21 x 154.98 um, die 251.53 x 159.30 um at 48% starting utilization (run
+place-4). The outline is fixed at RTL freeze.
 
 .. code-block:: text
 
@@ -609,7 +627,7 @@ The forwarding corrections add a final multiplexer of about 30 ps after the comp
 row's margin. The port budgets are west 355 ps, east 400 ps, south 485 ps, and AXI4-Lite 890 ps against
 ``axi_clk``.
 
-Size and power, all the plan's estimates until the first synthesis and placement:
+Size and power, as the plan estimated them. Results measured so far are given under Results.
 
 .. list-table::
    :header-rows: 1
@@ -631,8 +649,12 @@ Size and power, all the plan's estimates until the first synthesis and placement
    * - IR drop
      - 3% of each rail, 18.9 mV at 0.63 V
 
-The cell count is sized through ``FILTER_ENTRIES``. The filter's 32 entries of 34 bits hold about 1,100
-flip-flops, so each step of 8 entries moves about 270 flip-flops and their compare logic.
+The cell count is sized through ``FILTER_ENTRIES``. Each entry holds 34 flip-flops, a 33-bit line address
+and a valid bit, so each step of 8 entries moves about 270 flip-flops and their compare logic. The first
+synthesis, at 32 entries, gave 41,248 cells (run place-1). At 48 entries synthesis gives 45,421 cells (run
+place-4), which leaves room within the plan's 50,000 cells after scan, clock tree and repair. The filter
+therefore has 48 entries (1,632 flip-flops), the top of the accepted range of 16 to 48. That is 16 entries
+more than the 32 on which the flip-flop estimate above rests.
 
 Verification
 ------------
@@ -640,8 +662,8 @@ Verification
 The reference model (``tb/tl1_ref_model.sv``) and the self-checking testbench (``tb/tl1_tb.sv``) are
 written from the interface document. The model predicts each texel output from the L2 line image and the
 order of acceptance, holds the L2 link to its rules, and replays the replacement, prefetch and filter rules
-in the runs in which the timing of the pipeline does not decide them. The testbench has one run for each
-name below, all under 40 s together. None of these runs has been made yet.
+in the runs in which the timing of the pipeline does not decide them. The testbench has the 12 runs below,
+all under 40 s together.
 
 .. list-table::
    :header-rows: 1
@@ -650,32 +672,55 @@ name below, all under 40 s together. None of these runs has been made yet.
    * - Run
      - What it shows
    * - ``test=latency``
-     - A hit in every way and every bank, latency exactly 7, printing ``FIGURE hit_latency_cycles``
+     - A hit alone in every way and every bank, which must take exactly 7 cycles, then back-to-back hits
+       over ways, banks and lane masks, and a hit stream over all 64 sets. It prints
+       ``FIGURE hit_latency_cycles``
    * - ``test=workload``
-     - Sustained hits, with periodic one-cycle gaps filled by prefetches, printing
-       ``FIGURE hit_bytes_per_cycle`` (64). It gives the activity for power
+     - 128 lines fetched, then a stream of 3,000 hits with no gap, in which every offer must be accepted
+       and one response returned per cycle. It prints ``FIGURE hit_bytes_per_cycle`` and gives the
+       activity for power
    * - ``test=misses``
-     - Misses with fills in either beat order, interleaved, with fill beats at every phase of a hit stream,
-       all miss buffers and credits in use
+     - Misses with fills in random and in both fixed beat orders, out of order and interleaved, all eight
+       miss buffers and credits in use, and hits over every fetched line. It ends with the replacement
+       replay, 4,096 requests over all 64 sets with each set visited once in 64 requests, whose hits and
+       misses follow the model's victims, RRPVs and ``PSEL``
    * - ``test=prefetch_drops``
-     - Each drop case and the prefetch kept in the candidate buffer, checked against the counters
+     - Commits at several thresholds and distances, each drop case, the filter and the prefetcher
+       disabled, and a candidate waiting for a credit while a demand miss takes the last one, all checked
+       against the counters. It ends with a prefetch's delayed tag write yielding to demand tag writes
    * - ``test=filter``
-     - Insertion of lines evicted unused, the drop, recency, removal by a demand miss, the enable
+     - One more evicted prefetch than the filter holds, a drop at every position, the least recent entry
+       replaced, removal by a demand miss, a used prefetch not inserted, and the enable
    * - ``test=hazards``
-     - Back-to-back requests to one line and one set, a line just taken as a victim, a demand after its
-       prefetch at short and long L2 latencies, holds from pinned sets, no credit and a full queue
+     - Back-to-back requests to one line and one set, a line just taken as a victim, a miss held behind an
+       allocation in its set, a demand after its prefetch at short and long L2 latencies, demands while a
+       prefetch's tag write waits, and holds from pinned sets, no credit, busy miss buffers and a full
+       queue. It ends with hit streams that have a one-cycle gap every 8 and every 16 cycles for
+       prefetches to fill, in which every offer must be accepted, and with fill beats at every phase of
+       the 8-cycle stream
    * - ``test=core_reset``
-     - ``rst_n`` in mid-traffic with ``req_valid`` high, L2 draining during reset, a request at the first
-       edge at which ``req_ready`` is high
+     - ``rst_n`` in mid-traffic with ``req_valid`` high, L2 draining during reset, a request offered at the
+       first edge at which ``req_ready`` is high again, every line missing and eight credits after it, and
+       an invalidate written during the reset
    * - ``test=axi_reset``
-     - ``axi_rst_n`` in mid-traffic, the cache running on, an access at the first edge after release
+     - ``axi_rst_n`` in mid-traffic with a read and a write offered during the reset, each accepted at the
+       first edge that the handshake allows after it, the configuration back at its defaults, the cache
+       running on, and an invalidate taken before the reset completing
    * - ``test=invalidate``
-     - The invalidate in mid-traffic, a second command while busy, the first access after it
+     - ``STATUS`` while an invalidate waits for its fills and sweeps, the invalidate in mid-traffic with a
+       second command while busy, every line missing after a quiet invalidate, and a waiting candidate
+       dropped
    * - ``test=registers``
-     - Every register, WSTRB, SLVERR, when a configuration write takes effect, ``CLEAR_COUNTERS`` against
-       events
-   * - ``test=random``
-     - Random requests, fills and register writes against the reference model
+     - Reset values, every field, reserved bits and WSTRB, read-only registers, SLVERR outside the map,
+       the ignored address bits, the counters and ``CLEAR_COUNTERS`` during a hit stream, one outstanding
+       write and read, and ``STATUS`` with misses outstanding
+   * - ``test=random +seed=1``
+     - Eight phases of random requests, L2 latencies, beat orders, credit delays and settings, with
+       invalidates and held credits or fills, against the reference model
+   * - ``test=stride``
+     - All 16 stride-table entries trained with waves interleaved, with small negative strides and wide
+       strides of 1,024 lines or more in both directions, up to four strides ahead, and strides too wide
+       for 16 bits, which never prefetch
 
 The hit latency figure is printed only for hits without contention, and sign-off holds it to the
 specification's limit of 8. The throughput figure is the number of texel bytes returned per cycle over the
@@ -691,3 +736,52 @@ holds and bypasses given above. The L2 link model (``model/l2_link.m``) checks t
 messages across a core reset. ``make model`` runs both outside CI. The model document (``doc/model.rst``)
 gives what each model checks and what it leaves out. The tag pipeline model covers the design
 review's rows DR-1, DR-4, DR-5, DR-8, R2-1 and R2-2 together with the testbench runs named there.
+
+Results
+-------
+
+The results below name the run that gave them. Bench runs are named by their test, flow runs by their run
+record under ``runs/``. Timing from the flow rests on the typical-only views of the SRAM macros, so its
+figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Check
+     - Result
+     - Run
+   * - All 12 bench runs
+     - Pass on the RTL from commit d2227dd on, through sign-off's bench check
+     - The 12 runs above
+   * - Hit latency
+     - 7 cycles for a hit in every way and bank, against the limit of 8
+     - ``test=latency``
+   * - Hit throughput
+     - 64 bytes per cycle, 72 GB/s at 1.125 GHz
+     - ``test=workload``
+   * - Coverage
+     - Passes sign-off's coverage check, lines and branches above 90%
+     - Sign-off's coverage check
+   * - Mutation
+     - Passes sign-off's bars, with one surviving mutant that no port can show (below)
+     - Sign-off's mutation check
+   * - Murphi models
+     - Pass (see the model document)
+     - ``make model``
+   * - Cells after synthesis
+     - 41,248 at 32 filter entries, 45,421 at 48
+     - place-1, place-4
+   * - Outline
+     - Core 247.21 x 154.98 um, die 251.53 x 159.30 um at 48% starting utilization
+     - place-4
+   * - Placed timing
+     - Reported in each run record
+     - place-1 to place-5
+
+The surviving mutant removes the core reset of the fill-write flag of issue copy 3. The write that it lets
+through after a reset lands in a line that the reset sweep has invalidated, and that line is refilled
+before it can be read. No port shows the difference, so no bench run can kill this mutant.
+
+Sign-off's IR drop check, the clock tree, routing and a whole sign-off run have not been made yet. The
+first clock tree attempt was stopped in repair (run cts-1). No power figure has been measured.

@@ -33,7 +33,10 @@ check_constraints $out/check_setup.txt
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
 repair_design
-detailed_placement
+
+# Widen the legalizer's search, because a crowded band can push a staging flop about 46 um from its
+# global position, beyond the default window of 500 sites and 100 rows.
+detailed_placement -max_displacement {1000 200}
 check_placement -verbose
 check_supplies
 check_grid place

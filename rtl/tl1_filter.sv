@@ -1,7 +1,7 @@
 // Prefetch filter
 
 module tl1_filter #(
-  parameter int ENTRIES = 32
+  parameter int ENTRIES = 48
 ) (
   input  logic        clk,
   input  logic        core_reset,

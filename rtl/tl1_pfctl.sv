@@ -1,7 +1,7 @@
 // Prefetch and insertion controller
 
 module tl1_pfctl #(
-  parameter int FILTER_ENTRIES = 32
+  parameter int FILTER_ENTRIES = 48
 ) (
   input  logic             clk,
   input  logic             core_reset,
