@@ -1,0 +1,85 @@
+Flow runs
+=========
+
+Each run below was made with the project's own flow at full size. The slacks are at the SS corner with
+ideal clocks, 27 ps of setup uncertainty, 5% derates and 10% on the SRAM macros, and rest on the macros'
+typical-only views, so they are estimates. Overflow and DRC count are blank for runs that stopped before
+global or detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area
+     - Record
+   * - place-1
+     - 373fa4c, 32 entries
+     - placement
+     - -152.5 ps
+     - -140.3 ns
+     - -0.2 ps
+     -
+     -
+     - 18,789 um2
+     - place-1.rst
+   * - place-2
+     - 373fa4c, 32 entries
+     - placement
+     - -123.9 ps
+     - -101.5 ns
+     - -1.4 ps
+     -
+     -
+     - 18,789 um2
+     - in cts-1.rst
+   * - cts-1
+     - 373fa4c, 32 entries
+     - clock tree, stopped in repair
+     - -273 ps
+     - -161.9 ns
+     -
+     -
+     -
+     -
+     - cts-1.rst
+   * - place-3
+     - 06eacd9, 32 entries
+     - placement
+     - -144.9 ps
+     - -35.4 ns
+     - +0.6 ps
+     -
+     -
+     - 19,086 um2
+     - place-3.rst
+   * - place-4
+     - 4be2847, 48 entries
+     - placement
+     - -74.3 ps
+     - -0.42 ns
+     - -0.2 ps
+     -
+     -
+     - 19,376 um2
+     - place-4.rst
+   * - place-5
+     - 9f2228e, 48 entries
+     - placement
+     - +9.5 ps
+     - 0
+     - -1.4 ps
+     -
+     -
+     - 19,391 um2
+     - place-5.rst
+
+Cell area is the placed design area that OpenROAD reports, macros included. place-2 reran place-1's RTL after
+changes to the flow scripts, among them the supply check. Its synthesis gave 41,193 cells against 41,248,
+and the cause of that difference was not traced.
