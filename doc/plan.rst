@@ -518,8 +518,8 @@ The core size follows from the cell and macro area at the starting utilization a
 
 These are the plan's figures. The flow recomputes width and height from the synthesized cell and macro area
 with the same utilization and aspect ratio, and adds a margin of 2.16 um on each side for the die. At 48
-filter entries this gives core 247.21 x 154.98 um, die 251.53 x 159.30 um at 48% starting utilization (run
-place-4). The outline is fixed at RTL freeze.
+filter entries this gives core 247.37 x 154.98 um, die 251.69 x 159.30 um at 48.0% starting utilization
+(run place-5). The outline is fixed at RTL freeze.
 
 .. code-block:: text
 
@@ -651,8 +651,8 @@ Size and power, as the plan estimated them. Results measured so far are given un
 
 The cell count is sized through ``FILTER_ENTRIES``. Each entry holds 34 flip-flops, a 33-bit line address
 and a valid bit, so each step of 8 entries moves about 270 flip-flops and their compare logic. The first
-synthesis, at 32 entries, gave 41,248 cells (run place-1). At 48 entries synthesis gives 45,421 cells (run
-place-4), which leaves room within the plan's 50,000 cells after scan, clock tree and repair. The filter
+synthesis, at 32 entries, gave 41,248 cells (run place-1). At 48 entries synthesis gives 45,609 cells (run
+place-5), which leaves room within the plan's 50,000 cells after scan, clock tree and repair. The filter
 therefore has 48 entries (1,632 flip-flops), the top of the accepted range of 16 to 48. That is 16 entries
 more than the 32 on which the flip-flop estimate above rests.
 
@@ -761,7 +761,7 @@ figures are estimates.
      - 64 bytes per cycle, 72 GB/s at 1.125 GHz
      - ``test=workload``
    * - Coverage
-     - Passes sign-off's coverage check, lines and branches above 90%
+     - 99.7% of lines and 99.1% of branches, against 90%
      - Sign-off's coverage check
    * - Mutation
      - Passes sign-off's bars, with one surviving mutant that no port can show (below)
@@ -770,14 +770,14 @@ figures are estimates.
      - Pass (see the model document)
      - ``make model``
    * - Cells after synthesis
-     - 41,248 at 32 filter entries, 45,421 at 48
-     - place-1, place-4
+     - 41,248 at 32 filter entries, 45,609 at 48 (45,835 placed)
+     - place-1, place-5
    * - Outline
-     - Core 247.21 x 154.98 um, die 251.53 x 159.30 um at 48% starting utilization
-     - place-4
-   * - Placed timing
-     - Reported in each run record
-     - place-1 to place-5
+     - Core 247.37 x 154.98 um, die 251.69 x 159.30 um at 48.0% starting utilization
+     - place-5
+   * - Placed timing at SS, ideal clocks
+     - Setup WNS +9.5 ps, TNS 0, from -152.5 ps at the first placement
+     - place-5
 
 The surviving mutant removes the core reset of the fill-write flag of issue copy 3. The write that it lets
 through after a reset lands in a line that the reset sweep has invalidated, and that line is refilled
