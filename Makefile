@@ -7,7 +7,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/tl1.toml
 
-.PHONY: help ci function bench mutants early check-floorplan check-floorplan-fault signoff model
+.PHONY: help ci function bench mutants early check-floorplan check-floorplan-fault check-flow-faults signoff model
 
 help:
 	@echo "make ci          the CI run: lock, design, bench, mutants, flow to placement, early sign-off, floorplan check"
@@ -51,6 +51,11 @@ check-floorplan-fault: place
 	grep -q "pin tex_valid is on side" build/ci/floorplan_fault.txt
 	grep -q "top routing layer is not M7" build/ci/floorplan_fault.txt
 	echo "check-floorplan failed on the bad input as it should"
+
+# The flow's own checks on an unmatched constraint, an unconstrained output, overlapping macros and a loose supply pin
+check-flow-faults: place
+	mkdir -p build/ci
+	$(OPENROAD) tests/cases/flow_faults.tcl
 
 include flow/flow.mk
 include model/model.mk

@@ -43,6 +43,7 @@ record function $?
 step early make early
 step floorplan make check-floorplan
 step floorplan-fault make check-floorplan-fault
+step flow-faults make check-flow-faults
 
 echo "ci: misses: ${misses[*]:-none}"
 echo "ci: $passed passed, $failed failed"
