@@ -178,20 +178,25 @@ package tl1_ref_pkg;
       return -1;
     endfunction
 
+    // Insert an evicted line as the most recent entry, without comparing it with the table
     function void filter_insert(line_t line);
-      int place;
-      place = filter_find(line);
-      if (place >= 0)
-        filter.delete(place);
       filter.push_front(line);
       if (filter.size() > FILTER_ENTRIES)
         void'(filter.pop_back());
     endfunction
 
-    function void filter_remove(line_t line);
+    // Make the most recent copy of a line the most recent entry
+    function void filter_refresh(line_t line);
       int place;
       place = filter_find(line);
       if (place >= 0)
+        filter.delete(place);
+      filter.push_front(line);
+    endfunction
+
+    // Remove every copy of a line
+    function void filter_remove(line_t line);
+      for (int place = filter_find(line); place >= 0; place = filter_find(line))
         filter.delete(place);
     endfunction
 
@@ -377,7 +382,7 @@ package tl1_ref_pkg;
 
       // filtered
       if (filter_enable && filter_find(line) >= 0) begin
-        filter_insert(line);
+        filter_refresh(line);
         drop_filtered++;
         return PF_FILTERED;
       end

@@ -1240,6 +1240,151 @@ module tl1_tb;
   // ---------------------------------------------------------------------------------------------
   // filter: insertion, drop, recency, removal and the enable
 
+  int filter_added = 0;
+
+  // Insert evicted prefetches of new lines in set 8 until the reference model's filter is full
+  // A full filter has no free entry, so each line's place in the table is its place in the model.
+  task automatic filter_fill_up();
+    line_t target;
+    while (model.filter.size() < FILTER_ENTRIES) begin
+      target = make_line(27'h150_0000 + 27'(filter_added), 8);
+      prefetch_alone(target, PF_ISSUED, "fill up");
+      evict(target, 27'h160_0000 + 27'(32 * filter_added));
+      filter_added++;
+    end
+  endtask
+
+  // Send two demand misses that the block decides at consecutive edges, and replay them
+  task automatic miss_pair(line_t first_line, line_t second_line, string where);
+    int       waves [2];
+    line_t    lines [2];
+    line_t    candidate;
+    bit [3:0] busy_way;
+    int       count;
+    lines = '{first_line, second_line};
+    foreach (lines[i]) begin
+      if (model.lookup(lines[i]) >= 0)
+        fail($sformatf("%s: line %h is present, the test expects a miss", where, lines[i]));
+      waves[i] = fresh_wave();
+      send(lines[i], waves[i]);
+    end
+    wait_idle();
+
+    // the second miss finds the first one's way pending and pinned when they share a set
+    busy_way = '0;
+    foreach (lines[i]) begin
+      void'(model.demand(lines[i], busy_way, busy_way));
+      expect_l2(lines[i], 0);
+      if (model.stride_update(6'(waves[i]), lines[i], candidate))
+        fail($sformatf("%s: line %h offers candidate %h", where, lines[i], candidate));
+      if (i == 0 && set_of(lines[0]) == set_of(lines[1]))
+        busy_way = 4'(1 << model.last_way);
+    end
+
+    // with nothing holding them, L2 samples the two requests at consecutive edges
+    count = u_l2.requests.size();
+    if (count >= 2 && u_l2.requests[count - 1].request_edge != u_l2.requests[count - 2].request_edge + 1)
+      fail($sformatf("%s: L2 requests at edges %0d and %0d, expected consecutive edges", where,
+                     u_l2.requests[count - 2].request_edge, u_l2.requests[count - 1].request_edge));
+    check_l2(where);
+  endtask
+
+  // Check that a line has left the filter: evict it from the cache, and its prefetch commits
+  // Hits on the other ways first leave the line alone at the highest RRPV, because a line inserted at
+  // RRPV 2 outlives any number of insertions at 3.
+  task automatic filter_absent(line_t line, int tag_base, string where);
+    int set;
+    int way;
+    if (model.filter_find(line) >= 0)
+      fail($sformatf("%s: line %h is still in the reference model's filter", where, line));
+    set = set_of(line);
+    way = model.lookup(line);
+    for (int w = 0; w < WAYS; w++)
+      if (way >= 0 && w != way && model.valid[set][w])
+        serial(model.line_in(set, w), fresh_wave(), "use");
+    evict(line, tag_base);
+    prefetch_alone(line, PF_ISSUED, where);
+  endtask
+
+  // Insert a marked victim and remove the entry at a position of the full filter, at consecutive edges
+  // The first command shifts the whole table, so the second one's line is one place further back
+  // than where its match was found.
+  task automatic filter_insert_then_remove(int position, int tag_base);
+    line_t marked;
+    line_t removed;
+    int    set;
+    $display("  insertion and removal at consecutive edges, entry at position %0d", position);
+    filter_fill_up();
+    set = 40;
+    marked = make_line(tag_base, set);
+    prefetch_alone(marked, PF_ISSUED, "marked victim");
+    for (int n = 1; n < 24 && model.demand_victim(set) != model.lookup(marked); n++)
+      serial(make_line(tag_base + n, set), fresh_wave(), "fill set 40");
+    if (model.demand_victim(set) != model.lookup(marked) || model.filter.size() != FILTER_ENTRIES)
+      fail($sformatf("filter: the test did not make line %h the next victim of a full filter", marked));
+    removed = model.filter[position];
+    miss_pair(make_line(tag_base + 27'h40, set), removed, $sformatf("insert, then remove position %0d", position));
+    if (model.filter_find(marked) < 0 || model.filter_find(marked) > 1)
+      fail($sformatf("filter: marked line %h is not among the two most recent entries of the reference model",
+                     marked));
+    filter_absent(removed, tag_base + 27'h80, $sformatf("removed behind an insertion from position %0d", position));
+  endtask
+
+  // Remove two entries of the full filter at consecutive edges, the second behind the first
+  task automatic filter_remove_twice(int first_position, int second_position, int tag_base);
+    line_t first_line;
+    line_t second_line;
+    $display("  two removals at consecutive edges, entries at positions %0d and %0d", first_position,
+             second_position);
+    filter_fill_up();
+    first_line = model.filter[first_position];
+    second_line = model.filter[second_position];
+    miss_pair(first_line, second_line, "two removals");
+    filter_absent(first_line, tag_base, "first removal");
+    filter_absent(second_line, tag_base + 27'h40, "second removal");
+  endtask
+
+  // Remove an entry by a miss that inserts nothing, then refresh an entry behind the free place
+  // The refresh moves the free place one step back, and the removed line must not come back with it.
+  task automatic filter_hole(int position, int tag_base);
+    line_t removed;
+    line_t refreshed;
+    line_t first_line;
+    line_t second_line;
+    int    set;
+    int    victim;
+    $display("  removal leaving a free entry at position %0d, then a refresh behind it", position);
+    filter_fill_up();
+    for (int n = 0; n < 24; n++) begin
+      set = set_of(model.filter[position]);
+      victim = model.demand_victim(set);
+      if (!model.valid[set][victim] || !model.unused[set][victim])
+        break;
+      serial(make_line(tag_base + n, set), fresh_wave(), "evict a marked line");
+    end
+    removed = model.filter[position];
+    refreshed = model.filter[position + 8];
+    prepare_pair(refreshed, first_line, second_line);
+    if (model.filter_find(removed) != position || model.filter.size() != FILTER_ENTRIES)
+      fail($sformatf("filter: line %h is not at position %0d of a full filter", removed, position));
+    serial(removed, fresh_wave(), "remove");
+    if (model.filter.size() != FILTER_ENTRIES - 1)
+      fail("filter: the test's demand miss did not leave a free entry");
+    prefetch_alone(refreshed, PF_FILTERED, $sformatf("refresh behind a free entry at position %0d", position));
+    if (model.filter.size() != FILTER_ENTRIES - 1)
+      fail("filter: the free entry was taken before the refresh");
+    filter_absent(removed, tag_base + 27'h40, $sformatf("removed from position %0d", position));
+  endtask
+
+  // Probe every entry of the reference model's filter, in order of recency
+  task automatic filter_probe_all(string where);
+    line_t lines [$];
+    lines = model.filter;
+    foreach (lines[i])
+      if (model.filter_find(lines[i]) >= 0)
+        prefetch_alone(lines[i], PF_FILTERED, where);
+  endtask
+
   task automatic test_filter();
     line_t prefetched [$];
     line_t target;
@@ -1303,6 +1448,19 @@ module tl1_tb;
     set_control(1, 1);
     prefetch_alone(prefetched[6], PF_FILTERED, "enabled again");
     check_counters("filter enable");
+
+    // commands at consecutive edges, and a free entry passed by a refresh
+    filter_insert_then_remove(0, 27'h170_0000);
+    filter_insert_then_remove(15, 27'h171_0000);
+    filter_insert_then_remove(36, 27'h172_0000);
+    filter_insert_then_remove(FILTER_ENTRIES - 1, 27'h173_0000);
+    filter_remove_twice(10, 22, 27'h174_0000);
+    filter_hole(16, 27'h175_0000);
+    filter_hole(33, 27'h176_0000);
+    check_counters("consecutive commands");
+    $display("  probing every entry");
+    filter_probe_all("every entry");
+    check_counters("filter contents");
     if (model.aging_cases != 0)
       $display("  note: %0d prefetch commits replaced a line below RRPV 3", model.aging_cases);
     check_invariants("filter");
@@ -2161,6 +2319,54 @@ module tl1_tb;
   // ---------------------------------------------------------------------------------------------
   // registers
 
+  // Carry both HIT_COUNT and PREFETCH_DROP_PRESENT into their high halves
+  // One wave walks up and down a run of present lines, so each of its hits offers a present candidate.
+  // A request every third edge leaves one lookup slot per request, and a prefetch decision every three
+  // edges is the most that one prefetch in flight allows.
+  task automatic counters_carry(int requests);
+    line_t base;
+    line_t line;
+    line_t candidate;
+    int    wave;
+    int    step;
+    int    place;
+    $display("  %0d hits, each offering a present candidate", requests);
+    set_control(1, 1);
+    set_prefetch(0, 0);
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 10;
+    base = make_line(27'h520_0000, 0);
+    for (int n = 0; n < 64; n++) begin
+      send(base + 33'(n), fresh_wave());
+      void'(replay(base + 33'(n), -1));
+    end
+    wait_idle();
+    check_l2("counter lines");
+    clear_counters();
+    wave = fresh_wave();
+    place = 1;
+    step = 1;
+    for (int n = 0; n < requests; n++) begin
+      line = base + 33'(place);
+      send(line, wave, 2);
+      if (!model.demand(line))
+        fail($sformatf("counter stream: line %h is not present in the reference model", line));
+      if (model.stride_update(wave, line, candidate) && model.prefetch(candidate) != PF_PRESENT)
+        fail($sformatf("counter stream: candidate %h is not present in the reference model", candidate));
+      if (place + step < 1 || place + step > 62)
+        step = -step;
+      place += step;
+    end
+    wait_drained(4 * requests);
+    wait_idle();
+    check_l2("counter stream");
+    check_counters("high halves");
+    if (model.hits < 65536 || model.drop_present < 65536)
+      fail("counter stream: the test did not carry the counters into their high halves");
+    clear_counters();
+    set_control(0, 1);
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] first_data;
@@ -2279,6 +2485,7 @@ module tl1_tb;
         fail($sformatf("HIT_COUNT %0d after CLEAR_COUNTERS in a stream, expected %0d", data, later));
     end
     clear_counters();
+    counters_carry(65600);
 
     // back-to-back access with the response held
     $display("  one outstanding write and read");
@@ -2584,7 +2791,7 @@ module tl1_tb;
     #(1.0);
     forever begin
       tick(1000);
-      if (cycle > 150000) begin
+      if (cycle > ((test_name == "registers") ? 300000 : 150000)) begin
         $display("BENCH FAIL watchdog at edge %0d", cycle);
         $finish;
       end
