@@ -690,7 +690,9 @@ all under 40 s together.
        against the counters. It ends with a prefetch's delayed tag write yielding to demand tag writes
    * - ``test=filter``
      - One more evicted prefetch than the filter holds, a drop at every position, the least recent entry
-       replaced, removal by a demand miss, a used prefetch not inserted, and the enable
+       replaced, removal by a demand miss, a used prefetch not inserted, and the enable. Then insertions and
+       removals on consecutive edges at chosen positions, and a removal that leaves a free entry, each
+       followed by a probe of every entry
    * - ``test=hazards``
      - Back-to-back requests to one line and one set, a line just taken as a victim, a miss held behind an
        allocation in its set, a demand after its prefetch at short and long L2 latencies, demands while a
@@ -713,7 +715,8 @@ all under 40 s together.
    * - ``test=registers``
      - Reset values, every field, reserved bits and WSTRB, read-only registers, SLVERR outside the map,
        the ignored address bits, the counters and ``CLEAR_COUNTERS`` during a hit stream, one outstanding
-       write and read, and ``STATUS`` with misses outstanding
+       write and read, ``STATUS`` with misses outstanding, and a stream of 65,600 hits and 65,599 present
+       drops that carries two counters into their high halves
    * - ``test=random +seed=1``
      - Eight phases of random requests, L2 latencies, beat orders, credit delays and settings, with
        invalidates and held credits or fills, against the reference model
@@ -761,10 +764,11 @@ figures are estimates.
      - 64 bytes per cycle, 72 GB/s at 1.125 GHz
      - ``test=workload``
    * - Coverage
-     - 99.7% of lines and 99.1% of branches, against 90%
+     - 100% of lines and 99.4% of branches, against 90%
      - Sign-off's coverage check
    * - Mutation
-     - Passes sign-off's bars, with one surviving mutant that no port can show (below)
+     - 30 of 30 mutants and 19 of 20 in control logic caught, with one survivor that no port can show
+       (below)
      - Sign-off's mutation check
    * - Murphi models
      - Pass (see the model document)
