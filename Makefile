@@ -10,10 +10,11 @@ SIGNOFF_CONFIG := signoff/tl1.toml
 .PHONY: help ci function bench mutants early check-floorplan check-floorplan-fault check-flow-faults signoff model
 
 help:
-	@echo "make ci          the CI run: lock, design, bench, mutants, flow to placement, early sign-off, floorplan check"
+	@echo "make ci          the CI run: lock, design, bench, coverage, mutants, flow to placement, early sign-off,"
+	@echo "                 the floorplan check and the flow's checks on bad inputs"
 	@echo "make bench       lock, design and bench checks of signoff"
 	@echo "make synth | floorplan | place    flow stages"
-	@echo "make signoff     every level from a clean checkout to GDS, then signoff and the own scripts"
+	@echo "make signoff     the flow to GDS, then a whole signoff run (the clock tree and routing stages are not finished)"
 	@echo "make model       the Murphi models (outside CI)"
 
 # Function checks
@@ -30,6 +31,10 @@ function:
 # CI
 ci:
 	scripts/ci.sh
+
+# Whole sign-off on the final database
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/tl1
 
 # Constraints and taps on the placed database
 early: place
