@@ -70,7 +70,7 @@ Supply
 ------
 
 The block's supply pins are its vertical M7 straps, VDD and VSS. Feed them from your horizontal M8 straps,
-crossing the block's M7 straps every 20 um along each strap. The block's static IR drop is held to 3% of
+crossing the block's M7 straps every 20 um along each strap. The block's static IR drop must stay within 3% of
 the supply (18.9 mV at 0.63 V, SS), measured from those crossings as ideal sources. That 3% is the block's
 own share. The drop in your grid down to the M8 straps comes on top of it and is yours to budget.
 
