@@ -7,7 +7,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/tl1.toml
 
-.PHONY: help ci function bench mutants early check-floorplan check-floorplan-fault check-flow-faults signoff model
+.PHONY: help ci function bench mutants early check-floorplan check-floorplan-fault check-flow-faults bank-slack signoff model
 
 help:
 	@echo "make ci          the CI run: lock, design, bench, coverage, mutants, flow to placement, early sign-off,"
@@ -31,6 +31,10 @@ function:
 # CI
 ci:
 	scripts/ci.sh
+
+# Worst read-path slack of each data bank, on the placed database until routing runs
+bank-slack: place
+	BANK_DB=$(PLACE_OUT) BANK_REPORT=$(BUILD_DIR)/place/bank_slack.txt $(OPENROAD) scripts/bank_slack.tcl
 
 # Whole sign-off on the final database
 signoff: final
