@@ -15,6 +15,7 @@ help:
 	@echo "make bench       lock, design and bench checks of signoff"
 	@echo "make synth | floorplan | place    flow stages"
 	@echo "make signoff     the flow to GDS, then a whole signoff run (the clock tree and routing stages are not finished)"
+	@echo "make scan-shift  shift a stream through all 16 scan chains of the placed netlist"
 	@echo "make model       the Murphi models (outside CI)"
 
 # Function checks
@@ -67,4 +68,5 @@ check-flow-faults: place
 	$(OPENROAD) tests/cases/flow_faults.tcl
 
 include flow/flow.mk
+include flow/scan_shift.mk
 include model/model.mk
