@@ -12,6 +12,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 foreach pattern $::env(DONT_USE) {
   set_dont_use [get_lib_cells -quiet */$pattern]
 }
+set block [ord::get_db_block]
 
 # Estimate clock wires on M5, where the trunks run, rather than at the platform's mean
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
@@ -21,14 +22,70 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
   -sink_clustering_enable -repair_clock_nets -obstruction_aware
 set_propagated_clock [all_clocks]
+
+# Delay axi_clk's tree to the mean arrival of clk's registers at the slow corner.
+# The two pins arrive aligned and their domains share timed paths, but axi_clk's few registers give it a shallow tree.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+proc clock_offset {} {
+  return [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]
+}
+proc delay_stage {number x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -net [get_nets axi_clk] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name axi_clk_delay_$number -net_name axi_clk_delay_$number
+  estimate_parasitics -placement
+}
+lassign [[[lindex [[$block findNet axi_clk] getITerms] 0] getInst] getLocation] root_x root_y
+set step [expr {[$block getDbUnitsPerMicron] * 1}]
+set offset [clock_offset]
+puts [format "cts: clk leads axi_clk by %.1f ps" $offset]
+
+# Measure a stage beside the root, then line up the rest a micron apart so that the chain's wires stay short.
+# The first stage takes the port's long wire off the root buffer, so the second one gives the delay of a stage.
+delay_stage 0 $root_x $root_y
+set before [clock_offset]
+delay_stage 1 [expr {$root_x - $step}] $root_y
+set offset [clock_offset]
+set stage_delay [expr {$before - $offset}]
+if {$stage_delay <= 0} {
+  error "a delay stage on axi_clk adds no delay"
+}
+set stages [expr {2 + int(floor($offset / $stage_delay))}]
+for {set number 2} {$number < $stages} {incr number} {
+  delay_stage $number [expr {$root_x - $number * $step}] $root_y
+}
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+estimate_parasitics -placement
+set offset [clock_offset]
+puts [format "cts: %d delay stages of %.1f ps, clk leads by %.1f ps" $stages $stage_delay $offset]
+
+# Add a stage at a time while clk still leads by more than half a stage
+while {$offset > $stage_delay / 2.0 && $stages < 40} {
+  set head [[[lindex [[$block findNet axi_clk] getITerms] 0] getInst] getLocation]
+  delay_stage $stages [expr {[lindex $head 0] - $step}] [lindex $head 1]
+  incr stages
+  detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+  estimate_parasitics -placement
+  set offset [clock_offset]
+  puts [format "cts: %d delay stages, clk leads by %.1f ps" $stages $offset]
+}
+foreach corner {slow fast} {
+  puts [format "cts: mean register latency at %s, clk %.1f ps, axi_clk %.1f ps" $corner \
+    [mean_clock_arrival clk $corner] [mean_clock_arrival axi_clk $corner]]
+}
 estimate_parasitics -placement
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
-set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+puts [format "cts: after the tree, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+report_to $out/clock_skew_tree.txt {report_clock_skew}
+write_db $out/tl1_tree.odb
 
 # Repair setup, then hold at both corners with the delay cells that the placement stage leaves out
 unset_dont_use [get_lib_cells -quiet [lmap cell $::env(HOLD_BUFFERS) {string cat */ $cell}]]
@@ -39,12 +96,28 @@ check_placement -verbose
 check_supplies
 check_constraints $out/check_setup.txt
 
-# Report timing and the tree
+# Report timing at both corners and the tree
 estimate_parasitics -placement
 report_stage_timing cts
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "cts: at %s, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
+    [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+    [expr {[sta::worst_slack_scene $scene min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  report_checks -scenes $corner -path_delay min_max -format full_clock_expanded -digits 1 > $out/worst_$corner.txt
+}
 report_vt_mix cts
 report_to $out/clock_skew.txt {report_clock_skew}
 report_to $out/clock_latency.txt {report_clock_latency}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach corner {slow fast} {
+      report_checks -from [get_pins [$inst getName]/$::env(MACRO_CLOCK_PIN)] -scenes $corner -path_delay max \
+        -format full_clock_expanded -digits 1 >> $out/macro_clock.txt
+    }
+  }
+}
 report_to $out/area.txt {report_design_area}
+report_to $out/cell_usage.txt {report_cell_usage}
 puts "cts: [exec cat $out/area.txt]"
 write_stage cts

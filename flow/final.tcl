@@ -10,22 +10,61 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
 
 # Write the database, DEF and netlist before extraction, which drops the router's patches
 write_stage final
 write_def $out/tl1_final.def
 write_verilog $out/tl1_final.v
 
-# Extract parasitics and report timing at both corners
+# Fail on any pin, wire or via above the top routing layer, which the compute unit keeps for its grid
+set definition [open $out/tl1_final.def]
+set text [read $definition]
+close $definition
+set above [regexp -all {\m(M8|M9|V7|V8|VIA78|VIA89)\M} [string range $text [string first "\nPINS " $text] end]]
+if {$above} {
+  error "the layout has $above shapes above $::env(MAX_ROUTING_LAYER)"
+}
+puts "final: no wire or via above $::env(MAX_ROUTING_LAYER)"
+
+# Sum the signal wiring
+set length 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    incr length [[$net getWire] getLength]
+  }
+}
+set length [expr {$length / double([$block getDbUnitsPerMicron])}]
+puts [format "final: signal wire length %.0f um" $length]
+set report [open $out/wire_length.txt w]
+puts $report [format "signal wire length %.0f um" $length]
+close $report
+
+# Extract parasitics and read them at each corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/tl1_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/tl1_final.spef
+}
+
+# Report timing at both corners, area and power
 report_stage_timing final
 foreach corner {slow fast} {
-  report_checks -corner $corner -path_delay min_max -digits 1 > $out/worst_$corner.txt
+  set scene [sta::find_scene $corner]
+  set summary [format "final at %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
+    [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+    [expr {[sta::worst_slack_scene $scene min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  puts $summary
+  exec echo $summary >> $out/timing_summary.txt
+  report_checks -scenes $corner -path_delay min_max -format full_clock_expanded -digits 1 > $out/worst_$corner.txt
 }
+report_to $out/clock_skew.txt {report_clock_skew}
+report_to $out/clock_latency.txt {report_clock_latency}
 report_to $out/area.txt {report_design_area}
+report_to $out/cell_usage.txt {report_cell_usage}
 report_to $out/power.txt {report_power}
+puts "final: [exec cat $out/area.txt]"
 
 # Stream out the layout with the kit's cell layouts
 exec $::env(PYTHON_EXE) flow/stream.py $out/tl1_final.def $out/tl1_final.gds \

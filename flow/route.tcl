@@ -17,28 +17,52 @@ foreach pattern $::env(DONT_USE) {
 }
 unset_dont_use [get_lib_cells -quiet [lmap cell $::env(HOLD_BUFFERS) {string cat */ $cell}]]
 
-# Route globally and repair what the routed wires show
+# Print setup and hold at each corner
+proc report_corners {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s at %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+}
+
+# Route globally
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 global_route -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
+report_corners "route: global"
+
+# Repair what the routed wires show, and route the changed nets again
+global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 check_placement -verbose
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out/congestion_incremental.rpt
 estimate_parasitics -global_routing
 report_stage_timing route
+report_corners "route: repaired"
+foreach corner {slow fast} {
+  report_checks -scenes $corner -path_delay min_max -format full_clock_expanded -digits 1 > $out/worst_$corner.txt
+}
+report_to $out/area.txt {report_design_area}
+puts "route: [exec cat $out/area.txt]"
 
-# Route in detail, then fill the rows
-detailed_route -output_drc $out/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+# Save the global route, so that a failed detailed route can be studied without the steps before it
+write_db $out/tl1_global_route.odb
+
+# Fill the rows before detailed routing, since decap cells placed after it can break spacing to the wires
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 check_supplies
+
+# Route in detail, within the layers that set_routing_layers gave
+detailed_route -output_drc $out/drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 if {$violations > 0} {
+  write_db $out/tl1_route_violations.odb
   error "detailed routing left $violations violations, see $out/drc.rpt"
 }
 report_vt_mix route

@@ -1,8 +1,8 @@
 Flow runs
 =========
 
-Each run below was made with the project's own flow at full size. The slacks are at the SS corner with
-ideal clocks, 27 ps of setup uncertainty, 5% derates and 10% on the SRAM macros, and rest on the macros'
+Each run below was made with the project's own flow at full size. The slacks are at the SS corner, with
+ideal clocks up to placement and propagated clocks after the tree, 27 ps of setup uncertainty, 5% derates and 10% on the SRAM macros, and rest on the macros'
 typical-only views, so they are estimates. Overflow and DRC count are blank for runs that stopped before
 global or detailed routing.
 
@@ -79,6 +79,17 @@ global or detailed routing.
      -
      - 19,391 um2
      - place-5.rst
+
+   * - cts-2
+     - 9f2228e, 48 entries
+     - global route, detailed route stopped
+     - -6.9 ps
+     - -11.9 ps
+     - +24.2 ps (FF -8.8 ps)
+     - 0
+     -
+     - 20,864 um2 (54%)
+     - cts-2.rst
 
 Cell area is the placed design area that OpenROAD reports, macros included. place-2 reran place-1's RTL after
 changes to the flow scripts, among them the supply check. Its synthesis gave 41,193 cells against 41,248,
