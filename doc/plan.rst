@@ -787,5 +787,6 @@ The surviving mutant removes the core reset of the fill-write flag of issue copy
 through after a reset lands in a line that the reset sweep has invalidated, and that line is refilled
 before it can be read. No port shows the difference, so no bench run can kill this mutant.
 
-Sign-off's IR drop check, the clock tree, routing and a whole sign-off run have not been made yet. The
-first clock tree attempt was stopped in repair (run cts-1). No power figure has been measured.
+The clock tree has been built and taken through global route (run cts-2), with setup at -6.9 ps at SS
+and hold at -8.8 ps at FF after repair, and no overflow. Detailed routing, sign-off's IR drop check and a
+whole sign-off run have not been made yet, and no power figure has been measured.
