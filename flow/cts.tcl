@@ -17,11 +17,77 @@ set block [ord::get_db_block]
 # Estimate clock wires on M5, where the trunks run, rather than at the platform's mean
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
+# Take the SRAM clock pins off clk while the tree is built.
+# The tree builder would give the SRAMs a macro tree of their own, which clocked banks up to 120 ps after the
+# registers around them, so each pin joins the leaf net of the nearest ungated register once the tree stands.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm $::env(MACRO_CLOCK_PIN)]
+    lappend macro_clock_pins $pin
+    $pin disconnect
+  }
+}
+puts "cts: [llength $macro_clock_pins] SRAM clock pins taken off the clock while the tree is built"
+
 # Build one tree for each clock, with its buffers kept off the macros.
 # The clock pins stand above the north banks, so the root buffers are legalized into the band below them.
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
   -sink_clustering_enable -repair_clock_nets -obstruction_aware
 set_propagated_clock [all_clocks]
+
+# Hang each SRAM clock pin on the nearest leaf net of clk that passes no clock gate.
+# A leaf reaches its buffer, flops and clock gates, so the distance counts to the nearest of them.
+proc ungated_root {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+set roots {}
+set sinks {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {![dict exists $roots $net]} {
+    dict set roots $net [ungated_root $net]
+    if {[dict get $roots $net] eq "clk" && [llength [$net getBTerms]] == 0} {
+      lassign [[[$net getFirstOutput] getInst] getLocation] x y
+      lappend sinks [list $x $y $net]
+    }
+  }
+  if {[dict get $roots $net] eq "clk" && [llength [$net getBTerms]] == 0} {
+    lassign [$inst getLocation] x y
+    lappend sinks [list $x $y $net]
+  }
+}
+foreach pin $macro_clock_pins {
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach sink $sinks {
+    lassign $sink x y net
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set leaf $net
+    }
+  }
+  $pin connect $leaf
+  puts [format "cts: %s/%s on %s, %.1f um from the nearest cell on it" [[$pin getInst] getName] \
+    $::env(MACRO_CLOCK_PIN) [$leaf getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+}
+repair_clock_nets
 
 # Delay axi_clk's tree to the mean arrival of clk's registers at the slow corner.
 # The two pins arrive aligned and their domains share timed paths, but axi_clk's few registers give it a shallow tree.
@@ -34,15 +100,15 @@ proc delay_stage {number x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -net [get_nets axi_clk] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name axi_clk_delay_$number -net_name axi_clk_delay_$number
+    -buffer_name axi_clk_delay_stage_$number -net_name axi_clk_delay_$number
   estimate_parasitics -placement
 }
 lassign [[[lindex [[$block findNet axi_clk] getITerms] 0] getInst] getLocation] root_x root_y
-set step [expr {[$block getDbUnitsPerMicron] * 1}]
+set step [expr {[[[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)] getWidth] + 2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
 set offset [clock_offset]
 puts [format "cts: clk leads axi_clk by %.1f ps" $offset]
 
-# Measure a stage beside the root, then line up the rest a micron apart so that the chain's wires stay short.
+# Measure a stage beside the root, then line up the rest side by side in its row so that the chain's wires stay short.
 # The first stage takes the port's long wire off the root buffer, so the second one gives the delay of a stage.
 delay_stage 0 $root_x $root_y
 set before [clock_offset]

@@ -30,9 +30,13 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 stitch_scan_chains
 check_constraints $out/check_setup.txt
 
-# Repair slew, capacitance and fanout, then legalize
+# Repair slew, capacitance and fanout, then legalize.
+# repair_design leaves a net under case analysis alone, which left scan_en driving 10,445 enables from one buffer,
+# so its case is lifted while the repair runs.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Widen the legalizer's search, because a crowded band can push a staging flop about 46 um from its
 # global position, beyond the default window of 500 sites and 100 rows.
