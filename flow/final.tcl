@@ -15,7 +15,10 @@ set block [ord::get_db_block]
 # Write the database, DEF and netlist before extraction, which drops the router's patches
 write_stage final
 write_def $out/tl1_final.def
-write_verilog $out/tl1_final.v
+write_abstract_lef $out/tl1_final.lef
+
+# Write the scan netlist without the cells that have no function
+write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $out/tl1_final.v
 
 # Fail on any pin, wire or via above the top routing layer, which the compute unit keeps for its grid
 set definition [open $out/tl1_final.def]
