@@ -1,6 +1,6 @@
 # Scan shift simulation of the netlist
 
-SCAN_DB ?= $(PLACE_OUT)
+SCAN_DB ?= $(FINAL_OUT)
 SCAN_DIR ?= build/scan
 SCAN_THREADS ?= 4
 SCAN_BUILD_SECONDS ?= 1800

@@ -2,6 +2,7 @@
 
 import argparse
 import gzip
+import itertools
 import re
 import sys
 
@@ -127,6 +128,28 @@ def expression(text, known):
     return result
 
 
+# Write the sum of all prime implicants of a function given by its true and don't-care input levels
+def prime_sum(inputs, true, dont_care):
+    allowed = true | dont_care
+    cubes = [cube for cube in itertools.product("LH-", repeat=len(inputs))
+             if all(levels in allowed for levels in cube_points(cube))
+             and any(levels in true for levels in cube_points(cube))]
+    primes = [cube for cube in cubes
+              if not any(other != cube and all(wide in ("-", narrow) for wide, narrow in zip(other, cube))
+                         for other in cubes)]
+    if not primes:
+        return "1'b0"
+    terms = []
+    for cube in sorted(primes):
+        literals = [pin if level == "H" else "~" + pin for pin, level in zip(inputs, cube) if level != "-"]
+        terms.append(" & ".join(literals) if literals else "1'b1")
+    return " | ".join("(%s)" % term if " & " in term and len(terms) > 1 else term for term in terms)
+
+
+def cube_points(cube):
+    return itertools.product(*[("L", "H") if level == "-" else (level,) for level in cube])
+
+
 # Write one cell as a Verilog module
 def model(name, body):
     pins = {}
@@ -163,33 +186,37 @@ def model(name, body):
         known.update((state, inverse))
 
     # State tables of the clock gates
+    # The latch loads the sum of all prime implicants of its table, so that an unknown enable gives an unknown state
+    # in a four-state simulation rather than keeping the old one.
     for argument, table_body in groups(body, "statetable"):
         quoted = re.findall(r'"([^"]*)"', argument)
         table_inputs, table_states = names(quoted[0]), names(quoted[1])
         if len(table_states) != 1:
             raise ModelError("cell %s: state table with %d states" % (name, len(table_states)))
         state = table_states[0]
-        lines.append("  reg %s;" % state)
-        lines.append("  always_latch begin")
+        rows = []
         for row in attribute(table_body, "table").split(","):
             fields = [field.split() for field in row.split(":")]
             if len(fields) != 3 or len(fields[0]) != len(table_inputs) or fields[1] != ["-"]:
                 raise ModelError("cell %s: state table row %r" % (name, row))
-            if fields[2] == ["N"]:
-                continue
-            if fields[2] not in (["L"], ["H"]):
+            if fields[2] not in (["L"], ["H"], ["N"]) or any(level not in "LH-" for level in fields[0]):
                 raise ModelError("cell %s: state table row %r" % (name, row))
-            terms = []
-            for pin, level in zip(table_inputs, fields[0]):
-                if level == "H":
-                    terms.append(pin)
-                elif level == "L":
-                    terms.append("~" + pin)
-                elif level != "-":
-                    raise ModelError("cell %s: state table row %r" % (name, row))
-            condition = " & ".join(terms) if terms else "1'b1"
-            lines.append("    if (%s) %s <= 1'b%d;" % (condition, state, fields[2] == ["H"]))
-        lines.append("  end")
+            rows.append((fields[0], fields[2][0]))
+        outcomes = {}
+        for levels in itertools.product("LH", repeat=len(table_inputs)):
+            matched = {result for pattern, result in rows
+                       if all(entry in ("-", level) for entry, level in zip(pattern, levels))}
+            if len(matched) != 1:
+                raise ModelError("cell %s: state table gives %d results for %s"
+                                 % (name, len(matched), " ".join(levels)))
+            outcomes[levels] = matched.pop()
+        load = {levels for levels, result in outcomes.items() if result != "N"}
+        high = {levels for levels, result in outcomes.items() if result == "H"}
+        hold = {levels for levels, result in outcomes.items() if result == "N"}
+        load_condition = prime_sum(table_inputs, load, set())
+        value = prime_sum(table_inputs, high, hold)
+        lines.append("  reg %s;" % state)
+        lines.append("  always_latch if (%s) %s <= %s;" % (load_condition, state, value))
         known.add(state)
     for pin, pin_body in pins.items():
         node = attribute(pin_body, "internal_node")
@@ -220,12 +247,20 @@ def main():
     with open(arguments.netlist) as handle:
         netlist = handle.read()
     modules = set(re.findall(r"^\s*module\s+(\w+)", netlist, flags=re.M))
-    used = set(re.findall(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", netlist, flags=re.M))
-    used -= modules | {"module"}
+    instances = re.findall(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\((\s*\)\s*;)?", netlist, flags=re.M)
+    used = {cell for cell, empty in instances} - modules - {"module"}
     for path in arguments.skip:
         with open(path) as handle:
             used -= set(re.findall(r"^\s*module\s+(\w+)", handle.read(), flags=re.M))
     print("cell_models: %d cell types in %s" % (len(used), arguments.netlist))
+
+    # Give fillers, decaps and taps an empty module
+    # A netlist written with its physical cells lists them without connections, and Liberty has no entry for them.
+    connected = {cell for cell, empty in instances if not empty}
+    physical = sorted(used - connected)
+    used -= set(physical)
+    if physical:
+        print("cell_models: %d cell types without connections, modelled empty" % len(physical))
 
     # Find each cell in the libraries
     bodies = {}
@@ -238,7 +273,7 @@ def main():
 
     # Write the models, failing on any cell without one
     failures = ["no Liberty cell %s" % cell for cell in sorted(used - set(bodies))]
-    models = []
+    models = ["module %s;\nendmodule\n" % cell for cell in physical]
     for cell in sorted(bodies):
         try:
             models.append(model(cell, bodies[cell]))
