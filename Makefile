@@ -7,15 +7,18 @@ SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/tl1.toml
 
-.PHONY: help ci function bench mutants early check-floorplan check-floorplan-fault check-flow-faults bank-slack signoff model
+.PHONY: help ci function bench mutants early check-floorplan check-floorplan-fault check-flow-faults signoff model
 
 help:
 	@echo "make ci          the CI run: lock, design, bench, coverage, mutants, flow to placement, early sign-off,"
 	@echo "                 the floorplan check and the flow's checks on bad inputs"
 	@echo "make bench       lock, design and bench checks of signoff"
-	@echo "make synth | floorplan | place    flow stages"
-	@echo "make signoff     the flow to GDS, then a whole signoff run (the clock tree and routing stages are not finished)"
-	@echo "make scan-shift  shift a stream through all 16 scan chains of the placed netlist"
+	@echo "make synth | floorplan | place | cts | route | final    flow stages, to the GDS"
+	@echo "make signoff     the flow to GDS, a whole signoff run and the project's own scripts on the final database"
+	@echo "make scan-shift  shift a stream through all 16 scan chains of the final netlist"
+	@echo "make four-state  the four-state reset simulation of the final netlist in Icarus"
+	@echo "make physical-report | bank-slack    utilization, clocks and Vt mix, and the banks' read-path slack"
+	@echo "make handoff     the hand-off views of the final database"
 	@echo "make model       the Murphi models (outside CI)"
 
 # Function checks
@@ -33,13 +36,9 @@ function:
 ci:
 	scripts/ci.sh
 
-# Worst read-path slack of each data bank, on the placed database until routing runs
-bank-slack: place
-	BANK_DB=$(PLACE_OUT) BANK_REPORT=$(BUILD_DIR)/place/bank_slack.txt $(OPENROAD) scripts/bank_slack.tcl
-
-# Whole sign-off on the final database
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/tl1
+# Whole sign-off: the flow to GDS, signoff and the project's own scripts
+signoff:
+	scripts/signoff_run.sh
 
 # Constraints and taps on the placed database
 early: place
@@ -69,4 +68,7 @@ check-flow-faults: place
 
 include flow/flow.mk
 include flow/scan_shift.mk
+include flow/four_state.mk
+include flow/reports.mk
+include flow/handoff.mk
 include model/model.mk

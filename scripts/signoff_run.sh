@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Whole sign-off run of tl1
+
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+out=build/signoff_run
+passed=0
+failed=0
+misses=()
+mkdir -p "$out"
+
+# Run one step into its own log and count it
+step() {
+  local name=$1
+  shift
+  echo "signoff-run: $name started at $(date +%H:%M:%S)"
+  "$@" >"$out/$name.log" 2>&1
+  local status=$?
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "signoff-run: $name passed at $(date +%H:%M:%S)"
+  else
+    failed=$((failed + 1))
+    misses+=("$name")
+    echo "signoff-run: $name FAILED at $(date +%H:%M:%S)"
+  fi
+  tail -n 5 "$out/$name.log" | sed 's/^/    /'
+}
+
+# Build to GDS, then judge the layout
+step final make final
+step signoff signoff run signoff/tl1.toml --out build/signoff/tl1
+
+# Run the project's own scripts on the final database, each beside its bad input
+step scan-shift make scan-shift
+step scan-shift-fault make scan-shift-fault
+step four-state make four-state
+step four-state-fault make four-state-fault
+step physical-report make physical-report
+step physical-report-fault make physical-report-fault
+step bank-slack make bank-slack
+step bank-slack-fault make bank-slack-fault
+
+echo "signoff-run: misses: ${misses[*]:-none}"
+echo "signoff-run: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
