@@ -1,6 +1,7 @@
 # Clock tree of tl1
 
 source flow/common.tcl
+source flow/clock.tcl
 set out $::env(BUILD_DIR)/cts
 file mkdir $out
 
@@ -17,9 +18,8 @@ set block [ord::get_db_block]
 # Estimate clock wires on M5, where the trunks run, rather than at the platform's mean
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
-# Take the SRAM clock pins off clk while the tree is built.
-# The tree builder would give the SRAMs a macro tree of their own, which clocked banks up to 120 ps after the
-# registers around them, so each pin joins the leaf net of the nearest ungated register once the tree stands.
+# Take the SRAM clock pins off clk while the tree is built, since the tree builder would give them a
+# macro tree of their own that clocked the banks up to 120 ps after the registers around them
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -36,58 +36,10 @@ clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_
   -sink_clustering_enable -repair_clock_nets -obstruction_aware
 set_propagated_clock [all_clocks]
 
-# Hang each SRAM clock pin on the nearest leaf net of clk that passes no clock gate.
-# A leaf reaches its buffer, flops and clock gates, so the distance counts to the nearest of them.
-proc ungated_root {net} {
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-      return ""
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-  }
-  return [[lindex [$net getBTerms] 0] getName]
-}
-set roots {}
-set sinks {}
-foreach inst [$block getInsts] {
-  if {![regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  if {![dict exists $roots $net]} {
-    dict set roots $net [ungated_root $net]
-    if {[dict get $roots $net] eq "clk" && [llength [$net getBTerms]] == 0} {
-      lassign [[[$net getFirstOutput] getInst] getLocation] x y
-      lappend sinks [list $x $y $net]
-    }
-  }
-  if {[dict get $roots $net] eq "clk" && [llength [$net getBTerms]] == 0} {
-    lassign [$inst getLocation] x y
-    lappend sinks [list $x $y $net]
-  }
-}
-foreach pin $macro_clock_pins {
-  set box [$pin getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  foreach sink $sinks {
-    lassign $sink x y net
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set leaf $net
-    }
-  }
-  $pin connect $leaf
-  puts [format "cts: %s/%s on %s, %.1f um from the nearest cell on it" [[$pin getInst] getName] \
-    $::env(MACRO_CLOCK_PIN) [$leaf getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
-}
-repair_clock_nets
+# Give each SRAM clock pin a buffer of its own on the nearest ungated leaf
+buffer_macro_clocks
+set_placement_padding -global -left $::env(DETAIL_PADDING) -right $::env(DETAIL_PADDING)
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 
 # Delay axi_clk's tree to the mean arrival of clk's registers at the slow corner.
 # The two pins arrive aligned and their domains share timed paths, but axi_clk's few registers give it a shallow tree.

@@ -13,15 +13,17 @@ FLOORPLAN_OUT := $(BUILD_DIR)/floorplan/tl1_floorplan.odb
 PLACE_OUT := $(BUILD_DIR)/place/tl1_place.odb
 CTS_OUT := $(BUILD_DIR)/cts/tl1_cts.odb
 ROUTE_OUT := $(BUILD_DIR)/route/tl1_route.odb
+ECO_OUT := $(BUILD_DIR)/eco/tl1_eco.odb
 FINAL_OUT := $(BUILD_DIR)/final/tl1_final.odb
 
-.PHONY: synth floorplan place cts route final flow-clean FORCE
+.PHONY: synth floorplan place cts route eco final flow-clean FORCE
 
 synth: $(SYNTH_OUT)
 floorplan: $(FLOORPLAN_OUT)
 place: $(PLACE_OUT)
 cts: $(CTS_OUT)
 route: $(ROUTE_OUT)
+eco: $(ECO_OUT)
 final: $(FINAL_OUT)
 
 # Rewrite a stage's stamp only when the content of its inputs or the values of its settings change.
@@ -42,10 +44,13 @@ $(BUILD_DIR)/place/inputs.sha256: FORCE
 	@$(call stamp,$@,$(FLOORPLAN_OUT) $(FLOW_TCL) flow/place.tcl flow/scan.tcl $(SDC_FUNC),$(PLACE_SETTINGS))
 
 $(BUILD_DIR)/cts/inputs.sha256: FORCE
-	@$(call stamp,$@,$(PLACE_OUT) $(FLOW_TCL) flow/cts.tcl $(SDC_FUNC),$(CTS_SETTINGS))
+	@$(call stamp,$@,$(PLACE_OUT) $(FLOW_TCL) flow/cts.tcl flow/clock.tcl $(SDC_FUNC),$(CTS_SETTINGS))
 
 $(BUILD_DIR)/route/inputs.sha256: FORCE
 	@$(call stamp,$@,$(CTS_OUT) $(FLOW_TCL) flow/route.tcl $(SDC_FUNC),$(ROUTE_SETTINGS))
+
+$(BUILD_DIR)/eco/inputs.sha256: FORCE
+	@$(call stamp,$@,$(ROUTE_OUT) $(FLOW_TCL) flow/eco.tcl flow/clock.tcl $(SDC_FUNC),$(ECO_SETTINGS))
 
 $(BUILD_DIR)/final/inputs.sha256: FORCE
 	@$(call stamp,$@,$(ROUTE_OUT) $(FLOW_TCL) flow/final.tcl $(SDC_FUNC),$(FINAL_SETTINGS))
@@ -66,6 +71,10 @@ $(CTS_OUT): $(PLACE_OUT) $(BUILD_DIR)/cts/inputs.sha256
 
 $(ROUTE_OUT): $(CTS_OUT) $(BUILD_DIR)/route/inputs.sha256
 	$(OPENROAD) -log $(BUILD_DIR)/route/route.log flow/route.tcl
+
+# The timing ECO on the routed database is a stage of its own that the final stage does not read yet
+$(ECO_OUT): $(ROUTE_OUT) $(BUILD_DIR)/eco/inputs.sha256
+	$(OPENROAD) -log $(BUILD_DIR)/eco/eco.log flow/eco.tcl
 
 $(FINAL_OUT): $(ROUTE_OUT) $(BUILD_DIR)/final/inputs.sha256
 	$(OPENROAD) -log $(BUILD_DIR)/final/final.log flow/final.tcl

@@ -23,8 +23,10 @@ foreach port {scan_en scan_mode} {
     -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 
-# Place globally, driven by timing
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Place globally, driven by timing.
+# A site of padding on each side of every cell leaves the router room for pin access on M1 and M2, where the
+# first detailed route without it ended its first pass with 43,212 violations, most of them M2 end-of-line keep-outs.
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left $::env(GLOBAL_PADDING) -pad_right $::env(GLOBAL_PADDING)
 
 # Stitch the chains along the placed flops, then check that the scan ports are timed
 stitch_scan_chains
@@ -40,6 +42,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Widen the legalizer's search, because a crowded band can push a staging flop about 46 um from its
 # global position, beyond the default window of 500 sites and 100 rows.
+set_placement_padding -global -left $::env(DETAIL_PADDING) -right $::env(DETAIL_PADDING)
 detailed_placement -max_displacement {1000 200}
 check_placement -verbose
 check_supplies

@@ -37,6 +37,7 @@ report_corners "route: global"
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+set_placement_padding -global -left $::env(DETAIL_PADDING) -right $::env(DETAIL_PADDING)
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/congestion_incremental.rpt
@@ -58,7 +59,7 @@ check_placement -verbose
 check_supplies
 
 # Route in detail, within the layers that set_routing_layers gave
-detailed_route -output_drc $out/drc.rpt -verbose 1
+detailed_route -output_drc $out/drc.rpt -verbose 1 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 exec echo "detailed routing violations $violations" > $out/drc_count.txt

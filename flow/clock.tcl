@@ -1,0 +1,110 @@
+# SRAM clock buffers
+
+# Name the clock port above a clock net, or nothing when a clock gate lies between
+proc ungated_root {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# List the places of the buffers, flops and clock gates on the leaf nets of a clock that pass no clock gate
+proc ungated_leaves {clock} {
+  set roots {}
+  set sinks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $roots $net]} {
+      dict set roots $net [ungated_root $net]
+      if {[dict get $roots $net] eq $clock && [llength [$net getBTerms]] == 0} {
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        lappend sinks [list $x $y $net]
+      }
+    }
+    if {[dict get $roots $net] eq $clock && [llength [$net getBTerms]] == 0} {
+      lassign [$inst getLocation] x y
+      lappend sinks [list $x $y $net]
+    }
+  }
+  return $sinks
+}
+
+# Drive each SRAM clock pin from a buffer of its own at the mouth of the macro's pin channel.
+# The pins sit at the macros' outer corners, about 40 um from the logic band, and a 25 fF pin at the end of
+# a shared leaf gave 370 to 400 ps of slew. The buffer stands at the band's edge, on the nearest ungated leaf.
+# Return the nets whose sinks changed, so that a routed database can route them again.
+proc buffer_macro_clocks {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+  set sinks [ungated_leaves clk]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set changed {}
+  foreach inst $macros {
+    set pin [$inst findITerm $::env(MACRO_CLOCK_PIN)]
+
+    # Leave a pin that already has its buffer
+    set driver [expr {[$pin getNet] eq "NULL" ? "NULL" : [[$pin getNet] getFirstOutput]}]
+    if {$driver ne "NULL" && [string match *_clock_buffer [[$driver getInst] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set pin_box [$pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # Place the buffer just off the macro edge that faces the band, in line with the pin
+    set gap [expr {round($::env(MACRO_CLOCK_BUFFER_GAP) * $dbu)}]
+    if {$pin_y > $centre_y} {
+      set y [expr {[$box yMin] - $gap}]
+    } else {
+      set y [expr {[$box yMax] + $gap}]
+    }
+    set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? $pin_x - $gap : $pin_x + $gap}]
+
+    # Take the nearest ungated leaf of clk as the buffer's input
+    set best ""
+    foreach sink $sinks {
+      lassign $sink sink_x sink_y net
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set leaf $net
+      }
+    }
+    set old [$pin getNet]
+    if {$old ne "NULL"} {
+      lappend changed $old
+      $pin disconnect
+    }
+    set name [string map {. _ [ {} ] {} \\ {}} [$inst getName]]
+    set buffer [odb::dbInst_create $block $master ${name}_clock_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    lappend changed $leaf $net
+    puts [format "clock: %s/%s driven by %s from %s, %.1f um away" [$inst getName] $::env(MACRO_CLOCK_PIN) \
+      [$buffer getName] [$leaf getName] [expr {$best / double($dbu)}]]
+  }
+  return [lsort -unique $changed]
+}
