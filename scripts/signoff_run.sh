@@ -28,9 +28,9 @@ step() {
   tail -n 5 "$out/$name.log" | sed 's/^/    /'
 }
 
-# Build to GDS, then judge the layout
+# Build to GDS, then judge the layout, in build/tl1 unless BUILD_DIR names another folder
 step final make final
-step signoff signoff run signoff/tl1.toml --out build/signoff/tl1
+step signoff signoff run signoff/tl1.toml -D build="${BUILD_DIR:-build/tl1}" --out build/signoff/tl1
 
 # Run the project's own scripts on the final database, each beside its bad input
 step scan-shift make scan-shift

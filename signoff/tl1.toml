@@ -6,10 +6,14 @@ design = "design.json"
 # axi_clk is clk divided by two in the compute unit, with rising edges aligned
 related_clocks = [["clk", "axi_clk"]]
 
+# The flow's build folder; give another with -D build=FOLDER to judge a run kept there
+[vars]
+build = "build/tl1"
+
 [files]
-synth = "build/tl1/synth/tl1_synth.v"
-odb = "build/tl1/final/tl1_final.odb"
-gds = "build/tl1/final/tl1_final.gds"
+synth = "$build/synth/tl1_synth.v"
+odb = "$build/final/tl1_final.odb"
+gds = "$build/final/tl1_final.gds"
 
 # Macros with our own simulation models
 [[macro]]
