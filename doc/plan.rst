@@ -569,14 +569,25 @@ database judges them.
 Clock structure
 ---------------
 
-The core clock has one tree for the registers and the 20 macro clock pins, with its root at the centre of
-the band and its pin on the north edge above it. Port delays count from the mean clock arrival at the
-registers, so insertion delay does not use up the port budgets. The registers on port paths must arrive
-within 5% of the period (44 ps) of the mean, so the tree is balanced across all four edges. ``axi_clk``
-has a small tree in the north-west corner, built to the same mean arrival as ``clk`` so that the paths
-between the domains see little skew. The clock gates are ASAP7 ICG cells (``ICGx1_ASAP7_75t_L``) behind
-``tl1_clock_gate``, on the wide enabled register groups: fill input and staging data, the line register,
-the texel register, each queue entry, the filter entries and the stride-table entries.
+The core clock has one tree for the registers and clock gates, with its root at the centre of the band
+and its pin on the north edge above it. Port delays count from the mean clock arrival at the registers,
+so insertion delay does not use up the port budgets. The registers on port paths must arrive within 5% of
+the period (44 ps) of the mean, so the tree is balanced across all four edges. The clock gates are ASAP7
+ICG cells (``ICGx1_ASAP7_75t_L``) behind ``tl1_clock_gate``, on the wide enabled register groups: fill
+input and staging data, the line register, the texel register, each queue entry, the filter entries and
+the stride-table entries.
+
+The 20 SRAM clock pins are kept out of the tree builder's reach, because it gives macros a tree of their
+own that clocked the banks up to 120 ps after the registers around them. Each data bank's clock pin sits at
+the macro's outer corner, about 40 um from the band, at the end of the pin channel between a pair of banks.
+After the tree, each pin gets a ``BUFx12`` of its own at the channel's mouth, fed from the nearest leaf of
+``clk`` that passes no clock gate. The buffer drives the 25 fF pin over the channel without loading a
+register leaf. The tag macros' pins face the west column and sit a few microns from their leaves.
+
+``axi_clk`` has a small tree in the north-west corner. Its 81 sinks give it a shallower tree than
+``clk``'s, so a chain of ``BUFx8`` delay stages at its root brings its mean arrival to that of ``clk``.
+The flow measures one stage after the tree and sets the number of stages from it, so that the paths
+between the domains see little skew.
 
 The design has no multicycle or false path inside a clock. The reset pins are asynchronous inputs, each
 captured only by its synchronizer's first flip-flop. Each exception in the SDC carries its reason beside
@@ -782,11 +793,30 @@ figures are estimates.
    * - Placed timing at SS, ideal clocks
      - Setup WNS +9.5 ps, TNS 0, from -152.5 ps at the first placement
      - place-5
+   * - Timing at global route, propagated clocks
+     - Setup WNS -38.9 ps and TNS -122.9 ps at SS, all on the fill input gate's gating check. Hold +23.3 ps
+       at SS and +13.7 ps at FF
+     - full-2
+   * - Clock after the tree, placement estimates
+     - ``axi_clk`` within 1 ps of ``clk``'s mean at SS. Clock-pin slew at TT up to 147.7 ps on flip-flops
+       and 87.6 ps on SRAMs, against 60 ps. Port registers of ``clk`` spread over 101.1 ps at SS
+     - full-2
+   * - Logic checks of sign-off
+     - Equivalence, RTL against netlist, structure, crossings and gate simulation pass on a clock-tree
+       database
+     - full-1
 
 The surviving mutant removes the core reset of the fill-write flag of issue copy 3. The write that it lets
 through after a reset lands in a line that the reset sweep has invalidated, and that line is refilled
 before it can be read. No port shows the difference, so no bench run can kill this mutant.
 
-The clock tree has been built and taken through global route (run cts-2), with setup at -6.9 ps at SS
-and hold at -8.8 ps at FF after repair, and no overflow. Detailed routing, sign-off's IR drop check and a
-whole sign-off run have not been made yet, and no power figure has been measured.
+Two runs have taken the design from placement to detailed routing. The first, full-1, left 43,212
+violations after its first detailed pass, mostly M2 end-of-line keep-outs between abutted cells, and was
+stopped. The second, full-2, pads each cell and gives each SRAM clock pin its own buffer. No run has yet
+given a routed database, a GDS or a whole sign-off run, so there is no figure for sign-off timing, power,
+IR drop, DRC or LVS.
+
+The fill input register's clock gate misses its gating check by 39 ps at SS. One gate for its 516
+flip-flops sits near the root of its subtree, so its clock arrives 295 ps before the register mean, and
+the L2 input budget of 485 ps leaves too little after that. The RTL change that this calls for splits the
+gate into slices of 64 flip-flops, and RTL freeze waits for it.

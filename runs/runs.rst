@@ -79,7 +79,6 @@ global or detailed routing.
      -
      - 19,391 um2
      - place-5.rst
-
    * - cts-2
      - 9f2228e, 48 entries
      - global route, detailed route stopped
@@ -90,7 +89,28 @@ global or detailed routing.
      -
      - 20,864 um2 (54%)
      - cts-2.rst
+   * - full-1
+     - 117c401, 48 entries
+     - detailed route, stopped in its second pass
+     - -12.6 ps
+     - -30.0 ps
+     - +32.6 ps (FF -11.3 ps)
+     - 0
+     - 21,076 in pass 2
+     - 20,849 um2 (54%)
+     - full-1.rst
+   * - full-2
+     - 117c401, 48 entries
+     - detailed route
+     - -38.9 ps
+     - -122.9 ps
+     - +23.3 ps (FF +13.7 ps)
+     - 0
+     -
+     - 20,944 um2 (55%)
+     - full-2.rst
 
+Slacks of the runs from cts-2 on are those at global route after repair, with propagated clocks.
 Cell area is the placed design area that OpenROAD reports, macros included. place-2 reran place-1's RTL after
 changes to the flow scripts, among them the supply check. Its synthesis gave 41,193 cells against 41,248,
 and the cause of that difference was not traced.
