@@ -575,7 +575,9 @@ so insertion delay does not use up the port budgets. The registers on port paths
 the period (44 ps) of the mean, so the tree is balanced across all four edges. The clock gates are ASAP7
 ICG cells (``ICGx1_ASAP7_75t_L``) behind ``tl1_clock_gate``, on the wide enabled register groups: fill
 input and staging data, the line register, the texel register, each queue entry, the filter entries and
-the stride-table entries.
+the stride-table entries. The fill input register takes its enable straight from ``l2_fill_valid``, so it
+has eight gates of 64 flip-flops each. A single gate for all of it would sit near the root of its subtree,
+and its early clock would leave the enable no time within the L2 input budget.
 
 The 20 SRAM clock pins are kept out of the tree builder's reach, because it gives macros a tree of their
 own that clocked the banks up to 120 ps after the registers around them. Each data bank's clock pin sits at
@@ -816,7 +818,12 @@ stopped. The second, full-2, pads each cell and gives each SRAM clock pin its ow
 given a routed database, a GDS or a whole sign-off run, so there is no figure for sign-off timing, power,
 IR drop, DRC or LVS.
 
-The fill input register's clock gate misses its gating check by 39 ps at SS. One gate for its 516
-flip-flops sits near the root of its subtree, so its clock arrives 295 ps before the register mean, and
-the L2 input budget of 485 ps leaves too little after that. The RTL change that this calls for splits the
-gate into slices of 64 flip-flops, and RTL freeze waits for it.
+In full-2 the fill input register's clock gate missed its gating check by 39 ps at SS. One gate for its
+516 flip-flops sat near the root of its subtree, so its clock arrived 295 ps before the register mean, and
+the L2 input budget of 485 ps left too little after that. The RTL now gates the register in eight slices
+of 64 flip-flops, whose gates the tree builder places among their leaves. A trial of the flow to the
+clock tree on that RTL gave the eight gating checks +11.2 ps to +77.9 ps at SS, against -48.1 ps for the
+single gate. Before repair at global route the farthest gate missed by 4.3 ps, because ``l2_fill_valid``
+enters at the south-west corner and travels about 250 um to the east slices. Moving that pin towards the
+middle of the south edge is the next change, so RTL freeze has not been declared. No full run has used
+this RTL yet.

@@ -38,7 +38,6 @@ module tl1_fill (
   logic            input_beat;
   logic [511:0]    input_data;
   logic            input_credit;
-  logic            input_clk;
 
   // Staging register
   logic            staging_valid;
@@ -61,13 +60,6 @@ module tl1_fill (
   logic            record_prefetch;
 
   // Capture the fill beat and credit
-  tl1_clock_gate u_input_gate (
-    .clk         (clk),
-    .enable      (l2_fill_valid),
-    .test_enable (scan_en),
-    .gated_clk   (input_clk)
-  );
-
   always_ff @(posedge clk) begin
     if (core_reset) begin
       input_valid <= 1'b0;
@@ -78,10 +70,31 @@ module tl1_fill (
     end
   end
 
-  always_ff @(posedge input_clk) begin
-    input_id <= l2_fill_id;
-    input_beat <= l2_fill_beat;
-    input_data <= l2_fill_data;
+  // Gate the beat in 64-bit slices
+  // Keep each gate to about 64 flops so that the tree builder places it among its leaves. A gate for the
+  // whole register sits near the root, and its early clock leaves the enable no setup within the south budget.
+  for (genvar s = 0; s < 8; s++) begin : g_input_slice
+    logic        slice_clk;
+    logic [63:0] slice_data;
+
+    tl1_clock_gate u_input_gate (
+      .clk         (clk),
+      .enable      (l2_fill_valid),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk)
+      slice_data <= l2_fill_data[64 * s +: 64];
+
+    assign input_data[64 * s +: 64] = slice_data;
+
+    if (s == 0) begin : g_header
+      always_ff @(posedge slice_clk) begin
+        input_id <= l2_fill_id;
+        input_beat <= l2_fill_beat;
+      end
+    end
   end
 
   // Hand the bank write to the issue register
