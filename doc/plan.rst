@@ -812,11 +812,13 @@ The surviving mutant removes the core reset of the fill-write flag of issue copy
 through after a reset lands in a line that the reset sweep has invalidated, and that line is refilled
 before it can be read. No port shows the difference, so no bench run can kill this mutant.
 
-Two runs have taken the design from placement to detailed routing. The first, full-1, left 43,212
-violations after its first detailed pass, mostly M2 end-of-line keep-outs between abutted cells, and was
-stopped. The second, full-2, pads each cell and gives each SRAM clock pin its own buffer. No run has yet
-given a routed database, a GDS or a whole sign-off run, so there is no figure for sign-off timing, power,
-IR drop, DRC or LVS.
+Three runs have taken the design from placement to detailed routing. The first, full-1, left 43,212
+violations after its first detailed pass, mostly M2 end-of-line keep-outs, and was stopped. The second,
+full-2, pads each cell and gives each SRAM clock pin its own buffer, and full-3 routed it on more threads.
+Its first pass left 38,732 violations, still mostly on M2 and M3, and it was stopped in its second. No run
+has yet given a routed database, a GDS or a whole sign-off run, so there is no figure for sign-off
+timing, power, IR drop, DRC or LVS. Global routing now takes more of M2 and M3 than of the upper layers,
+which moves 45% of the M2 demand upwards without overflow.
 
 In full-2 the fill input register's clock gate missed its gating check by 39 ps at SS. One gate for its
 516 flip-flops sat near the root of its subtree, so its clock arrived 295 ps before the register mean, and

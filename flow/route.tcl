@@ -28,7 +28,9 @@ proc report_corners {label} {
 }
 
 # Route globally
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
 report_corners "route: global"

@@ -89,3 +89,7 @@ database, with placement estimates, gives these clock figures.
 
 Both slews stay above sign-off's 60 ps at TT. The bank buffers drive 40 um of wire into a 25 fF pin, and
 most banks arrive 70 to 107 ps after their neighbours, since each buffer adds its own delay to a leaf's.
+
+Detailed routing on 6 threads reached 35% of its first pass after 15 minutes, with 9,898 interim
+violations, and was stopped to give its memory to run full-3, which repeated the stage on 10 threads.
+Not run: the rest of detailed routing, the final stage, the GDS and a whole ``signoff`` run.

@@ -101,7 +101,7 @@ global or detailed routing.
      - full-1.rst
    * - full-2
      - 117c401, 48 entries
-     - detailed route
+     - detailed route, stopped in its first pass
      - -38.9 ps
      - -122.9 ps
      - +23.3 ps (FF +13.7 ps)
@@ -109,6 +109,16 @@ global or detailed routing.
      -
      - 20,944 um2 (55%)
      - full-2.rst
+   * - full-3
+     - 117c401, 48 entries
+     - detailed route, stopped in its second pass
+     - -38.9 ps
+     - -122.9 ps
+     - +23.3 ps (FF +13.7 ps)
+     - 0
+     - 38,732 after pass 1
+     - 20,944 um2 (55%)
+     - full-3.rst
 
 Slacks of the runs from cts-2 on are those at global route after repair, with propagated clocks.
 Cell area is the placed design area that OpenROAD reports, macros included. place-2 reran place-1's RTL after
