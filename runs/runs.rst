@@ -119,8 +119,21 @@ global or detailed routing.
      - 38,732 after pass 1
      - 20,944 um2 (55%)
      - full-3.rst
+   * - place-6
+     - 23418b4, 48 entries
+     - placement
+     - +13.4 ps
+     - 0
+     - +0.7 ps
+     -
+     -
+     - 19,494 um2 (51%)
+     - below
 
 Slacks of the runs from cts-2 on are those at global route after repair, with propagated clocks.
+place-6 is the first placement of the RTL with the fill input register gated in eight slices, with the
+padded placement of full-2. It was made by ``make check-floorplan BUILD_DIR=build/r4``, whose floorplan
+check passed on it, and gave 46,368 cells, 7.5% of them SLVT. No clock tree has been built on it.
 Cell area is the placed design area that OpenROAD reports, macros included. place-2 reran place-1's RTL after
 changes to the flow scripts, among them the supply check. Its synthesis gave 41,193 cells against 41,248,
 and the cause of that difference was not traced.

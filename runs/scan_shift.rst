@@ -18,6 +18,8 @@ The chains hold all 10,347 scan flip-flops, 15 chains on ``clk`` and one on ``ax
 scan-shift-fault`` swaps the ends of chains 3 and 8 in a copy of the database, and the same simulation then
 fails on those two chains alone, as it must.
 
+``make scan-shift`` now takes the final database. Run on the clock-tree database of cts-2, with its
+clock and hold buffers, it passed in the same way, and the swapped-chain fault failed on chains 3 and 8.
 The simulation has no delays, so it checks the chains' connections, not shift timing. Capture mode, the
-functional path through the scan flip-flops with ``scan_en`` low, and the final routed netlist were not
+functional path through the scan flip-flops with ``scan_en`` low, and a final routed netlist were not
 simulated.
