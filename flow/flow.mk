@@ -18,7 +18,7 @@ ECO_OUT := $(BUILD_DIR)/eco/tl1_eco.odb
 FINAL_OUT := $(BUILD_DIR)/final/tl1_final.odb
 FINAL_SOURCE_OUT := $(BUILD_DIR)/$(FINAL_SOURCE)/tl1_$(FINAL_SOURCE).odb
 
-.PHONY: synth floorplan place cts groute route eco final flow-clean FORCE
+.PHONY: synth floorplan place cts groute route eco final flow-clean check-eco-fault FORCE
 
 synth: $(SYNTH_OUT)
 floorplan: $(FLOORPLAN_OUT)
@@ -56,7 +56,7 @@ $(BUILD_DIR)/route/inputs.sha256: FORCE
 	@$(call stamp,$@,$(GROUTE_OUT) $(FLOW_TCL) flow/route.tcl,$(ROUTE_SETTINGS))
 
 $(BUILD_DIR)/eco/inputs.sha256: FORCE
-	@$(call stamp,$@,$(ROUTE_OUT) $(FLOW_TCL) flow/eco.tcl flow/clock.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS))
+	@$(call stamp,$@,$(ROUTE_OUT) $(FLOW_TCL) flow/eco.tcl flow/eco_$(ECO_MOVES).tcl flow/clock.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS))
 
 $(BUILD_DIR)/final/inputs.sha256: FORCE
 	@$(call stamp,$@,$(FINAL_SOURCE_OUT) $(FLOW_TCL) flow/final.tcl $(SDC_FUNC),$(FINAL_SETTINGS))
@@ -87,6 +87,15 @@ $(ROUTE_OUT): $(GROUTE_OUT) $(BUILD_DIR)/route/inputs.sha256
 # The timing ECO on the routed database is a stage of its own, which the final stage reads when FINAL_SOURCE is eco
 $(ECO_OUT): $(ROUTE_OUT) $(BUILD_DIR)/eco/inputs.sha256
 	$(OPENROAD) -log $(BUILD_DIR)/eco/eco.log flow/eco.tcl
+
+# The swap ECO's check on a planted resize, run on the routed database in a folder of its own
+check-eco-fault: $(ROUTE_OUT)
+	mkdir -p $(BUILD_DIR)/eco_fault/route
+	ln -sfn $(abspath $(ROUTE_OUT)) $(BUILD_DIR)/eco_fault/route/tl1_route.odb
+	! BUILD_DIR=$(BUILD_DIR)/eco_fault ECO_MOVES_FILE=tests/cases/eco_fault_moves.tcl $(OPENROAD) flow/eco.tcl \
+	  > $(BUILD_DIR)/eco_fault/eco.log 2>&1
+	grep -q "not a threshold-voltage twin" $(BUILD_DIR)/eco_fault/eco.log
+	echo "the swap ECO's check failed on the planted resize as it should"
 
 $(FINAL_OUT): $(FINAL_SOURCE_OUT) $(BUILD_DIR)/final/inputs.sha256
 	$(OPENROAD) -log $(BUILD_DIR)/final/final.log flow/final.tcl

@@ -28,11 +28,13 @@ step() {
   tail -n 5 "$out/$name.log" | sed 's/^/    /'
 }
 
-# Build to GDS, then judge the layout, in build/tl1 unless BUILD_DIR names another folder
+# Build to GDS, then judge the layout and record its figures in runs/signoff.csv, in build/tl1 unless
+# BUILD_DIR names another folder
 step final make final
-step signoff signoff run signoff/tl1.toml -D build="${BUILD_DIR:-build/tl1}" --out build/signoff/tl1
+step signoff signoff run signoff/tl1.toml -D build="${BUILD_DIR:-build/tl1}" --out build/signoff/tl1 --record
 
 # Run the project's own scripts on the final database, each beside its bad input
+step eco-fault make check-eco-fault
 step scan-shift make scan-shift
 step scan-shift-fault make scan-shift-fault
 step four-state make four-state

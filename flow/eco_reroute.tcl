@@ -1,0 +1,125 @@
+# Timing ECO with new cells and a reroute
+
+# Take the fill out to give new cells room, then note the netlist, so that the repair's changes can be found
+remove_fillers
+lassign [netlist_state] cells_before nets_before
+
+# Repair slew, capacitance and fanout, then setup, then hold in every scene
+global_route -start_incremental
+buffer_macro_clocks
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+
+# Free the delay cells for hold repair only, since repair_design took them as repeaters when they were free
+unset_dont_use [get_lib_cells -quiet [lmap cell $::env(HOLD_BUFFERS) {string cat */ $cell}]]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+report_scenes "eco: repaired"
+report_check_types -max_slew -max_capacitance -violators > $out/electrical_repaired.txt
+foreach name [sta::scenes] {
+  report_checks -scenes $name -path_delay min_max -format full_clock_expanded -digits 1 > $out/worst_$name.txt
+}
+
+# Legalize the new and resized cells among the others, which are locked for the step
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(DETAIL_PADDING) -right $::env(DETAIL_PADDING)
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net whose pins changed or that touches a new, resized or moved cell, so that the
+# router lays them again
+lassign [netlist_state] cells nets
+set counts [dict create added 0 removed 0 resized 0 moved 0]
+set changed {}
+dict for {name state} $cells {
+  if {![dict exists $cells_before $name]} {
+    dict incr counts added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
+    dict incr counts resized
+  } elseif {[lindex [dict get $cells_before $name] 1] ne [lindex $state 1]} {
+    dict incr counts moved
+  } else {
+    continue
+  }
+  lappend changed $name
+}
+dict for {name state} $cells_before {
+  if {![dict exists $cells $name]} {
+    dict incr counts removed
+  }
+}
+set touched [dict create]
+dict for {name pins} $nets {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set touched $name [$block findNet $name]
+  }
+}
+foreach name $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict get $counts added] cells added, [dict get $counts removed] removed, [dict get $counts resized] resized,\
+  [dict get $counts moved] moved, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+
+# Fill the rows again before detailed routing, as the global routing stage does
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+check_supplies
+
+# Route the changed nets in detail, on the router's own thread count.
+# The router can stop with DRT-1231 on a pin beside the changes whose net kept its wires: take the wires off
+# that net too and route again.
+set_thread_count $::env(ROUTE_THREADS)
+for {set attempt 1} {1} {incr attempt} {
+  set log $out/detailed_route_$attempt.log
+  if {![catch {tee -file $log "detailed_route -output_drc $out/drc.rpt -verbose 1 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)"} result]} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $log]]
+  if {$attempt == 3 || ![llength $pins]} {
+    error $result
+  }
+  foreach {match pin} $pins {
+    set net [[$block findITerm $pin] getNet]
+    puts "eco: $pin has no access point, routing [$net getName] again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+set violations [detailed_route_num_drvs]
+puts "eco: $violations violations after detailed routing"
+
+# Repair antennas and route what the repair changed, for a few rounds
+for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+  set antennas [check_antennas -report_file $out/antennas_$round.rpt]
+  puts "eco: antenna round $round, $antennas nets violate"
+  if {$antennas == 0} {
+    break
+  }
+  repair_antennas
+  detailed_route -output_drc $out/drc_antenna_$round.rpt -verbose 1 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+  set violations [detailed_route_num_drvs]
+  puts "eco: $violations violations after antenna round $round"
+}
+exec echo "detailed routing violations $violations" > $out/drc_count.txt
