@@ -81,7 +81,7 @@ $(GROUTE_OUT): $(CTS_OUT) $(BUILD_DIR)/groute/inputs.sha256
 
 $(ROUTE_OUT): $(GROUTE_OUT) $(BUILD_DIR)/route/inputs.sha256
 	$(OPENROAD) -log $(BUILD_DIR)/route/route.log flow/route.tcl
-	awk '/optimization iteration/ {pass = $$4; sub(/[a-z]+$$/, "", pass)} /Number of violations =/ {print "pass " pass " violations " $$NF}' \
+	awk '/DRT-0195\] Start/ {pass = $$4; sub(/[a-z]+$$/, "", pass)} /Number of violations =/ {print "pass " pass " violations " $$NF}' \
 	  $(BUILD_DIR)/route/route.log | tr -d '.' | tee $(BUILD_DIR)/route/passes.txt
 
 # The timing ECO on the routed database is a stage of its own, which the final stage reads when FINAL_SOURCE is eco
