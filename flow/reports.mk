@@ -52,3 +52,26 @@ pictures: $(FINAL_OUT)
 power-sources: $(FLOORPLAN_OUT)
 	SOURCES_DB=$(FLOORPLAN_OUT) SOURCES_LAYER=M7 SOURCES_PITCH_UM=20 SOURCES_TOML=signoff/tl1.sources.toml \
 	  $(OPENROAD) scripts/power_sources.tcl
+
+# Signoff's M4.S.2 markers, each of which must lie on a pin gap inside a macro abstract
+MACRO_GAP_REPORT ?= build/signoff/tl1/drc/violations.txt
+MACRO_GAP_SIGNOFF ?= $(dir $(MACRO_GAP_REPORT))../report.json
+MACRO_GAP_DB ?= $(FINAL_OUT)
+MACRO_GAP_LEFS ?= $(MACRO_LEFS)
+MACRO_GAP_FAULT ?= tests/cases/macro_pin_gap_fault.txt
+MACRO_GAP_CHECK = $(OPENROAD) -python scripts/check_macro_pin_gaps.py --database $(MACRO_GAP_DB) \
+  --signoff-report $(MACRO_GAP_SIGNOFF) $(MACRO_GAP_LEFS)
+
+.PHONY: check-macro-pin-gaps check-macro-pin-gaps-fault
+
+check-macro-pin-gaps: $(MACRO_GAP_DB)
+	$(MACRO_GAP_CHECK) --violations $(MACRO_GAP_REPORT)
+
+# The same check on signoff's markers with one moved into the channel between banks 8 and 9, which must fail
+check-macro-pin-gaps-fault: $(MACRO_GAP_DB)
+	status=0; log=$$($(MACRO_GAP_CHECK) --violations $(MACRO_GAP_FAULT) 2>&1) || status=$$?; \
+	echo "$$log"; \
+	test $$status -ne 0 || { echo "check-macro-pin-gaps passed the planted marker"; exit 1; }; \
+	grep -F "marker (76.374, 40.656) to (76.374, 40.68) is on no pin gap" <<< "$$log"; \
+	grep -x "check_macro_pin_gaps: FAIL, 1 problem" <<< "$$log"; \
+	echo "check-macro-pin-gaps failed on the planted marker as it should"

@@ -33,7 +33,10 @@ step() {
 step final make final
 step signoff signoff run signoff/tl1.toml -D build="${BUILD_DIR:-build/tl1}" --out build/signoff/tl1 --record
 
-# Run the project's own scripts on the final database, each beside its bad input
+# Run the project's own scripts on the final database, each beside its bad input.
+# check-macro-pin-gaps stands in for signoff's drc item M4.S.2, which judges pin gaps inside the kit's SRAM abstract.
+step macro-pin-gaps make check-macro-pin-gaps
+step macro-pin-gaps-fault make check-macro-pin-gaps-fault
 step eco-fault make check-eco-fault
 step scan-shift make scan-shift
 step scan-shift-fault make scan-shift-fault
