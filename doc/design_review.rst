@@ -162,14 +162,15 @@ estimate. Sign-off's IR drop check on a routed database has not been run, so DR-
      - The router runs its passes to the end from a global-route stage of its own, and each pass's count is
        written to ``route/passes.txt``. The access-limited gates AO221, AO222, OA222, AO32, AO33, OA33 and
        OA211, which held 1.2 and 0.57 violations a cell in the first pass, are kept out of synthesis.
-     - route-1 (no violation after pass 8, and none at sign-off), full-6 (18,379 after pass 0)
+     - full-7 (no violation after pass 6, and sign-off found no rule violation, short or open), route-1
    * - R3-2
      - The flow had no antenna repair after detailed routing.
      - low
      - The route stage runs check_antennas after routing, and while it finds a violation it runs
        repair_antennas and routes again, for up to three rounds. The kit's LEFs give no antenna rules, so
        the check finds nothing on this kit.
-     - sign-off of route-1, whose antenna check is not applicable on this kit
+     - full-7's route stage, which found no net to repair, and sign-off, whose antenna check is not
+       applicable on this kit
    * - R3-3
      - The layout picture in the README drew every metal layer, which hid the macros, the band, the channels
        and the cells.
@@ -177,19 +178,19 @@ estimate. Sign-off's IR drop check on a routed database has not been run, so DR-
      - ``scripts/layout_picture.py`` draws the die outline, the logic cells and each macro outlined and named,
        with no wiring. With the router's report it draws each violation over the cells, and ``make pictures``
        writes both pictures for each routed run.
-     - full-4's final database (``runs/layout.png``, ``runs/full-4-violations.png``)
+     - full-7's final database (``runs/layout.png``), full-4's (``runs/full-4-violations.png``)
    * - R3-4
      - full-4 was routed on 10 threads by hand while the settings said 8, and its detailed pass was resumed by
        hand, so its figures could not be made again by ``make``.
      - medium
      - ``flow/config.mk`` pins 8 threads for each stage and 12 for the router, and every recorded figure from
        full-6 on comes from ``make``.
-     - full-6, made by ``make`` to its first routing pass
+     - full-7, made by ``make`` from an empty build folder through sign-off
    * - R3-5
      - The flow held ``scan_en`` by case analysis after placement, so repair never saw its net. In full-5 a
        cloned clock gate's scan enable pin saw 522 ps of slew.
      - medium
      - Every stage after placement frees ``scan_en`` from case analysis and bounds its tree by the 3 ns shift
-       window instead, so that repair buffers it by its load, and the timing ECO repairs slew on it with
-       extracted wires. Sign-off's modes still hold it at 0 and 1.
-     - not yet covered: full-6 has no routed database, and route-1 holds full-4's netlist
+       window instead, so that repair buffers it by its load. Sign-off's modes still hold it at 0 and 1.
+     - full-7 in part: no enable pin misses at SS or TT (316 ps at worst against 320 ps), but 15 enable pins
+       read up to 335.6 ps at FF, which ``signoff/pending`` lists

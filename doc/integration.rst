@@ -10,10 +10,13 @@ ports and their behaviour are given in the interface document (*OLONGAPO-TL1 int
 
 .. important::
 
-   Every measured figure in this guide comes from run full-4, the last whole run, and from the hand-off
-   views that ``make handoff`` wrote from full-4's final database. The closing run will replace them. full-4
-   is not signed off. Its sign-off run ended in ``SIGNOFF FAIL`` on routing, DRC, LVS, IR drop, slack, clocks and
-   electrical checks, so treat its views as views to integrate against, not as final ones.
+   Every measured figure in this guide comes from run full-7, the closing run, and from the hand-off views
+   that ``make handoff`` wrote from full-7's final database. These views are those of release 1.0. full-7 is
+   not signed off. Its sign-off ends in ``SIGNOFF OPEN (not signed off)``. Routing, LVS and IR drop measure
+   clean and setup is met at every corner, but hold misses by 0.05 ps at FF on one input, one port register
+   lies outside its window, some pins exceed their slew and capacitance limits, and the DRC item stays open
+   on markers inside the SRAM abstract. The figures below give each of these, so plan your integration
+   around them.
 
 What you provide and what you receive
 -------------------------------------
@@ -104,29 +107,30 @@ pin with an ideal edge there, so your own tree's delay to the pin comes on top o
      - Port budgets count from (ps)
    * - ``clk``
      - SS
-     - 331.2
-     - 491.8
-     - 408.7 to 423.5
+     - 253.8
+     - 442.5
+     - 285.0 to 293.1
    * - ``axi_clk``
      - SS
-     - 408.3
-     - 439.5
-     - 409.1 to 416.0
+     - 302.0
+     - 332.1
+     - 303.4 to 309.3
    * - ``clk``
      - FF
-     - 211.7
-     - 314.6
-     - 246.5 to 254.5
+     - 169.9
+     - 296.6
+     - 192.9 to 199.3
    * - ``axi_clk``
      - FF
-     - 252.6
-     - 270.2
-     - 253.3 to 256.8
+     - 186.8
+     - 203.4
+     - 187.9 to 190.9
 
-The first two columns are the model's minimum and maximum clock tree paths (full-4, hand-off views). The last
-column is the early and late arrival at the register nearest the mean, from which the SDC counts the port
-budgets. With the SDC's 2-input buffer on the pins, sign-off measured a mean arrival of 448.8 ps for ``clk``
-and 470.1 ps for ``axi_clk`` at SS, and 265.1 ps and 277.1 ps at FF (full-4, sign-off).
+The first two columns are the model's minimum and maximum clock tree paths, and the last column is the early
+and late arrival at the register nearest the mean, from which the SDC counts the port budgets (full-7, hand-off
+views). Sign-off drives the pins through the SDC's ``BUFx2`` driving cell, and with it measured a mean arrival
+of 350.4 ps for ``clk`` and 354.0 ps for ``axi_clk`` at SS, and 206.3 ps and 207.9 ps at FF (full-7,
+sign-off).
 
 Because the budgets count from the mean arrival at the registers, the block's insertion delay does not enter
 your budgets. The timing model's arcs are counted from its clock pins instead, and so they include the
@@ -191,30 +195,28 @@ block's M7 straps every 20 um along each strap.
    * - Item
      - Value
    * - Straps
-     - 23 VDD and 23 VSS on M7 in full-4, 0.544 um wide, on a 10.8 um pitch for each net. From commit
-       b9d5146 on, one more pair crosses the tag column, halfway between the two pairs over it
+     - 24 VDD and 24 VSS on M7 in full-7, 0.544 um wide. 23 of each lie on a 10.8 um pitch for each net, and
+       one more pair crosses the tag column, halfway between the two pairs over it
    * - Positions
-     - VSS from x = 3.888 um, VDD from x = 4.624 um (left edges), each strap from y = 2.151 um to 157.149 um
+     - VSS from x = 3.888 um, VDD from x = 4.624 um on the pitch, and the tag column's pair at x = 30.888 um
+       and 31.624 um (left edges), each strap from y = 2.151 um to 157.149 um
    * - IR-drop share
      - 3% of the supply, 18.9 mV at 0.63 V (SS), static, with the M8 crossings as ideal sources
    * - Your share
      - The drop in your grid down to the M8 straps, on top of the block's 3%
 
 Sign-off draws the block's current from the same feed, a point every 20 um along each M7 strap
-(``signoff/tl1.sources.toml``, written by ``make power-sources``). The 3% is the block's own share.
-full-4 does not meet it. Fed over the whole length of its straps, sign-off measured a static drop of
-21.2 mV (3.36%) on VDD at tag macro 3 in the west column, while VSS stays within the limit (full-4,
-sign-off). With the tag column's grid of commit b9d5146 on full-4's database, sign-off's ir group read
-4.19 mV (0.66%) fed that way, and the project's own measurement with this 20 um feed read 12.9 mV (2.05%)
-(run ir-1). No whole run has yet judged the new grid with the 20 um feed. The block drew
-159.2 mW at SS in the bench's workload, 132.3 mW of it in the SRAM macros and 7.2 mW in the clock (full-4,
-sign-off). The SRAM macros have typical views only, so both figures are estimates.
+(``signoff/tl1.sources.toml``, written by ``make power-sources``). The 3% is the block's own share, and
+full-7 meets it on both rails. Fed at these points, sign-off measured a static drop of 14.0 mV (2.22%) on
+VDD and 10.3 mV (1.64%) on VSS, both worst at tag macro 1 in the west column (full-7, sign-off). The block
+drew 158.7 mW at SS in the bench's workload, 131.9 mW of it in the SRAM macros and 6.4 mW in the clock
+(full-7, sign-off). The SRAM macros have typical views only, so both figures are estimates.
 
 Routing layers and abstract
 ---------------------------
 
 The block routes its signals on M2 to M7 and uses M1 to M7 for its grid. M8 and M9 are left entirely to you,
-for the compute unit's grid and for routing over the block. The summary of the abstract (full-4, hand-off
+for the compute unit's grid and for routing over the block. The summary of the abstract (full-7, hand-off
 views) shows what the LEF abstract holds.
 
 .. list-table::
@@ -228,7 +230,7 @@ views) shows what the LEF abstract holds.
    * - Signal pins
      - 1,388, of which 688 on M4 (west and east edges) and 700 on M5 (north and south edges)
    * - Supply pins
-     - VDD and VSS, 23 shapes each, all on M7
+     - VDD and VSS, 24 shapes each, all on M7
    * - Obstructions
      - M1 to M7 over the block, and the cells' threshold-voltage implant layers (LVTN, LVTP, SLVTN, SLVTP)
    * - M8, M9 and the vias V7 and V8
@@ -245,7 +247,7 @@ Each edge faces one neighbour. The floorplan places each edge's pins as one orde
 ``make handoff`` writes each edge's pins from the final database into a pin file, in order along the edge.
 Each line gives the pin's name, layer, side and the offset of its centre from the block's lower left corner
 along that edge, in um. Take the coordinates from these files, since the pin placer chooses where a group sits
-within its region. The figures below are full-4's (hand-off views).
+within its region. The figures below are full-7's (hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -332,8 +334,8 @@ Hand-off views
 
 ``make handoff`` writes every view from the final database into ``handoff`` in the build folder, and never
 starts the flow. It stops with a message when the final database is missing, so run it after ``make final`` or
-``make signoff``. None of the views is committed. On full-4's final database it took 10 minutes 12 seconds on
-2 threads and wrote 528 MB, most of it in the database, the GDS and the two SPEF files.
+``make signoff``. None of the views is committed. On full-7's final database it took 9 minutes 25 seconds on
+2 threads and wrote 540 MB, most of it in the database, the GDS and the two SPEF files.
 
 .. list-table::
    :header-rows: 1
@@ -402,18 +404,19 @@ and let your own SDC set the neighbours' delays, loads and drivers. Keep the fol
      - What to do
    * - No on-chip variation derate
      - ``write_timing_model`` sets the SDC's derates aside, and your derates reach the clock-to-output arcs but
-       not the setup and hold constraints. The block's own derated slack is smaller by up to 56 ps at SS and
-       35 ps at FF on the inputs (table below). Keep that margin on the inputs' setup and hold, or time the
-       compute unit flat with the block's netlist and SPEF
+       not the setup and hold constraints. In full-7 the block's own derated slack on the inputs is smaller
+       by up to 44 ps at SS and 26 ps at FF (hand-off views, table below). Keep that margin on the inputs'
+       setup and hold, or time the compute unit flat with the block's netlist and SPEF
    * - Late clock-to-output only
      - The model gives each output one clock-to-output, the late one, so its output hold slack is optimistic
-       by the spread between late and early arrival. That is 18 ps on average and 97 ps at most at SS, and
-       9 ps on average and 60 ps at most at FF, the worst on ``req_ready`` and the AXI readys, whose reset
-       gating gives them a longer path. Take output hold from the block's own figures below
+       by the spread between late and early arrival. In full-7 that is 18 ps on average and 81 ps at most at
+       SS, and 9 ps on average and 50 ps at most at FF (hand-off views), the worst on ``req_ready`` and the
+       AXI readys, whose reset gating gives them a longer path. Take output hold from the block's own
+       figures below
    * - Output load
      - The output tables take the load at the pin for the whole net, so they leave out the block's wire to
-       the pin. The model's clock-to-output is then up to 4.3 ps early at SS and 6.5 ps at FF, on
-       ``scan_out[8]`` to ``scan_out[10]``
+       the pin. The model's clock-to-output is then early on the scan outputs, by up to 2.9 ps at SS on
+       ``scan_out[8]`` and 3.3 ps at FF on ``scan_out[2]`` (full-7, hand-off views)
    * - Input slew
      - Setup and hold are single values, written with ideal input slews. Your drivers' slews do not change
        them
@@ -426,10 +429,10 @@ corner, then times the model inside a wrapper with the same SDC, and compares ev
 slack against its budget. Both sides are timed without derates, as the model is written. It fails when an
 input differs by more than 1 ps or an output by more than 8 ps, or when a port has a path on one side only.
 Output hold is reported as the model's optimism and not compared. ``make check-timing-model-fault`` gives the
-check the FF model under the SS model's name and conditions, and the check fails on all 2,053 compared port
-checks, as it should.
+check the FF model under the SS model's name and conditions. On full-7's models the check then fails on 2,042
+of the 2,053 compared port checks, as it should.
 
-Slack against the port budgets, in ps, worst port of each kind (full-4, hand-off views). "Model" is the model
+Slack against the port budgets, in ps, worst port of each kind (full-7, hand-off views). "Model" is the model
 timed against the budgets, "block" the block's own port timing without derates, and "derated" the block with
 the SDC's derates and without input drivers.
 
@@ -446,57 +449,59 @@ the SDC's derates and without input drivers.
    * - Input setup
      - SS
      - 708
-     - +53.4, ``l2_fill_valid``
-     - +53.4
-     - +16.5, ``l2_fill_valid``
+     - +132.3, ``l2_fill_data[509]``
+     - +132.3
+     - +90.9, ``l2_fill_data[509]``
    * - Input hold
      - SS
      - 708
-     - +30.8, ``l2_fill_data[191]``
-     - +30.8
-     - -13.5, ``l2_fill_data[191]``
+     - +4.9, ``l2_fill_data[378]``
+     - +4.9
+     - -27.1, ``l2_fill_data[435]``
    * - Output setup
      - SS
      - 637
-     - +66.9, ``scan_out[14]``
-     - +65.1
-     - +47.5, ``scan_out[14]``
+     - +117.3, ``scan_out[3]``
+     - +115.2
+     - +100.0, ``scan_out[3]``
    * - Output hold
      - SS
      - 637
-     - +58.8, ``tex_data[275]``
-     - +41.9
-     - +38.8, ``tex_data[362]``
+     - +104.0, ``scan_out[15]``
+     - +93.6
+     - +88.6, ``scan_out[15]``
    * - Input setup
      - FF
      - 708
-     - +177.7, ``l2_fill_valid``
-     - +177.7
-     - +154.1, ``l2_fill_valid``
+     - +190.6, ``l2_fill_valid``
+     - +190.6
+     - +169.1, ``l2_fill_valid``
    * - Input hold
      - FF
      - 708
-     - +5.8, ``l2_fill_data[506]``
-     - +5.8
-     - -21.6, ``l2_fill_data[506]``
+     - +12.2, ``l2_fill_data[171]``
+     - +12.2
+     - -8.6, ``l2_fill_data[171]``
    * - Output setup
      - FF
      - 637
-     - +203.2, ``scan_out[14]``
-     - +199.8
-     - +188.9, ``scan_out[14]``
+     - +272.5, ``scan_out[3]``
+     - +270.9
+     - +263.5, ``scan_out[3]``
    * - Output hold
      - FF
      - 637
-     - +30.6, ``tex_data[275]``
-     - +21.9
-     - +20.4, ``tex_data[362]``
+     - +41.9, ``tex_data[393]``
+     - +33.1
+     - +31.0, ``tex_data[393]``
 
-The model meets every budget at both corners, while the derated block misses input hold on 4 ports at SS and
-17 at FF, all ``l2_fill_data`` bits into the fill input register. These are the hold misses that sign-off
-reports for full-4 (-10.9 ps at FF with the SDC's input buffer). The timing ECO on the routed database, which
-has not run yet, is the step meant to repair them. Until then, expect your flat timing to show them and the
-model to hide them.
+The model meets every budget at both corners. The derated block, timed without input drivers, misses input
+hold on 70 ports at SS and 6 at FF, nearly all of them ``l2_fill_data`` bits, with ``l2_fill_beat``, three
+``l2_fill_id`` bits and one scan input among them. With the SDC's ``BUFx2`` driving cell on the inputs,
+sign-off meets hold at SS and misses it on one endpoint at FF, by 0.05 ps from ``l2_fill_data[171]`` into
+fill input slice 2 (full-7, sign-off). The timing ECO on the routed database ran in full-7 and swapped no
+cell, since its own extraction read hold at FF as met by 5.9 ps. Expect your flat timing to show these misses
+where your drivers are faster than the SDC's, and the model to hide them.
 
 Scan and test modes
 -------------------
@@ -522,8 +527,8 @@ Scan and test modes
 gates take ``scan_en`` as their test enable, so every scan flip-flop shifts. Every flip-flop is a scan
 flip-flop except the four of the reset synchronizers.
 
-The flow stitches 16 chains. The table below is full-4's. ``tl1_scan_chains.txt`` gives the same with each
-chain's first and last flip-flop, traced through the buffers and inverters of the final netlist.
+The flow stitches 16 chains. The table below is full-7's (hand-off views). ``tl1_scan_chains.txt`` gives the
+same with each chain's first and last flip-flop, traced through the buffers and inverters of the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -533,31 +538,31 @@ chain's first and last flip-flop, traced through the buffers and inverters of th
      - Clock
      - Length
      - Ports
-   * - 0
-     - ``clk``
-     - 684
-     - ``scan_in[0]`` to ``scan_out[0]``
-   * - 1 to 14
+   * - 0, 1, 3, 5, 7, 9, 11, 13
      - ``clk``
      - 685 each
+     - ``scan_in[n]`` to ``scan_out[n]``
+   * - 2, 4, 6, 8, 10, 12, 14
+     - ``clk``
+     - 686 each
      - ``scan_in[n]`` to ``scan_out[n]``
    * - 15
      - ``axi_clk``
      - 73
      - ``scan_in[15]`` to ``scan_out[15]``
 
-The chains hold 10,347 scan flip-flops. Each stage inverts, since the kit's scan flip-flop has only an inverted
-output, so a chain of odd length returns its input inverted. Chain 0 returns it true and the other 15 inverted.
-A load takes 685 shift cycles, 3.4 us at 200 MHz. ``make scan-shift`` shifts a stream through all 16 chains
-of the final netlist without delays, and passed on full-4 (full-4, project scripts). In shift mode the reset
-inputs miss hold by up to 45.3 ps at SS (full-4, sign-off), because the shift constraints time them as
-synchronous inputs and the flow does not repair them.
+The chains hold 10,355 scan flip-flops. Each stage inverts, since the kit's scan flip-flop has only an inverted
+output, so a chain of odd length returns its input inverted. The seven chains of 686 return it true and the
+other nine inverted. A load takes 686 shift cycles, 3.4 us at 200 MHz. ``make scan-shift`` shifts a stream
+through all 16 chains of the final netlist without delays, and passed on full-7 (full-7, project scripts).
+The shift constraints time the reset inputs as synchronous inputs, which the flow does not repair, and in
+full-7 they meet hold in shift mode. The mode's only hold miss is the 0.05 ps at FF on ``l2_fill_data[171]``,
+the same path as in the functional mode (full-7, sign-off).
 
 Figures of the final run
 ------------------------
 
-All figures below are from run full-4 and will be replaced by the closing run's. Each row names where it was
-measured.
+All figures below are from run full-7, the closing run. Each row names where it was measured.
 
 .. list-table::
    :header-rows: 1
@@ -565,7 +570,7 @@ measured.
 
    * - Item
      - Limit
-     - full-4
+     - full-7
      - Measured by
    * - Outline
      - 1.6:1, 48% starting utilization
@@ -573,49 +578,61 @@ measured.
      - Sign-off
    * - Cells
      - About 50,000
-     - 58,771 placed, fillers and taps aside, with 20 SRAM macros
+     - 62,062 placed, fillers and taps aside, with 20 SRAM macros
      - Sign-off
    * - Setup, func mode
      - 889 ps
-     - -25.7 ps at SS on 65 endpoints, +95.8 ps at TT, +145.1 ps at FF
+     - +16.1 ps at SS, +128.7 ps at TT, +162.9 ps at FF
      - Sign-off
    * - Hold, func mode
      - 8 ps uncertainty
-     - +7.5 ps at SS, -0.4 ps at TT, -10.9 ps at FF on ``l2_fill_data`` inputs
+     - +15.9 ps at SS, +7.9 ps at TT, -0.05 ps at FF on one endpoint, from ``l2_fill_data[171]`` into fill
+       input slice 2
      - Sign-off
    * - Hold, shift mode
      - 8 ps uncertainty
-     - -45.3 ps at SS on the reset inputs
+     - +15.9 ps at SS, +7.9 ps at TT, -0.05 ps at FF on the same ``l2_fill_data[171]`` path
      - Sign-off
    * - Port registers against the mean arrival
      - Within 44.5 ps
-     - Up to 64.7 ps at SS
+     - Up to 66.8 ps at SS on ``u_xbar.tex_valid``, 1 of 1,562 on ``clk``. Those of ``axi_clk`` lie within
+       12.5 ps, against their own limit of 88.9 ps
      - Sign-off
    * - Clock-pin slew at TT
      - 60 ps
-     - 169.6 ps on fill input slice 4
+     - 40.5 ps on the flip-flops. The SRAM clock pins, which sign-off does not list, reach 85.6 ps at data
+       bank 12
+     - Sign-off, physical report
+   * - Signal slew
+     - 320 ps
+     - 216 pins over at SS, worst 464.8 ps, and 15 at FF, worst 335.6 ps, 14 of them the scan enable pins
+       of crossbar flip-flops
+     - Sign-off
+   * - Load capacitance
+     - Each cell's own limit
+     - One hold buffer over, 23.09 fF against its 23.04 fF
      - Sign-off
    * - Static IR drop at SS
      - 3% per rail
-     - VDD 21.2 mV (3.36%), VSS within the limit
+     - VDD 14.0 mV (2.22%), VSS 10.3 mV (1.64%)
      - Sign-off
    * - Power at SS
      - None set
-     - 159.2 mW, 132.3 mW of it in the SRAM macros
+     - 158.7 mW, 131.9 mW of it in the SRAM macros
      - Sign-off
    * - DRC and LVS
      - Clean
-     - 976 DRC markers in 84 sampled windows, 839 shorted net groups, from the detailed router stopped after
-       its first pass
+     - 58 DRC markers in 84 sampled windows, all of rule M4.S.2 and all inside the data banks' SRAM
+       abstracts. No routing violation, short or open, and no LVS short or open
      - Sign-off
    * - Timing models
      - Match the block
-     - Within 1 ps on inputs and 6.5 ps on outputs at SS and FF
+     - Within 0.01 ps on inputs and 3.3 ps on outputs, on all 2,053 compared port checks at SS and at FF
      - Hand-off views
    * - Abstract
      - M8 and M9 free, supply on M7
-     - Held
+     - Held, with 24 supply shapes of each net on M7
      - Hand-off views
 
 The open items behind the failing rows are listed with their figures in the sign-off pending list and in the
-run record of full-4.
+run record of full-7.

@@ -832,6 +832,9 @@ LVS, IR drop, slack, clocks and electrical failing (``runs/full-4.rst``). Probe 
 router's passes to the end on full-4's global route, and it reached no violation after pass 8, in 152
 minutes, with 90% of the time in the first three passes (``runs/route-1.rst``). The same probe found the
 first pass's violations gathered on the pins of a few complex gates, which the flow now keeps out.
+full-7, the closing run of release 1.0, routed to no violation after pass 6 in 70 minutes and gave
+``SIGNOFF OPEN (not signed off)``, with setup met, routing, LVS and IR drop clean, and hold at FF, one port
+register, slew and capacitance listed as open (``runs/full-7.rst``).
 
 The fill input register is gated in eight slices of 64 flip-flops. In full-2 one gate for its 516
 flip-flops missed its gating check by 39 ps at SS. In full-4 the slices' gating checks pass at sign-off,

@@ -4,10 +4,12 @@ Bank read-path slack
 ``scripts/bank_slack.tcl`` (``make bank-slack``) reports, for each of the 16 data banks, the worst setup
 slack at SS of the paths into its address pins (from the issue register copies) and of the paths out of its
 read data (into the line register). The table below is the script's output on the final database of run
-full-4 (RTL 23418b4, flow 6320665), with that run's extracted parasitics and propagated clocks. full-4's
-detailed route stopped after its first pass, so some wires near the banks are unfinished. The figures rest
-on the macro's typical-only view with its 10% derate, so they are estimates. The table is to be made again
-from the signed-off database.
+full-7 (RTL 725f631, flow 9248d06), the database of release 1.0, with that run's extracted parasitics and
+propagated clocks. The figures rest on the macro's typical-only view with its 10% derate, so they are
+estimates. The worst address path is bank 7's at +193.4 ps and the worst read path bank 15's at +394.3 ps.
+The block is not signed off (``README.rst``), so the table comes from its best routed database.
+
+.. Worst setup slack at SS of each data bank on tl1_final.odb, parasitics from build/tl1/final/tl1_final.spef, propagated clocks
 
 .. list-table::
    :header-rows: 1
@@ -17,50 +19,50 @@ from the signed-off database.
      - Address path slack (ps)
      - Read path slack (ps)
    * - 0
-     - 401.2
-     - 352.7
+     - 328.2
+     - 448.7
    * - 1
-     - 400.4
-     - 361.1
+     - 327.5
+     - 464.0
    * - 2
-     - 370.3
-     - 397.4
+     - 234.6
+     - 479.4
    * - 3
-     - 370.5
-     - 401.5
+     - 360.3
+     - 483.1
    * - 4
-     - 320.0
-     - 408.4
+     - 461.4
+     - 480.7
    * - 5
-     - 326.5
-     - 411.4
+     - 353.7
+     - 601.5
    * - 6
-     - 309.9
-     - 553.5
+     - 222.6
+     - 578.6
    * - 7
-     - 308.5
-     - 558.2
+     - 193.4
+     - 599.5
    * - 8
-     - 257.2
-     - 531.4
+     - 332.1
+     - 532.3
    * - 9
-     - 341.1
-     - 443.4
+     - 335.9
+     - 541.3
    * - 10
-     - 416.4
-     - 394.2
+     - 265.0
+     - 447.0
    * - 11
-     - 418.0
-     - 410.6
+     - 272.3
+     - 444.0
    * - 12
-     - 404.1
-     - 415.6
+     - 481.8
+     - 424.9
    * - 13
-     - 403.5
-     - 417.5
+     - 479.6
+     - 429.8
    * - 14
-     - 472.3
-     - 405.1
+     - 446.4
+     - 395.3
    * - 15
-     - 470.9
-     - 403.0
+     - 446.3
+     - 394.3

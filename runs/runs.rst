@@ -209,6 +209,16 @@ global or detailed routing.
      - 18,379 after pass 0
      - 21,242 um2 (55%)
      - below
+   * - full-7
+     - 725f631, 48 entries
+     - sign-off, at commit 9248d06
+     - +16.1 ps
+     - 0
+     - +15.9 ps (FF -0.05 ps)
+     - 0
+     - 0 after pass 6
+     - 21,242 um2 (55%)
+     - full-7.rst
 
 Slacks of the runs from cts-2 to full-3 are those at global route after repair, with propagated clocks.
 full-4's and full-5's slacks are sign-off's, on the extracted layout, and cts-3's are those after the tree's
@@ -228,3 +238,7 @@ table are those at global route after repair. Its detailed route ran its first p
 had brought them to 12,940 at half way, after 25 minutes, when the route was stopped at the end of the
 session, so full-6 has no routed database yet.
 
+full-7 is the closing run of release 1.0. It repeated full-6 from an empty build folder by ``make``, and
+gave the same figures up to the first routing pass (18,379 violations). Its detailed route then converged
+to no violation after pass 6 in 69.9 minutes, and the swap ECO found nothing to swap. Its slacks in the
+table are sign-off's, and ``runs/full-7.rst`` gives its sign-off items, its causes and its wall time.
