@@ -35,11 +35,91 @@ proc ungated_leaves {clock} {
   return $leaves
 }
 
-# Drive each SRAM clock pin from a buffer of its own at the mouth of the macro's pin channel.
-# The pins sit at the macros' outer corners, about 40 um from the logic band, and a 25 fF pin at the end of
-# a shared leaf gave 370 to 400 ps of slew. The buffer stands at the band's edge, on the ungated leaf whose
-# driver is nearest. Taking the nearest sink hung two buffers 90 um from their leaf's driver once the clock
-# gates were split.
+# Give the leaf, from a list of {x y net}, whose driver lies nearest to a place, and the distance to it.
+# A leaf that drives flip-flops alone, besides the tree builder's dummy loads, is taken when its driver lies
+# within the reach, since load on a leaf that drives clock gates or delay buffers makes every register under
+# them late.
+proc nearest_leaf {leaves x y {reach 0}} {
+  set best ""
+  set best_registers ""
+  foreach candidate $leaves {
+    lassign $candidate leaf_x leaf_y net
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set leaf $net
+    }
+    if {$distance <= $reach && ($best_registers eq "" || $distance < $best_registers)} {
+      set driver [$net getFirstOutput]
+      set registers 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        set dummy [expr {$output ne "NULL" && [$output getNet] eq "NULL"}]
+        if {$iterm ne $driver && !$dummy && ![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} {
+          set registers 0
+          break
+        }
+      }
+      if {$registers} {
+        set best_registers $distance
+        set register_leaf $net
+      }
+    }
+  }
+  return [expr {$best_registers eq "" ? [list $leaf $best] : [list $register_leaf $best_registers]}]
+}
+
+# Give the site in a reserved box nearest to a clock pin, in the pin's row, as {x y orient blockage}, or nothing.
+# The floorplan reserves the boxes beside the pins as hard blockages that hold no cell. The site stands twice
+# the detailed placement padding inside the box, since the legalizer's check counts the padding of both the
+# buffer and a fixed neighbour such as a row's end cap.
+proc reserved_clock_site {pin_x pin_y width} {
+  set block [ord::get_db_block]
+  set best ""
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] || [$box yMin] > $pin_y || [$box yMax] <= $pin_y || [$box getDX] < $width} {
+      continue
+    }
+    set distance [expr {max([$box xMin] - $pin_x, $pin_x - [$box xMax], 0)}]
+    if {$best ne "" && $distance >= $best} {
+      continue
+    }
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] <= $pin_y && [$row_box yMax] > $pin_y && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
+        set pad [expr {2 * $::env(DETAIL_PADDING) * [[$row getSite] getWidth]}]
+        set x [expr {$pin_x < [$box xMin] + [$box getDX] / 2 ? [$box xMin] + $pad : [$box xMax] - $width - $pad}]
+        set best $distance
+        set found [list $x [$row_box yMin] [$row getOrient] $blockage]
+        break
+      }
+    }
+  }
+  return [expr {$best eq "" ? "" : $found}]
+}
+
+# Take a cell's footprint out of a blockage, leaving the rest of it blocked
+proc carve_blockage {blockage x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set box [$blockage getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
+  odb::dbBlockage_destroy $blockage
+  foreach piece [list [list $bx0 $by0 $bx1 $y0] [list $bx0 $y1 $bx1 $by1] [list $bx0 $y0 $x0 $y1] [list $x1 $y0 $bx1 $y1]] {
+    lassign $piece px0 py0 px1 py1
+    if {$px1 > $px0 && $py1 > $py0} {
+      odb::dbBlockage_create $block $px0 $py0 $px1 $py1
+    }
+  }
+}
+
+# Drive each SRAM clock pin from a buffer of its own on the ungated leaf of clk whose driver is nearest.
+# The buffer stands fixed in the site that the floorplan reserved beside the pin, and one that stands off the
+# band takes its input from a feed buffer at the band's edge. A database without reserved sites gets the
+# buffer off the macro edge that faces the band, where the pin's wire runs about 45 um.
+# Taking the nearest sink instead of the nearest driver hung two buffers 90 um from their leaf's driver once
+# the clock gates were split.
 # Return the nets whose sinks changed, so that a routed database can route them again.
 proc buffer_macro_clocks {} {
   set block [ord::get_db_block]
@@ -52,14 +132,15 @@ proc buffer_macro_clocks {} {
       lappend macros $inst
     }
   }
+
   # Route each buffer's net at double spacing on M3 to M7, at the kit's own widths.
-  # No row reaches into the pin channel, so the wire to the pin runs about 45 um and its resistance sets the
-  # pin's slew. The kit's extraction rules give each layer one resistance whatever the width, so full-4's
-  # double width left the slew at 75.0 to 83.3 ps and drew rectangle-only markers where it met the M4 pins.
+  # The kit's extraction rules give each layer one resistance whatever the width, so full-4's double width
+  # left the slew of the 45 um wires at 75.0 to 83.3 ps and drew rectangle-only markers at the M4 pins.
   if {[$block findNonDefaultRule sram_clock] eq "NULL"} {
     create_ndr -name sram_clock -width {M3:M7 *1} -spacing {M3:M7 *2}
   }
   set changed {}
+  set feeds {}
   foreach inst $macros {
     set pin [$inst findITerm $::env(MACRO_CLOCK_PIN)]
 
@@ -74,23 +155,42 @@ proc buffer_macro_clocks {} {
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-    # Place the buffer just off the macro edge that faces the band, in line with the pin
+    # Find the place just off the macro edge that faces the band, in line with the pin
     set gap [expr {round($::env(MACRO_CLOCK_BUFFER_GAP) * $dbu)}]
     if {$pin_y > $centre_y} {
-      set y [expr {[$box yMin] - $gap}]
+      set edge_y [expr {[$box yMin] - $gap}]
     } else {
-      set y [expr {[$box yMax] + $gap}]
+      set edge_y [expr {[$box yMax] + $gap}]
     }
-    set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? $pin_x - $gap : $pin_x + $gap}]
+    set edge_x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? $pin_x - $gap : $pin_x + $gap}]
 
-    # Take the ungated leaf of clk with the nearest driver as the buffer's input
-    set best ""
-    foreach candidate $leaves {
-      lassign $candidate leaf_x leaf_y net
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$best eq "" || $distance < $best} {
-        set best $distance
-        set leaf $net
+    # Take the reserved site beside the pin, or else the place at the band's edge
+    set site [reserved_clock_site $pin_x $pin_y [$master getWidth]]
+    if {$site ne ""} {
+      lassign $site x y orient blockage
+      carve_blockage $blockage $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]
+    } else {
+      lassign [list $edge_x $edge_y] x y
+    }
+
+    # Feed a buffer that stands far from every leaf from a second buffer at the band's edge, shared by the
+    # two banks of a pin channel. Hanging the far buffers straight on their leaves put 35 to 74 um of wire on
+    # leaves that drive clock gates, and the registers under two of those gates, the latest of the tree,
+    # arrived 13 ps later still.
+    set reach [expr {$::env(MACRO_CLOCK_FEED_DISTANCE) * $dbu}]
+    lassign [nearest_leaf $leaves $x $y] leaf best
+    set feed ""
+    if {$site ne "" && $best > $reach} {
+      set feed [list $edge_x $edge_y]
+      lassign [nearest_leaf $leaves $edge_x $edge_y [expr {2 * $reach}]] leaf best
+      dict for {feeder place} $feeds {
+        if {abs([lindex $place 0] - $edge_x) + abs([lindex $place 1] - $edge_y) <= $reach} {
+          set feed $feeder
+          set leaf [[$feeder findITerm A] getNet]
+          lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+          set best [expr {abs($leaf_x - [lindex $place 0]) + abs($leaf_y - [lindex $place 1])}]
+          break
+        }
       }
     }
     set old [$pin getNet]
@@ -100,19 +200,80 @@ proc buffer_macro_clocks {} {
     }
     set name [string map {. _ [ {} ] {} \\ {}} [$inst getName]]
     set buffer [odb::dbInst_create $block $master ${name}_clock_buffer]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    if {$site ne ""} {
+      $buffer setOrient $orient
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus FIRM
+    } else {
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $leaf
     [$buffer findITerm Y] connect $net
     $pin connect $net
     assign_ndr -ndr sram_clock -net [$net getName]
     lappend changed $leaf $net
-    puts [format "clock: %s/%s driven by %s from %s, %.1f um away" [$inst getName] $::env(MACRO_CLOCK_PIN) \
-      [$buffer getName] [$leaf getName] [expr {$best / double($dbu)}]]
+
+    # Drive the buffer from the leaf, or from a new or shared feed buffer on the leaf
+    set input $leaf
+    if {[llength $feed] == 2} {
+      set feeder [odb::dbInst_create $block $master ${name}_clock_feed]
+      $feeder setLocation {*}$feed
+      $feeder setPlacementStatus PLACED
+      dict set feeds $feeder $feed
+      set input [odb::dbNet_create $block ${name}_clock_fed]
+      $input setSigType CLOCK
+      [$feeder findITerm A] connect $leaf
+      [$feeder findITerm Y] connect $input
+      assign_ndr -ndr sram_clock -net [$input getName]
+      lappend changed $input
+    } elseif {$feed ne ""} {
+      set input [[$feed findITerm Y] getNet]
+      lappend changed $input
+    }
+    [$buffer findITerm A] connect $input
+    puts [format "clock: %s/%s driven by %s from %s%s, %.1f um away, buffer %s %.1f um from the pin" [$inst getName] \
+      $::env(MACRO_CLOCK_PIN) [$buffer getName] [$leaf getName] [expr {$feed eq "" ? "" : " through a feed buffer"}] \
+      [expr {$best / double($dbu)}] [expr {$site eq "" ? "placed" : "fixed"}] \
+      [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
   }
   return [lsort -unique $changed]
+}
+
+# Give each flip-flop and clock gate that lies farther than a reach from its clock net's driver a leaf buffer of
+# its own, halfway along. The tree builder leaves a lone register without a leaf buffer on its branch net, and
+# one 125 um from its branch buffer drew 125.2 ps of slew at TT.
+proc buffer_far_clock_sinks {reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($reach_um * $dbu)}]
+  set far {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFFH|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend far [list $inst $net $x $y $driver_x $driver_y]
+    }
+  }
+  foreach record $far {
+    lassign $record inst net x y driver_x driver_y
+    set name [string map {. _ [ {} ] {} \\ {} $ _} [$inst getName]]
+    insert_buffer -buffer_cell [lindex $::env(CLOCK_BUFFERS) 0] -load_pins [sta::find_pin "[$inst getName]/CLK"] \
+      -location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]] \
+      -buffer_name ${name}_leaf_buffer -net_name ${name}_leaf
+    puts [format "clock: %s %.1f um from the driver of %s, leaf buffer added halfway" [$inst getName] \
+      [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] [$net getName]]
+  }
+  return [llength $far]
 }
 
 # Give the clock gate above a clock net, or nothing when a port or another driver lies first

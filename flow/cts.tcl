@@ -51,6 +51,10 @@ clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_
   -repair_clock_nets -obstruction_aware
 set_propagated_clock [all_clocks]
 
+# Give each register that the tree builder left far from its driver a leaf buffer
+set far_sinks [buffer_far_clock_sinks $::env(CLOCK_SINK_REACH)]
+puts "cts: $far_sinks clock sinks farther than $::env(CLOCK_SINK_REACH) um from their driver given a leaf buffer"
+
 # Give each SRAM clock pin a buffer of its own on the ungated leaf with the nearest driver
 buffer_macro_clocks
 set_placement_padding -global -left $::env(DETAIL_PADDING) -right $::env(DETAIL_PADDING)

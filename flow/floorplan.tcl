@@ -116,6 +116,86 @@ check_macros
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x $halo -halo_width_y $halo -row_min_width $::env(ROW_MIN_WIDTH)
 
+# Reserve a site for each SRAM clock buffer beside its clock pin, so that the pin's wire stays a few microns long.
+# The banks' clock pins sit at the outer ends of the pair channels, which hold no rows, and a buffer at the band's
+# edge drove them through 48 um of M3 at 75 to 88 ps of slew. Each channel end gets two rows between the halos
+# with a tap in the middle, and each tag way a few sites east of its pin. Hard blockages keep other cells out,
+# and the clock stage places the buffers there fixed. The blockages leave out the taps and end caps, because
+# the legalizer's check fails on a fixed cell under a blockage.
+set dbu_site [$site getWidth]
+set dbu_row [$site getHeight]
+set tap_master [[ord::get_db] findMaster $::env(TAP_CELL)]
+set tap_width [$tap_master getWidth]
+set buffer_width [[[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] getWidth]
+set core_bottom_dbu [[$block getCoreArea] yMin]
+set core_rows [expr {[[$block getCoreArea] dy] / $dbu_row}]
+proc row_orient {block y} {
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $y} {
+      return [$row getOrient]
+    }
+  }
+  error "no core row at y $y"
+}
+proc clock_pin_row {inst} {
+  set box [[$inst findITerm $::env(MACRO_CLOCK_PIN)] getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [expr {($y - $::core_bottom_dbu) / $::dbu_row}]
+}
+set reserved 0
+for {set pair 0} {$pair < 4} {incr pair} {
+  set x0 [expr {int(ceil(($channel_left($pair) + $halo) * $dbu / $dbu_site)) * $dbu_site}]
+  set x1 [expr {int(floor(($channel_right($pair) - $halo) * $dbu / $dbu_site)) * $dbu_site}]
+  set sites [expr {($x1 - $x0) / $dbu_site}]
+  set tap_x [expr {$x0 + ($sites / 2) * $dbu_site}]
+  foreach {inst outward} [list $bank([expr {2 * $pair}]) 1 $bank([expr {2 * $pair + 8}]) -1] {
+    set pin_row [clock_pin_row $inst]
+    set rows [lsort -integer [list $pin_row [expr {$pin_row + $outward}]]]
+    foreach index $rows {
+      if {$index < 0 || $index >= $core_rows} {
+        error "the clock rows of [$inst getName] leave the core"
+      }
+      set y [expr {$core_bottom_dbu + $index * $dbu_row}]
+      set orient [row_orient $block $y]
+      odb::dbRow_create $block clock_row_${pair}_$index $site $x0 $y $orient HORIZONTAL $sites $dbu_site
+      set tap [odb::dbInst_create $block $tap_master TAP_clock_${pair}_$index]
+      $tap setOrient $orient
+      $tap setLocation $tap_x $y
+      $tap setPlacementStatus FIRM
+    }
+    set y0 [expr {$core_bottom_dbu + [lindex $rows 0] * $dbu_row}]
+    set y1 [expr {$y0 + 2 * $dbu_row}]
+    odb::dbBlockage_create $block $x0 $y0 $tap_x $y1
+    odb::dbBlockage_create $block [expr {$tap_x + $tap_width}] $y0 $x1 $y1
+    incr reserved 2
+  }
+}
+
+# Reserve the first free sites east of each tag way's halo in its clock pin's row, past the row's end cap
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    lappend fixed_cells [$inst getBBox]
+  }
+}
+foreach way [lsort -integer [array names tag]] {
+  set y [expr {$core_bottom_dbu + [clock_pin_row $tag($way)] * $dbu_row}]
+  set x0 [expr {int(ceil(([[$tag($way) getBBox] xMax] + $halo * $dbu) / double($dbu_site))) * $dbu_site}]
+  set width [expr {$buffer_width + 2 * $dbu_site}]
+  for {set moved 1} {$moved} {} {
+    set moved 0
+    foreach box $fixed_cells {
+      if {[$box yMin] <= $y && [$box yMax] > $y && [$box xMin] < $x0 + $width && [$box xMax] > $x0} {
+        set x0 [expr {int(ceil([$box xMax] / double($dbu_site))) * $dbu_site}]
+        set moved 1
+      }
+    }
+  }
+  odb::dbBlockage_create $block $x0 $y [expr {$x0 + $width}] [expr {$y + $dbu_row}]
+  incr reserved
+}
+puts "floorplan: $reserved SRAM clock buffer sites reserved"
+
 # Place the pins by edge, in bus order
 proc bus {name} {
   set pins {}

@@ -16,7 +16,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 foreach pattern $::env(DONT_USE) {
   set_dont_use [get_lib_cells -quiet */$pattern]
 }
-unset_dont_use [get_lib_cells -quiet [lmap cell $::env(HOLD_BUFFERS) {string cat */ $cell}]]
 
 # Print setup and hold at each corner
 proc report_corners {label} {
@@ -36,9 +35,14 @@ global_route -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
 report_corners "groute: global"
 
-# Repair what the routed wires show, and route the changed nets again
+# Repair what the routed wires show, and route the changed nets again.
+# Repair slew and capacitance with a margin, since full-7's extracted wires left 231 slew misses at SS that
+# placement's estimates had passed. The delay cells stay out until hold repair, or repair_design takes them
+# as repeaters.
 global_route -start_incremental
+repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN) -cap_margin $::env(GROUTE_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+unset_dont_use [get_lib_cells -quiet [lmap cell $::env(HOLD_BUFFERS) {string cat */ $cell}]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 set_placement_padding -global -left $::env(DETAIL_PADDING) -right $::env(DETAIL_PADDING)
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)

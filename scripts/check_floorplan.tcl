@@ -233,6 +233,44 @@ if {$bad_rows > 0 || $bad_cells > 0} {
   pass "no row or cell inside the ${halo_um} um keep-outs of [llength $macros] macros"
 }
 
+# Pair channels
+# The rows at the ends of a pair channel are reserved for the SRAM clock buffers, so that the rest of the
+# channel stays free for the banks' pin access. Only well taps and fixed SRAM clock buffers may stand there.
+set section_start $failures
+set channels {}
+foreach {left right} {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+  if {[dict exists $banks $left] && [dict exists $banks $right]} {
+    set left_box [[dict get $banks $left] getBBox]
+    set right_box [[dict get $banks $right] getBBox]
+    lappend channels [list [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax] "$left and $right"]
+  }
+}
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1 pair
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE_WELLTAP" && !([string match *_clock_buffer [$inst getName]] && [$inst isFixed])} {
+        incr intruders
+        if {$intruders <= 3} {
+          fail "cell [$inst getName] ([$master getName]) stands in the pin channel between banks $pair"
+        }
+      }
+    }
+  }
+}
+if {[llength $channels] != 8} {
+  fail "found [llength $channels] pin channels, expected 8"
+} elseif {$intruders > 0} {
+  fail "$intruders cells other than taps and SRAM clock buffers in the pin channels"
+}
+section_pass $section_start "the 8 pin channels hold only taps and SRAM clock buffers"
+
 # Pin sides
 set expected_side [dict create req_ W tex_ E l2_ S s_axi_ N scan_ N clk N axi_clk N rst_n N axi_rst_n N]
 set misplaced 0

@@ -21,6 +21,16 @@ set height [expr {[$box yMax] - [$box yMin]}]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer 0 [expr {[[$block getDieArea] yMax] / 2}] $width [expr {[[$block getDieArea] yMax] / 2 + $height}]
 
+# Move a logic cell into the pin channel between banks 0 and 1
+set left_box [[$block findInst {g_bank\[0\].u_data_bank.u_macro}] getBBox]
+foreach inst [$block getInsts] {
+  if {![$inst isFixed] && [[$inst getMaster] getType] eq "CORE"} {
+    $inst setLocation [expr {[$left_box xMax] + 4000}] [expr {([$left_box yMin] + [$left_box yMax]) / 2}]
+    puts "floorplan_fault: moved [$inst getName] into the pin channel between banks 0 and 1"
+    break
+  }
+}
+
 file mkdir build/ci
 write_db build/ci/floorplan_fault.odb
 puts "floorplan_fault: wrote build/ci/floorplan_fault.odb"
