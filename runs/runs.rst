@@ -219,6 +219,26 @@ global or detailed routing.
      - 0 after pass 6
      - 21,242 um2 (55%)
      - full-7.rst
+   * - sram-1
+     - 725f631, 48 entries
+     - global route, probe at 4 threads with reserved SRAM clock buffer sites
+     - -0.8 ps
+     - -1.2 ps
+     - +23.6 ps (FF +9.9 ps)
+     - 0
+     -
+     -
+     - sram-1.rst
+   * - full-8
+     - 725f631, 48 entries
+     - global route, at commit f4a4a81
+     - -0.9 ps
+     - -1.7 ps
+     - +23.6 ps (FF +9.1 ps)
+     - 0
+     -
+     - 21,250 um2 (55%)
+     - sram-1.rst
 
 Slacks of the runs from cts-2 to full-3 are those at global route after repair, with propagated clocks.
 full-4's and full-5's slacks are sign-off's, on the extracted layout, and cts-3's are those after the tree's
@@ -242,3 +262,8 @@ full-7 is the closing run of release 1.0. It repeated full-6 from an empty build
 gave the same figures up to the first routing pass (18,379 violations). Its detailed route then converged
 to no violation after pass 6 in 69.9 minutes, and the swap ECO found nothing to swap. Its slacks in the
 table are sign-off's, and ``runs/full-7.rst`` gives its sign-off items, its causes and its wall time.
+
+sram-1 and full-8 carry the flow on ``main`` after release 1.0, with a reserved site beside each SRAM clock
+pin and slew repair at global route. Their slacks are those at global route after repair. full-8 was made
+by ``make groute`` from an empty build folder, the first half of the next whole run, so it has
+no routed database.
