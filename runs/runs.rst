@@ -219,6 +219,16 @@ global or detailed routing.
      - 0 after pass 6
      - 21,242 um2 (55%)
      - full-7.rst
+   * - eco-2
+     - 725f631, 48 entries
+     - reroute ECO on full-7's route, stopped in its fifth routing pass
+     - +15.3 ps
+     - 0
+     - +17.5 ps (FF +12.2 ps)
+     -
+     - 1,583 after pass 4
+     -
+     - eco-2.rst
    * - sram-1
      - 725f631, 48 entries
      - global route, probe at 4 threads with reserved SRAM clock buffer sites
