@@ -241,12 +241,12 @@ global or detailed routing.
      - sram-1.rst
    * - full-8
      - 725f631, 48 entries
-     - global route, at commit f4a4a81
+     - detailed route, pass 2 under way at the end of the session, at commit f4a4a81
      - -0.9 ps
      - -1.7 ps
      - +23.6 ps (FF +9.1 ps)
      - 0
-     -
+     - 2,456 after pass 1
      - 21,250 um2 (55%)
      - sram-1.rst
 
@@ -275,5 +275,6 @@ table are sign-off's, and ``runs/full-7.rst`` gives its sign-off items, its caus
 
 sram-1 and full-8 carry the flow on ``main`` after release 1.0, with a reserved site beside each SRAM clock
 pin and slew repair at global route. Their slacks are those at global route after repair. full-8 was made
-by ``make groute`` from an empty build folder, the first half of the next whole run, so it has
-no routed database.
+by ``make groute`` and then ``make route`` from an empty build folder, the start of the next whole run.
+Its detailed route left 17,881 violations after pass 0 and 2,456 after pass 1 (full-7 18,379 and 2,578),
+and was still in pass 2 when the session ended, so it has no routed database.
