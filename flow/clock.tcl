@@ -344,6 +344,58 @@ proc balance_clock_gates {clock stage_delay} {
   return $added
 }
 
+# Name the clock gates above the first register after each data input and the last register before each output
+proc port_register_gates {} {
+  set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+  set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
+  set pins [concat [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled]]
+  set gates [dict create]
+  foreach pin $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || ![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gate [clock_gate_above [[$inst findITerm CLK] getNet]]
+    if {$gate ne ""} {
+      dict set gates $gate 1
+    }
+  }
+  return [dict keys $gates]
+}
+
+# Move each clock gate above port registers whose registers arrive late by more than a stage up the tree, onto
+# the input net of the buffer that drives its clock pin. The tree builder hangs some gates behind a delay
+# buffer of its own, and the registers of fill input slice 5 then arrived 46.7 ps after the mean of the port
+# registers at SS by estimate, over sign-off's window of 5% of the period. Gates of internal registers stay,
+# since moving those cost 7 ps of setup.
+proc advance_clock_gates {clock stage_delay} {
+  set mean [mean_clock_arrival $clock slow]
+  set ports [port_register_gates]
+  set moved 0
+  dict for {gate arrival} [clock_gate_arrivals $clock slow] {
+    if {$arrival - $mean <= $stage_delay || $gate ni $ports} {
+      continue
+    }
+    set pin [$gate findITerm CLK]
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set input [$buffer findITerm A]
+    if {![string match BUF* [[$buffer getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    $pin disconnect
+    $pin connect [$input getNet]
+    incr moved
+    puts [format "clock: %s registers %.1f ps after the mean, clock pin moved from %s to %s" [$gate getName] \
+      [expr {$arrival - $mean}] [[$driver getNet] getName] [[$input getNet] getName]]
+  }
+  return $moved
+}
+
 # List the nets that carry a net's signal through buffers, from its root down
 proc buffered_copies {net} {
   while {1} {

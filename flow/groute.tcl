@@ -44,6 +44,35 @@ repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN) -cap_margin $::env(GROUTE_
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 unset_dont_use [get_lib_cells -quiet [lmap cell $::env(HOLD_BUFFERS) {string cat */ $cell}]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+
+# Put a delay cell in front of each register that an input reaches with little hold slack at FF.
+# Sign-off times FF alone, so its reference register for the input budgets lies nearer the FF mean than the one
+# that this session chooses over both corners, and full-7's l2_fill_data[171] lost 6 ps to that and 9 ps to
+# extraction, from +15 ps here to -0.1 ps at sign-off, with only an input buffer on the path.
+set input_margin [expr {$::env(HOLD_MARGIN_PS) + $::env(INPUT_HOLD_ALLOWANCE_PS)}]
+
+# Collect the endpoints first, since a later query or edit frees the paths that the search returned
+set endpoints {}
+foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max $input_margin] {
+  if {[get_property [get_property $end startpoint] is_port] && ![get_property [get_property $end endpoint] is_port]} {
+    lappend endpoints [get_full_name [get_property $end endpoint]]
+  }
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set padded 0
+foreach name $endpoints {
+  set pin [get_pins $name]
+  if {[get_property $pin slack_max] < $::env(INPUT_HOLD_SETUP_GUARD_PS)} {
+    continue
+  }
+  lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+  insert_buffer -buffer_cell $::env(INPUT_HOLD_CELL) -load_pins $pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name input_hold_$padded -net_name input_hold_net_$padded
+  incr padded
+}
+puts "groute: $padded registers after inputs given a delay cell for hold below $input_margin ps at FF"
 set_placement_padding -global -left $::env(DETAIL_PADDING) -right $::env(DETAIL_PADDING)
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 check_placement -verbose
