@@ -62,6 +62,51 @@ report_scenes "eco: hold swapped"
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
   -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
 
+report_scenes "eco: setup swapped"
+
+# Give the driver pins of the nets that break a slew limit in any scene
+proc slew_drivers {} {
+  set report [file join $::out slew_violators.txt]
+  report_check_types -max_slew -violators > $report
+  set drivers {}
+  foreach line [split [exec cat $report] \n] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line match name]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name]]] {
+      if {[get_property $pin direction] eq "output"} {
+        lappend drivers [get_full_name $pin]
+      }
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+# Speed up the drivers of slew misses one threshold step, where hold keeps its margin and a guard.
+# A faster twin drives the same wire with a sharper edge, which is the one slew repair that keeps the wires.
+set slew_swaps 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set swaps {}
+  foreach name [slew_drivers] {
+    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    if {$inst eq "NULL" || [$inst isFixed]} {
+      continue
+    }
+    set twin [vt_twin [[$inst getMaster] getName] SL]
+    if {$twin ne "" && [get_property [get_pins $name] slack_min] >= $::env(ECO_HOLD_MARGIN_PS) + $::env(ECO_SLEW_HOLD_GUARD_PS)} {
+      lappend swaps [$inst getName] $twin
+    }
+  }
+  puts "eco: slew pass $pass swaps [expr {[llength $swaps] / 2}] drivers to SLVT"
+  if {![llength $swaps]} {
+    break
+  }
+  foreach {name twin} $swaps {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $twin]
+  }
+  annotate_wires
+  incr slew_swaps [expr {[llength $swaps] / 2}]
+}
 report_scenes "eco: repaired"
 report_check_types -max_slew -max_capacitance -violators > $out/electrical_repaired.txt
 foreach name [sta::scenes] {
@@ -69,5 +114,5 @@ foreach name [sta::scenes] {
 }
 
 set swaps [check_swaps_only $cells_before $nets_before]
-puts "eco: $swaps cells swapped ($hold_swaps for hold), no cell added or moved, every wire kept"
+puts "eco: $swaps cells swapped ($hold_swaps for hold, $slew_swaps for slew), no cell added or moved, every wire kept"
 exec echo "swapped cells $swaps" > $out/swap_count.txt
