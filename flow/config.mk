@@ -141,4 +141,6 @@ ECO_SETTINGS := ECO_MOVES ECO_SETUP_GUARD_PS ECO_SLEW_HOLD_GUARD_PS MACRO_CLOCK_
 export FINAL_SOURCE := eco
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export STD_GDS := $(foreach vt,$(PLACE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
-FINAL_SETTINGS := FINAL_SOURCE RCX_RULES STD_GDS FILL_CELLS TAP_CELL
+# Fillers for the reserved clock buffer sites, placed after routing, so only those with no shape but the rails
+export FINAL_FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+FINAL_SETTINGS := FINAL_FILL_CELLS FINAL_SOURCE RCX_RULES STD_GDS FILL_CELLS TAP_CELL

@@ -12,6 +12,20 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
+# Fill the reserved SRAM clock buffer sites.
+# The hard blockages that keep logic out of the pin channels kept the fill out too, and in full-8 the n-wells
+# of the 16 bank clock buffers reached no tap across the empty sites. Plain fillers carry only the rails, so
+# they go in after routing without new wires.
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+set before [llength [$block getInsts]]
+filler_placement $::env(FINAL_FILL_CELLS)
+check_placement -verbose
+puts "final: [expr {[llength [$block getInsts]] - $before}] fillers in the reserved clock buffer sites"
+
 # Write the database, DEF and netlist before extraction, which drops the router's patches
 write_stage final
 write_def $out/tl1_final.def
