@@ -10,7 +10,7 @@ file mkdir $out
 # full-4's routed database, 6 left after), and this stage writes its database back, so its own copy stays unextracted.
 set script [open $out/extract.tcl w]
 puts $script "source flow/common.tcl"
-puts $script "open_stage route"
+puts $script "open_stage reroute"
 puts $script "define_process_corner -ext_model_index 0 X"
 puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
 puts $script "write_spef $out/tl1_routed.spef"
@@ -22,8 +22,8 @@ puts "eco: routed wires extracted to $out/tl1_routed.spef"
 # OpenSTA deletes an unnamed default mode when a second mode is made, and with it the corners' timing.
 set_mode func
 
-# Read the routed database at the slow and fast corners
-open_stage route {slow fast}
+# Read the checked route at the slow and fast corners
+open_stage reroute {slow fast}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]

@@ -14,11 +14,12 @@ PLACE_OUT := $(BUILD_DIR)/place/tl1_place.odb
 CTS_OUT := $(BUILD_DIR)/cts/tl1_cts.odb
 GROUTE_OUT := $(BUILD_DIR)/groute/tl1_groute.odb
 ROUTE_OUT := $(BUILD_DIR)/route/tl1_route.odb
+REROUTE_OUT := $(BUILD_DIR)/reroute/tl1_reroute.odb
 ECO_OUT := $(BUILD_DIR)/eco/tl1_eco.odb
 FINAL_OUT := $(BUILD_DIR)/final/tl1_final.odb
 FINAL_SOURCE_OUT := $(BUILD_DIR)/$(FINAL_SOURCE)/tl1_$(FINAL_SOURCE).odb
 
-.PHONY: synth floorplan place cts groute route eco final flow-clean check-eco-fault FORCE
+.PHONY: synth floorplan place cts groute route reroute eco final flow-clean check-eco-fault FORCE
 
 synth: $(SYNTH_OUT)
 floorplan: $(FLOORPLAN_OUT)
@@ -26,6 +27,7 @@ place: $(PLACE_OUT)
 cts: $(CTS_OUT)
 groute: $(GROUTE_OUT)
 route: $(ROUTE_OUT)
+reroute: $(REROUTE_OUT)
 eco: $(ECO_OUT)
 final: $(FINAL_OUT)
 
@@ -55,8 +57,11 @@ $(BUILD_DIR)/groute/inputs.sha256: FORCE
 $(BUILD_DIR)/route/inputs.sha256: FORCE
 	@$(call stamp,$@,$(GROUTE_OUT) $(FLOW_TCL) flow/route.tcl,$(ROUTE_SETTINGS))
 
+$(BUILD_DIR)/reroute/inputs.sha256: FORCE
+	@$(call stamp,$@,$(ROUTE_OUT) $(FLOW_TCL) flow/reroute.tcl,$(REROUTE_SETTINGS))
+
 $(BUILD_DIR)/eco/inputs.sha256: FORCE
-	@$(call stamp,$@,$(ROUTE_OUT) $(FLOW_TCL) flow/eco.tcl flow/eco_$(ECO_MOVES).tcl flow/clock.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS))
+	@$(call stamp,$@,$(REROUTE_OUT) $(FLOW_TCL) flow/eco.tcl flow/eco_$(ECO_MOVES).tcl flow/clock.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS))
 
 $(BUILD_DIR)/final/inputs.sha256: FORCE
 	@$(call stamp,$@,$(FINAL_SOURCE_OUT) $(FLOW_TCL) flow/final.tcl $(SDC_FUNC),$(FINAL_SETTINGS))
@@ -84,14 +89,18 @@ $(ROUTE_OUT): $(GROUTE_OUT) $(BUILD_DIR)/route/inputs.sha256
 	awk '/DRT-0195\] Start/ {pass = $$4; sub(/[a-z]+$$/, "", pass)} /Number of violations =/ {print "pass " pass " violations " $$NF}' \
 	  $(BUILD_DIR)/route/route.log | tr -d '.' | tee $(BUILD_DIR)/route/passes.txt
 
-# The timing ECO on the routed database is a stage of its own, which the final stage reads when FINAL_SOURCE is eco
-$(ECO_OUT): $(ROUTE_OUT) $(BUILD_DIR)/eco/inputs.sha256
+# A check of the whole route with the router's rules, and a new route of the nets under its markers
+$(REROUTE_OUT): $(ROUTE_OUT) $(BUILD_DIR)/reroute/inputs.sha256
+	$(OPENROAD) -log $(BUILD_DIR)/reroute/reroute.log flow/reroute.tcl
+
+# The timing ECO on the checked route is a stage of its own, which the final stage reads when FINAL_SOURCE is eco
+$(ECO_OUT): $(REROUTE_OUT) $(BUILD_DIR)/eco/inputs.sha256
 	$(OPENROAD) -log $(BUILD_DIR)/eco/eco.log flow/eco.tcl
 
 # The swap ECO's check on a planted resize, run on the routed database in a folder of its own
-check-eco-fault: $(ROUTE_OUT)
-	mkdir -p $(BUILD_DIR)/eco_fault/route
-	ln -sfn $(abspath $(ROUTE_OUT)) $(BUILD_DIR)/eco_fault/route/tl1_route.odb
+check-eco-fault: $(REROUTE_OUT)
+	mkdir -p $(BUILD_DIR)/eco_fault/reroute
+	ln -sfn $(abspath $(REROUTE_OUT)) $(BUILD_DIR)/eco_fault/reroute/tl1_reroute.odb
 	! BUILD_DIR=$(BUILD_DIR)/eco_fault ECO_MOVES_FILE=tests/cases/eco_fault_moves.tcl $(OPENROAD) flow/eco.tcl \
 	  > $(BUILD_DIR)/eco_fault/eco.log 2>&1
 	grep -q "not a threshold-voltage twin" $(BUILD_DIR)/eco_fault/eco.log
