@@ -344,8 +344,7 @@ proc balance_clock_gates {clock stage_delay} {
   return $added
 }
 
-# Map each clock gate above the first register after a data input or the last one before an output to those
-# registers' clock pins
+# Name the clock gates above the first register after each data input and the last register before each output
 proc port_register_gates {} {
   set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
   set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
@@ -359,57 +358,40 @@ proc port_register_gates {} {
     }
     set gate [clock_gate_above [[$inst findITerm CLK] getNet]]
     if {$gate ne ""} {
-      dict set gates $gate "[$inst getName]/CLK" 1
+      dict set gates $gate 1
     }
   }
-  return [dict map {gate clock_pins} $gates {dict keys $clock_pins}]
+  return [dict keys $gates]
 }
 
-# Move each clock gate whose latest port register arrives more than a target after the clock's mean at SS up
-# the tree, onto the input net of the buffer that drives its clock pin, for up to two rounds. The tree
-# builder hangs some gates behind a delay buffer of its own, and full-8's sign-off read the registers of fill
-# input slice 5 61.6 ps after the mean, over the window of 5% of the period (44.5 ps), where the estimate
-# here read 45.0 ps. The target leaves room for that difference.
-proc advance_clock_gates {clock target} {
-  set moved 0
+# Move each clock gate above port registers whose registers arrive late by more than a stage up the tree, onto
+# the input net of the buffer that drives its clock pin. The tree builder hangs some gates behind a delay
+# buffer of its own, and the registers of fill input slice 5 then arrived 46.7 ps after the mean of the port
+# registers at SS by estimate, over sign-off's window of 5% of the period. Gates of internal registers stay,
+# since moving those cost 7 ps of setup.
+proc advance_clock_gates {clock stage_delay} {
+  set mean [mean_clock_arrival $clock slow]
   set ports [port_register_gates]
-  for {set round 1} {$round <= 2} {incr round} {
-    estimate_parasitics -placement
-    set mean [mean_clock_arrival $clock slow]
-    set late {}
-    dict for {gate clock_pins} $ports {
-      set latest ""
-      foreach name $clock_pins {
-        set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
-        if {[dict exists $arrival $clock slow]} {
-          set time [sta::time_sta_ui [dict get $arrival $clock slow]]
-          set latest [expr {$latest eq "" ? $time : max($latest, $time)}]
-        }
-      }
-      if {$latest ne "" && $latest - $mean > $target} {
-        lappend late $gate [expr {$latest - $mean}]
-      }
+  set moved 0
+  dict for {gate arrival} [clock_gate_arrivals $clock slow] {
+    if {$arrival - $mean <= $stage_delay || $gate ni $ports} {
+      continue
     }
-    foreach {gate offset} $late {
-      set pin [$gate findITerm CLK]
-      set driver [[$pin getNet] getFirstOutput]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      set buffer [$driver getInst]
-      set input [$buffer findITerm A]
-      if {![string match BUF* [[$buffer getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
-        continue
-      }
-      $pin disconnect
-      $pin connect [$input getNet]
-      incr moved
-      puts [format "clock: round %d, %s port registers up to %.1f ps after the mean, clock pin moved from %s to %s" \
-        $round [$gate getName] $offset [[$driver getNet] getName] [[$input getNet] getName]]
+    set pin [$gate findITerm CLK]
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
     }
-    if {![llength $late]} {
-      break
+    set buffer [$driver getInst]
+    set input [$buffer findITerm A]
+    if {![string match BUF* [[$buffer getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
     }
+    $pin disconnect
+    $pin connect [$input getNet]
+    incr moved
+    puts [format "clock: %s registers %.1f ps after the mean, clock pin moved from %s to %s" [$gate getName] \
+      [expr {$arrival - $mean}] [[$driver getNet] getName] [[$input getNet] getName]]
   }
   return $moved
 }

@@ -67,8 +67,9 @@ balance_clock_gates clk $::env(CLOCK_STAGE_PS)
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 
 # Move the clock gates of late port registers up the tree
-set advanced [advance_clock_gates clk $::env(PORT_REGISTER_TARGET_PS)]
-puts "cts: $advanced clock gate moves for port registers later than $::env(PORT_REGISTER_TARGET_PS) ps after the mean"
+estimate_parasitics -placement
+set advanced [advance_clock_gates clk $::env(CLOCK_STAGE_PS)]
+puts "cts: $advanced clock gates of late port registers moved up the tree"
 
 # Delay axi_clk's tree to the mean arrival of clk's registers at the slow corner.
 # The two pins arrive aligned and their domains share timed paths, but axi_clk's few registers give it a shallow tree.
