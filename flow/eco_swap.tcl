@@ -58,9 +58,41 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 report_scenes "eco: hold swapped"
 
-# Repair setup at the slow corner by swaps alone
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-  -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
+# Speed up the cells of each path that misses setup at SS one threshold step, where hold keeps its margin and
+# a guard. repair_timing's own threshold-voltage move crashed on full-9's routed database, in the global
+# router's callback on the swapped cell, so the swaps are made here as for hold.
+set setup_swaps 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set drivers {}
+  foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max $::env(SETUP_MARGIN_PS)] {
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin direction] eq "output"} {
+        lappend drivers [get_full_name $pin]
+      }
+    }
+  }
+  set swaps {}
+  foreach name [lsort -unique $drivers] {
+    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    if {$inst eq "NULL" || [$inst isFixed]} {
+      continue
+    }
+    set twin [vt_twin [[$inst getMaster] getName] SL]
+    if {$twin ne "" && [get_property [get_pins $name] slack_min] >= $::env(ECO_HOLD_MARGIN_PS) + $::env(ECO_SPEED_HOLD_GUARD_PS)} {
+      lappend swaps [$inst getName] $twin
+    }
+  }
+  puts "eco: setup pass $pass swaps [expr {[llength $swaps] / 2}] cells to SLVT"
+  if {![llength $swaps]} {
+    break
+  }
+  foreach {name twin} $swaps {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $twin]
+  }
+  annotate_wires
+  incr setup_swaps [expr {[llength $swaps] / 2}]
+}
 
 report_scenes "eco: setup swapped"
 
@@ -93,7 +125,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       continue
     }
     set twin [vt_twin [[$inst getMaster] getName] SL]
-    if {$twin ne "" && [get_property [get_pins $name] slack_min] >= $::env(ECO_HOLD_MARGIN_PS) + $::env(ECO_SLEW_HOLD_GUARD_PS)} {
+    if {$twin ne "" && [get_property [get_pins $name] slack_min] >= $::env(ECO_HOLD_MARGIN_PS) + $::env(ECO_SPEED_HOLD_GUARD_PS)} {
       lappend swaps [$inst getName] $twin
     }
   }
@@ -114,5 +146,5 @@ foreach name [sta::scenes] {
 }
 
 set swaps [check_swaps_only $cells_before $nets_before]
-puts "eco: $swaps cells swapped ($hold_swaps for hold, $slew_swaps for slew), no cell added or moved, every wire kept"
+puts "eco: $swaps cells swapped ($hold_swaps for hold, $setup_swaps for setup, $slew_swaps for slew), no cell added or moved, every wire kept"
 exec echo "swapped cells $swaps" > $out/swap_count.txt
