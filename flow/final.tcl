@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 # Fill the reserved SRAM clock buffer sites.
 # The hard blockages that keep logic out of the pin channels kept the fill out too, and in full-8 the n-wells
 # of the 16 bank clock buffers reached no tap across the empty sites. Plain fillers carry only the rails, so
-# they go in after routing without new wires.
+# they go in after routing without new wires. The supply check connects them, which full-9 left out.
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} {
     odb::dbBlockage_destroy $blockage
@@ -24,6 +24,7 @@ foreach blockage [$block getBlockages] {
 set before [llength [$block getInsts]]
 filler_placement $::env(FINAL_FILL_CELLS)
 check_placement -verbose
+check_supplies
 puts "final: [expr {[llength [$block getInsts]] - $before}] fillers in the reserved clock buffer sites"
 
 # Write the database, DEF and netlist before extraction, which drops the router's patches
