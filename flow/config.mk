@@ -149,6 +149,7 @@ ECO_SETTINGS := ECO_SLEW_BUFFER FINAL_FILL_CELLS ECO_MOVES ECO_SETUP_GUARD_PS EC
 export FINAL_SOURCE := eco
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export STD_GDS := $(foreach vt,$(PLACE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
-# Fillers for the reserved clock buffer sites, placed after routing, so only those with no shape but the rails
-export FINAL_FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# Fillers placed after routing, in the reserved clock buffer sites and around the ECO's buffers, so only those
+# with no shape but the rails, at both threshold voltages since a gap takes the implant of its neighbours
+export FINAL_FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 FINAL_SETTINGS := FINAL_FILL_CELLS FINAL_SOURCE RCX_RULES STD_GDS FILL_CELLS TAP_CELL
