@@ -141,8 +141,10 @@ export ECO_HOLD_MARGIN_PS := 12
 export ECO_SETUP_GUARD_PS := 30
 # Hold slack, in ps beyond the ECO's hold margin, that a cell must keep before it is sped up for setup or slew
 export ECO_SPEED_HOLD_GUARD_PS := 15
-# Buffer for the nets that the swaps leave over a slew limit
-export ECO_SLEW_BUFFER := BUFx12_ASAP7_75t_SL
+# Buffer for the nets that the swaps leave over a slew limit, or nothing to leave them.
+# The step is off: on full-9 its two buffers routed, but the router's passes then stalled at 713 M1 and M2
+# spacing violations all over the die, as eco-2's had, which no pass mended (BUFx12_ASAP7_75t_SL turns it on).
+export ECO_SLEW_BUFFER :=
 ECO_SETTINGS := ECO_SLEW_BUFFER FINAL_FILL_CELLS ECO_MOVES ECO_SETUP_GUARD_PS ECO_SPEED_HOLD_GUARD_PS MACRO_CLOCK_BUFFER MACRO_CLOCK_BUFFER_GAP MACRO_CLOCK_FEED_DISTANCE MACRO_CLOCK_PIN DETAIL_PADDING SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS MAX_DISPLACEMENT HOLD_BUFFERS DONT_USE FILL_CELLS RCX_RULES CLOCK_WIRE_LAYER MIN_CLOCK_LAYER THREADS ROUTE_THREADS ANTENNA_ROUNDS DETAIL_ROUTE_ITERATIONS DATA_MACRO TAG_MACRO
 
 # Final views, from the routed database or from the timing ECO on it
