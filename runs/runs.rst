@@ -241,14 +241,24 @@ global or detailed routing.
      - sram-1.rst
    * - full-8
      - 725f631, 48 entries
-     - detailed route, pass 2 under way at the end of the session, at commit f4a4a81
-     - -0.9 ps
-     - -1.7 ps
-     - +23.6 ps (FF +9.1 ps)
+     - sign-off, flow of f4a4a81 with the ECO of c22db24
+     - +24.0 ps
      - 0
-     - 2,456 after pass 1
+     - +4.3 ps (FF -3.2 ps)
+     - 0
+     - 0 after pass 6, 1 by sign-off
      - 21,250 um2 (55%)
-     - sram-1.rst
+     - full-8.rst
+   * - full-10
+     - 725f631, 48 entries
+     - global route, stopped on congestion, at commit 806c4d7
+     - -0.7 ps
+     - -0.7 ps
+     - +21.7 ps (FF +4.4 ps)
+     - congested
+     -
+     - 21,258 um2 (55%)
+     - full-9.rst
 
 Slacks of the runs from cts-2 to full-3 are those at global route after repair, with propagated clocks.
 full-4's and full-5's slacks are sign-off's, on the extracted layout, and cts-3's are those after the tree's
@@ -274,7 +284,9 @@ to no violation after pass 6 in 69.9 minutes, and the swap ECO found nothing to 
 table are sign-off's, and ``runs/full-7.rst`` gives its sign-off items, its causes and its wall time.
 
 sram-1 and full-8 carry the flow on ``main`` after release 1.0, with a reserved site beside each SRAM clock
-pin and slew repair at global route. Their slacks are those at global route after repair. full-8 was made
-by ``make groute`` and then ``make route`` from an empty build folder, the start of the next whole run.
-Its detailed route left 17,881 violations after pass 0 and 2,456 after pass 1 (full-7 18,379 and 2,578),
-and was still in pass 2 when the session ended, so it has no routed database.
+pin and slew repair at global route. sram-1's slacks are those at global route after repair. full-8 was
+made by ``make`` from an empty build folder, its detailed route in a later session from its saved global
+route, and its slacks are sign-off's (``runs/full-8.rst``). full-10 took full-9's placement through a tree
+that moved the clock gates of late port registers up to two levels, and its global route stage stopped on
+congestion (GRT-0116) after placing 329 input hold cells. A copy of the stage that allowed the congestion
+gave the slacks in the table, and the change was backed out.
