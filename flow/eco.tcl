@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/clock.tcl
+source flow/detail.tcl
 set out $::env(BUILD_DIR)/eco
 file mkdir $out
 
@@ -85,6 +86,24 @@ proc netlist_state {} {
     }
   }
   return [list $cells $nets]
+}
+
+# Legalize the cells that are new or changed since a netlist state, with every other cell locked for the step
+proc legalize_changed {cells_before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left $::env(DETAIL_PADDING) -right $::env(DETAIL_PADDING)
+  detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Fail on any change other than a swap between threshold-voltage twins, and give the number of swaps.

@@ -20,20 +20,7 @@ foreach name [sta::scenes] {
 }
 
 # Legalize the new and resized cells among the others, which are locked for the step
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global -left $::env(DETAIL_PADDING) -right $::env(DETAIL_PADDING)
-detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_changed $cells_before
 check_placement -verbose
 
 # Take the wires off every net whose pins changed or that touches a new, resized or moved cell, so that the
@@ -86,27 +73,8 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 check_supplies
 
-# Route the changed nets in detail, on the router's own thread count.
-# The router can stop with DRT-1231 on a pin beside the changes whose net kept its wires: take the wires off
-# that net too and route again.
-set_thread_count $::env(ROUTE_THREADS)
-for {set attempt 1} {1} {incr attempt} {
-  set log $out/detailed_route_$attempt.log
-  if {![catch {tee -file $log "detailed_route -output_drc $out/drc.rpt -verbose 1 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)"} result]} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $log]]
-  if {$attempt == 3 || ![llength $pins]} {
-    error $result
-  }
-  foreach {match pin} $pins {
-    set net [[$block findITerm $pin] getNet]
-    puts "eco: $pin has no access point, routing [$net getName] again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+# Route the changed nets in detail
+route_in_detail eco $out/drc.rpt $out/detailed_route
 set violations [detailed_route_num_drvs]
 puts "eco: $violations violations after detailed routing"
 

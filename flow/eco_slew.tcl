@@ -70,18 +70,7 @@ dict for {net names} $loads {
 }
 
 # Legalize the new buffers among the others, which are locked for the step, then fill the rest with plain fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_slew_* [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global -left $::env(DETAIL_PADDING) -right $::env(DETAIL_PADDING)
-detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_changed $cells_before
 filler_placement $::env(FINAL_FILL_CELLS)
 check_placement -verbose
 
@@ -99,24 +88,7 @@ dict for {name pins} $nets {
 }
 puts "eco: $added slew buffers added, $touched nets to route again"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
-set_thread_count $::env(ROUTE_THREADS)
-for {set attempt 1} {1} {incr attempt} {
-  set log $out/detailed_route_$attempt.log
-  if {![catch {tee -file $log "detailed_route -output_drc $out/drc.rpt -verbose 1 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)"} result]} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $log]]
-  if {$attempt == 3 || ![llength $pins]} {
-    error $result
-  }
-  foreach {match pin} $pins {
-    set net [[$block findITerm $pin] getNet]
-    puts "eco: $pin has no access point, routing [$net getName] again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+route_in_detail eco $out/drc.rpt $out/detailed_route
 set violations [detailed_route_num_drvs]
 puts "eco: $violations violations after routing the slew buffers"
 exec echo "detailed routing violations $violations" > $out/drc_count.txt

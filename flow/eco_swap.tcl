@@ -13,16 +13,13 @@ proc vt_twin {master flavor} {
   return [expr {[llength $twin] ? "${stem}${flavor}" : ""}]
 }
 
-# Slow the cells of each path that misses hold, one threshold step, where setup keeps its guard.
-# repair_timing mends hold only with new buffers, which would need a reroute.
-set hold_swaps 0
-for {set pass 1} {$pass <= 4} {incr pass} {
-
-  # Collect the drivers first, since a slack query frees the paths that the search returned
+# Give the driver pins along the worst path to each endpoint under a slack in some scenes.
+# The names are collected first, since a slack query frees the paths that the search returned.
+proc path_drivers {delay scenes slack} {
   set drivers {}
-  foreach scene {fast shift_fast} {
-    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 5000 -endpoint_path_count 1 \
-      -slack_max $::env(ECO_HOLD_MARGIN_PS)] {
+  foreach scene $scenes {
+    foreach end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max $slack] {
       foreach pin [[$end path] pins] {
         if {[get_property $pin direction] eq "output"} {
           lappend drivers [get_full_name $pin]
@@ -30,71 +27,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       }
     }
   }
-
-  # Choose every swap before making any, so that each setup guard reads the timing of one netlist
-  set swaps {}
-  foreach name [lsort -unique $drivers] {
-    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-    if {$inst eq "NULL" || [$inst isFixed]} {
-      continue
-    }
-    set twin [vt_twin [[$inst getMaster] getName] L]
-    if {$twin ne "" && [get_property [get_pins $name] slack_max] >= $::env(ECO_SETUP_GUARD_PS)} {
-      lappend swaps [$inst getName] $twin
-    }
-  }
-  puts "eco: hold pass $pass swaps [expr {[llength $swaps] / 2}] cells to LVT"
-  if {![llength $swaps]} {
-    break
-  }
-
-  # Swap in the database and annotate the wires again, since an in-place swap left the timer's
-  # parasitics stale (a 1 ns setup miss that a fresh read of the same netlist did not show)
-  foreach {name twin} $swaps {
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster $twin]
-  }
-  annotate_wires
-  incr hold_swaps [expr {[llength $swaps] / 2}]
+  return [lsort -unique $drivers]
 }
-report_scenes "eco: hold swapped"
-
-# Speed up the cells of each path that misses setup at SS one threshold step, where hold keeps its margin and
-# a guard. repair_timing's own threshold-voltage move crashed on full-9's routed database, in the global
-# router's callback on the swapped cell, so the swaps are made here as for hold.
-set setup_swaps 0
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set drivers {}
-  foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 \
-    -slack_max $::env(SETUP_MARGIN_PS)] {
-    foreach pin [[$end path] pins] {
-      if {[get_property $pin direction] eq "output"} {
-        lappend drivers [get_full_name $pin]
-      }
-    }
-  }
-  set swaps {}
-  foreach name [lsort -unique $drivers] {
-    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-    if {$inst eq "NULL" || [$inst isFixed]} {
-      continue
-    }
-    set twin [vt_twin [[$inst getMaster] getName] SL]
-    if {$twin ne "" && [get_property [get_pins $name] slack_min] >= $::env(ECO_HOLD_MARGIN_PS) + $::env(ECO_SPEED_HOLD_GUARD_PS)} {
-      lappend swaps [$inst getName] $twin
-    }
-  }
-  puts "eco: setup pass $pass swaps [expr {[llength $swaps] / 2}] cells to SLVT"
-  if {![llength $swaps]} {
-    break
-  }
-  foreach {name twin} $swaps {
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster $twin]
-  }
-  annotate_wires
-  incr setup_swaps [expr {[llength $swaps] / 2}]
-}
-
-report_scenes "eco: setup swapped"
 
 # Give the driver pins of the nets that break a slew limit in any scene
 proc slew_drivers {} {
@@ -114,31 +48,61 @@ proc slew_drivers {} {
   return [lsort -unique $drivers]
 }
 
-# Speed up the drivers of slew misses one threshold step, where hold keeps its margin and a guard.
-# A faster twin drives the same wire with a sharper edge, which is the one slew repair that keeps the wires.
-set slew_swaps 0
-for {set pass 1} {$pass <= 2} {incr pass} {
-  set swaps {}
-  foreach name [slew_drivers] {
-    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-    if {$inst eq "NULL" || [$inst isFixed]} {
-      continue
+# Swap the cells of a list of driver pins to their twins at a threshold voltage, in rounds until none is left.
+# A slower LVT twin must keep the setup guard, and a faster SLVT twin the hold margin and its guard. Every swap
+# of a round is chosen before any is made, so that each guard reads the timing of one netlist. The swaps are
+# made in the database and the wires annotated again, since an in-place swap left the timer's parasitics
+# stale (a 1 ns setup miss that a fresh read of the same netlist did not show).
+proc swap_rounds {label flavor passes finder} {
+  set block [ord::get_db_block]
+  set total 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set swaps {}
+    foreach name [{*}$finder] {
+      set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+      if {$inst eq "NULL" || [$inst isFixed]} {
+        continue
+      }
+      set twin [vt_twin [[$inst getMaster] getName] $flavor]
+      if {$twin eq ""} {
+        continue
+      }
+      if {$flavor eq "L"} {
+        set kept [expr {[get_property [get_pins $name] slack_max] >= $::env(ECO_SETUP_GUARD_PS)}]
+      } else {
+        set kept [expr {[get_property [get_pins $name] slack_min] >= $::env(ECO_HOLD_MARGIN_PS) + $::env(ECO_SPEED_HOLD_GUARD_PS)}]
+      }
+      if {$kept} {
+        lappend swaps [$inst getName] $twin
+      }
     }
-    set twin [vt_twin [[$inst getMaster] getName] SL]
-    if {$twin ne "" && [get_property [get_pins $name] slack_min] >= $::env(ECO_HOLD_MARGIN_PS) + $::env(ECO_SPEED_HOLD_GUARD_PS)} {
-      lappend swaps [$inst getName] $twin
+    puts "eco: $label pass $pass swaps [expr {[llength $swaps] / 2}] cells to [dict get {L LVT SL SLVT} $flavor]"
+    if {![llength $swaps]} {
+      break
     }
+    foreach {name twin} $swaps {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $twin]
+    }
+    annotate_wires
+    incr total [expr {[llength $swaps] / 2}]
   }
-  puts "eco: slew pass $pass swaps [expr {[llength $swaps] / 2}] drivers to SLVT"
-  if {![llength $swaps]} {
-    break
-  }
-  foreach {name twin} $swaps {
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster $twin]
-  }
-  annotate_wires
-  incr slew_swaps [expr {[llength $swaps] / 2}]
+  return $total
 }
+
+# Slow the cells of each path that misses hold by the margin at FF, in either mode.
+# repair_timing mends hold only with new buffers, which would need a reroute.
+set hold_swaps [swap_rounds hold L 4 [list path_drivers min {fast shift_fast} $::env(ECO_HOLD_MARGIN_PS)]]
+report_scenes "eco: hold swapped"
+
+# Speed up the cells of each path that misses setup at SS.
+# repair_timing's own threshold-voltage move crashed on full-9's routed database, in the global router's
+# callback on the swapped cell.
+set setup_swaps [swap_rounds setup SL 4 [list path_drivers max slow $::env(SETUP_MARGIN_PS)]]
+report_scenes "eco: setup swapped"
+
+# Speed up the drivers of slew misses.
+# A faster twin drives the same wire with a sharper edge, which is the one slew repair that keeps the wires.
+set slew_swaps [swap_rounds slew SL 2 slew_drivers]
 report_scenes "eco: repaired"
 report_check_types -max_slew -max_capacitance -violators > $out/electrical_repaired.txt
 foreach name [sta::scenes] {

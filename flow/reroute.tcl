@@ -1,6 +1,7 @@
 # Route check and repair of tl1
 
 source flow/common.tcl
+source flow/detail.tcl
 set out $::env(BUILD_DIR)/reroute
 file mkdir $out
 
@@ -79,25 +80,7 @@ for {set round 1} {$markers > 0 && $round <= $::env(REROUTE_ROUNDS)} {incr round
     }
   }
   global_route -end_incremental -congestion_report_file $out/congestion_$round.rpt
-
-  # Route again. The router can stop with DRT-1231 on a pin whose net kept its wires: take those off too.
-  for {set attempt 1} {1} {incr attempt} {
-    set log $out/detailed_route_${round}_$attempt.log
-    if {![catch {tee -file $log "detailed_route -output_drc $out/drc_$round.rpt -verbose 1 -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)"} result]} {
-      break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $log]]
-    if {$attempt == 3 || ![llength $pins]} {
-      error $result
-    }
-    foreach {match pin} $pins {
-      set net [[$block findITerm $pin] getNet]
-      puts "reroute: $pin has no access point, routing [$net getName] again"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
+  route_in_detail reroute $out/drc_$round.rpt $out/detailed_route_$round
   lassign [check_route $out/check_[expr {$round + 1}].rpt] markers nets
   puts "reroute: $markers markers after round $round, [dict size $nets] signal nets under them"
 }
