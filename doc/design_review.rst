@@ -5,7 +5,8 @@ The plan of OLONGAPO-TL1 was reviewed before design work by working concrete cas
 pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and
 the pipeline's own hazards. Each fault below was shown with a failing case, and the plan was fixed as
 stated. A second review of the fixed plan found five more cases (R2-1 to R2-5), and a review of the
-flow after run full-4 found five in the flow (R3-1 to R3-5). Each row names the
+flow after run full-4 found five in the flow (R3-1 to R3-5). Sign-off of full-8 and full-9 showed four more
+faults of the flow (R4-1 to R4-4). Each row names the
 testbench run (``test=NAME``), the flow run or the model that covers it. The tag pipeline model is the
 Murphi model of the tag pipeline described in the model document (``doc/model.rst``).
 
@@ -193,4 +194,35 @@ estimate. Sign-off's IR drop check on a routed database has not been run, so DR-
      - Every stage after placement frees ``scan_en`` from case analysis and bounds its tree by the 3 ns shift
        window instead, so that repair buffers it by its load. Sign-off's modes still hold it at 0 and 1.
      - full-7 in part: no enable pin misses at SS or TT (316 ps at worst against 320 ps), but 15 enable pins
-       read up to 335.6 ps at FF, which ``signoff/pending`` lists
+       read up to 335.6 ps at FF. full-8, with slew repair at global route, had no miss. full-9 in part:
+       one ``scan_en`` branch of 28 enables, driven by a BUFx24 in SLVT, reads up to 329 ps at SS on its far
+       enables, which ``signoff/pending`` lists after three attempts
+   * - R4-1
+     - The router's own count after its last pass covers only the places that it worked on. full-8's route
+       ended at zero by that count and still held an M4 spacing miss between a signal wire and a VDD via
+       stack, which sign-off's routing and drc items found.
+     - medium
+     - A reroute stage after the route checks the die in 40 um tiles with the router's rules and routes the
+       nets of each short or spacing marker between two nets again.
+     - full-8's route, on which the check found that miss, and full-9, on which it found none and sign-off's
+       routing check passed
+   * - R4-2
+     - The flow reads hold on input paths against a reference register that a two-corner session chooses,
+       and sign-off, timing FF alone, chooses one that arrives earlier there. full-7 lost 6 ps to it and
+       missed hold at FF by 0.05 ps.
+     - medium
+     - The global route stage puts a delay cell in front of each register that an input reaches within 30 ps
+       of hold at FF, and the clock stage moves the gate of late port registers up the tree.
+     - full-9 (hold at FF +7.5 ps, on an internal path)
+   * - R4-3
+     - The hard blockages over the reserved SRAM clock buffer sites kept fill out, so the 16 bank clock
+       buffers' n-wells reached no tap.
+     - medium
+     - The final stage fills the reserved sites with plain fillers and connects their supplies.
+     - full-9 (lvs and grid pass)
+   * - R4-4
+     - repair_timing's threshold-voltage move crashed in the global router's callback on the routed
+       database, the first time that the ECO had a setup miss to repair.
+     - medium
+     - The ECO swaps cells for setup in its own loop, as it does for hold, under a hold guard.
+     - full-9 (setup at SS from -21.3 ps to +4.0 ps by the ECO's extraction, +12.4 ps at sign-off)

@@ -18,6 +18,11 @@ ports and their behaviour are given in the interface document (*OLONGAPO-TL1 int
    on markers inside the SRAM abstract. The figures below give each of these, so plan your integration
    around them.
 
+   The flow on ``main`` has a later closing run, full-9 (``runs/full-9.rst``), which meets hold, the port
+   window and capacitance, and leaves six slew misses at SS and the DRC item open. ``make handoff`` wrote
+   its views too, and its Liberty models matched the block at SS and FF on all 2,053 port checks, but the
+   figures of this guide were not refreshed from them.
+
 What you provide and what you receive
 -------------------------------------
 

@@ -249,6 +249,16 @@ global or detailed routing.
      - 0 after pass 6, 1 by sign-off
      - 21,250 um2 (55%)
      - full-8.rst
+   * - full-9
+     - 725f631, 48 entries
+     - sign-off, ``SIGNOFF OPEN``, stages to the route at 75a2c86, after it at c1ec591
+     - +12.4 ps
+     - 0
+     - +24.3 ps (FF +7.5 ps)
+     - 0
+     - 0 after pass 4
+     - 21,254 um2 (55%)
+     - full-9.rst
    * - full-10
      - 725f631, 48 entries
      - global route, stopped on congestion, at commit 806c4d7
@@ -286,7 +296,7 @@ table are sign-off's, and ``runs/full-7.rst`` gives its sign-off items, its caus
 sram-1 and full-8 carry the flow on ``main`` after release 1.0, with a reserved site beside each SRAM clock
 pin and slew repair at global route. sram-1's slacks are those at global route after repair. full-8 was
 made by ``make`` from an empty build folder, its detailed route in a later session from its saved global
-route, and its slacks are sign-off's (``runs/full-8.rst``). full-10 took full-9's placement through a tree
+route, and its slacks are sign-off's (``runs/full-8.rst``). full-9 is the closing run of this closure, and its slacks are sign-off's (``runs/full-9.rst``). full-10 took full-9's placement through a tree
 that moved the clock gates of late port registers up to two levels, and its global route stage stopped on
 congestion (GRT-0116) after placing 329 input hold cells. A copy of the stage that allowed the congestion
 gave the slacks in the table, and the change was backed out.
