@@ -4,7 +4,7 @@ Bank read-path slack
 ``scripts/bank_slack.tcl`` (``make bank-slack``) reports, for each of the 16 data banks, the worst setup
 slack at SS of the paths into its address pins (from the issue register copies) and of the paths out of its
 read data (into the line register). The table below is the script's output on the final database of run
-full-9 (RTL 725f631, flow c1ec591), with that run's extracted parasitics and propagated clocks. The figures
+full-9 (RTL 725f631, flow 26676ee), with that run's extracted parasitics and propagated clocks. The figures
 rest on the macro's typical-only view with its 10% derate, so they are estimates. The worst address path is
 bank 2's at +324.7 ps and the worst read path bank 8's at +433.8 ps. Each bank's clock buffer now stands
 beside its pin, and most banks are clocked 57 to 75 ps after the registers around them at SS, which gives

@@ -5,7 +5,7 @@ full-9 takes full-8's fixes through the whole flow, and it is the closing run of
 by ``make`` from an empty build folder, synthesis to global route at commit 75a2c86 and the detailed route
 at 95f226e (whose changes start after the route), on 8 threads and 12 for the router. The stages after the
 route were made again by ``make signoff`` as the flow there changed, each from the stage that changed, last
-at commit c1ec591, whose stage inputs from synthesis to the route are those of 75a2c86.
+at commit 26676ee, whose stage inputs from synthesis to the route are those of 75a2c86.
 
 Clock tree and global route
 ---------------------------
@@ -41,8 +41,8 @@ The first ECO, at commit c22db24's flow, found one setup miss at SS that placeme
 The path runs from ``l2_fill_data[436]`` through a hold buffer of the global route stage, an HB4 that
 drives 14.7 fF of wire with 280 ps of slew and 194 ps of delay, into fill input slice 6. repair_timing's
 threshold-voltage move then crashed in the global router's callback on the first swapped cell. Commit
-eaaacd3 makes the setup swaps in the ECO's own loop, as for hold, and they brought setup to +4.0 ps with two
-swaps. The slew swaps mended 7 of the 22 slew misses. The other 15 hang mostly on one ``scan_en`` branch,
+eaaacd3 makes the setup swaps in the ECO's own loop, as for hold (``swap_rounds`` since d9c4c0e), and they
+brought setup to +4.0 ps with two swaps. The slew swaps mended 7 of the 22 slew misses. The other 15 hang mostly on one ``scan_en`` branch,
 whose driver is already a BUFx24 in SLVT, so no swap can mend them.
 
 Sign-off of the swap ECO
@@ -134,7 +134,9 @@ Sign-off
 
 ``make signoff`` at commit c1ec591 made the swap ECO and the final stage again, and ``signoff run`` gave
 ``SIGNOFF OPEN (not signed off)``: 25 checks pass, and drc and electrical are open on the two rows of
-``signoff/pending``. The lock check was not applicable, since the run's worktree had no lock beside it, and
+``signoff/pending``. After the flow's repeated steps became procs (commit d9c4c0e), ``make signoff`` at
+26676ee made the route check, the ECO, the final stage and sign-off again, and every figure of sign-off's
+report came out the same, the bench's run time aside. The lock check was not applicable, since the run's worktree had no lock beside it, and
 CI compares the lock. The project's scripts ran after it.
 
 .. code-block:: text
@@ -182,8 +184,10 @@ CI compares the lock. The project's scripts ran after it.
      - 781,887 um, 9,577 um2
      - 781,945 um, 9,589 um2
 
-The worst setup path at SS runs from ``u_tag_pipe.s1_request[110]`` to ``u_pfctl.loaded_rrpv[3]``, and the
-worst hold path at FF from ``u_tag_pipe.g_copy[0].copy_address[0]`` to bank 9's address pin.
+The worst setup path at SS runs from ``u_tag_pipe.s1_request[110]`` to ``u_pfctl.loaded_rrpv[3]``, and at
+FF from ``l2_fill_valid`` to the enable of fill input slice 0's clock gate (+166.4 ps). The worst hold path
+at FF runs from ``u_tag_pipe.g_copy[0].copy_address[0]`` to bank 9's address pin, and at SS from
+``l2_fill_data[502]`` into fill input slice 7 (+24.3 ps). ``runs/layout.png`` is full-9's final database.
 
 What failed or went unchecked
 -----------------------------

@@ -251,7 +251,7 @@ global or detailed routing.
      - full-8.rst
    * - full-9
      - 725f631, 48 entries
-     - sign-off, ``SIGNOFF OPEN``, stages to the route at 75a2c86, after it at c1ec591
+     - sign-off, ``SIGNOFF OPEN``, stages to the route at 75a2c86, after it at 26676ee
      - +12.4 ps
      - 0
      - +24.3 ps (FF +7.5 ps)
