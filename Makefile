@@ -13,7 +13,7 @@ help:
 	@echo "make ci          the CI run: lock, design, bench, coverage, mutants, flow to placement, early sign-off,"
 	@echo "                 the floorplan check and the flow's checks on bad inputs"
 	@echo "make bench       lock, design and bench checks of signoff"
-	@echo "make synth | floorplan | place | cts | groute | route | reroute | eco | final    flow stages, to the GDS"
+	@echo "make synth | floorplan | place | cts | groute | route | slew | reroute | eco | final    flow stages, to the GDS"
 	@echo "make signoff     the flow to GDS, a whole signoff run and the project's own scripts on the final database"
 	@echo "make scan-shift  shift a stream through all 16 scan chains of the final netlist"
 	@echo "make four-state  the four-state reset simulation of the final netlist in Icarus"

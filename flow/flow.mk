@@ -14,12 +14,13 @@ PLACE_OUT := $(BUILD_DIR)/place/tl1_place.odb
 CTS_OUT := $(BUILD_DIR)/cts/tl1_cts.odb
 GROUTE_OUT := $(BUILD_DIR)/groute/tl1_groute.odb
 ROUTE_OUT := $(BUILD_DIR)/route/tl1_route.odb
+SLEW_OUT := $(BUILD_DIR)/slew/tl1_slew.odb
 REROUTE_OUT := $(BUILD_DIR)/reroute/tl1_reroute.odb
 ECO_OUT := $(BUILD_DIR)/eco/tl1_eco.odb
 FINAL_OUT := $(BUILD_DIR)/final/tl1_final.odb
 FINAL_SOURCE_OUT := $(BUILD_DIR)/$(FINAL_SOURCE)/tl1_$(FINAL_SOURCE).odb
 
-.PHONY: synth floorplan place cts groute route reroute eco final flow-clean check-eco-fault FORCE
+.PHONY: synth floorplan place cts groute route slew reroute eco final flow-clean check-eco-fault FORCE
 
 synth: $(SYNTH_OUT)
 floorplan: $(FLOORPLAN_OUT)
@@ -27,6 +28,7 @@ place: $(PLACE_OUT)
 cts: $(CTS_OUT)
 groute: $(GROUTE_OUT)
 route: $(ROUTE_OUT)
+slew: $(SLEW_OUT)
 reroute: $(REROUTE_OUT)
 eco: $(ECO_OUT)
 final: $(FINAL_OUT)
@@ -57,8 +59,11 @@ $(BUILD_DIR)/groute/inputs.sha256: FORCE
 $(BUILD_DIR)/route/inputs.sha256: FORCE
 	@$(call stamp,$@,$(GROUTE_OUT) $(FLOW_TCL) flow/route.tcl,$(ROUTE_SETTINGS))
 
+$(BUILD_DIR)/slew/inputs.sha256: FORCE
+	@$(call stamp,$@,$(ROUTE_OUT) $(FLOW_TCL) flow/slew.tcl flow/clock.tcl flow/detail.tcl $(SDC_FUNC),$(SLEW_SETTINGS))
+
 $(BUILD_DIR)/reroute/inputs.sha256: FORCE
-	@$(call stamp,$@,$(ROUTE_OUT) $(FLOW_TCL) flow/reroute.tcl flow/detail.tcl,$(REROUTE_SETTINGS))
+	@$(call stamp,$@,$(SLEW_OUT) $(FLOW_TCL) flow/reroute.tcl flow/detail.tcl,$(REROUTE_SETTINGS))
 
 $(BUILD_DIR)/eco/inputs.sha256: FORCE
 	@$(call stamp,$@,$(REROUTE_OUT) $(FLOW_TCL) flow/eco.tcl flow/eco_$(ECO_MOVES).tcl flow/eco_slew.tcl flow/detail.tcl flow/clock.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS))
@@ -89,8 +94,14 @@ $(ROUTE_OUT): $(GROUTE_OUT) $(BUILD_DIR)/route/inputs.sha256
 	awk '/DRT-0195\] Start/ {pass = $$4; sub(/[a-z]+$$/, "", pass)} /Number of violations =/ {print "pass " pass " violations " $$NF}' \
 	  $(BUILD_DIR)/route/route.log | tr -d '.' | tee $(BUILD_DIR)/route/passes.txt
 
+# Split the nets that the extracted route shows near the slew limit, and route the block again when any was split
+$(SLEW_OUT): $(ROUTE_OUT) $(BUILD_DIR)/slew/inputs.sha256
+	$(OPENROAD) -log $(BUILD_DIR)/slew/slew.log flow/slew.tcl
+	{ cat $(BUILD_DIR)/slew/detailed_route_*.log 2>/dev/null || true; } | awk '/DRT-0195\] Start/ {pass = $$4; sub(/[a-z]+$$/, "", pass)} \
+	  /Number of violations =/ {print "pass " pass " violations " $$NF}' | tr -d '.' | tee $(BUILD_DIR)/slew/passes.txt
+
 # A check of the whole route with the router's rules, and a new route of the nets under its markers
-$(REROUTE_OUT): $(ROUTE_OUT) $(BUILD_DIR)/reroute/inputs.sha256
+$(REROUTE_OUT): $(SLEW_OUT) $(BUILD_DIR)/reroute/inputs.sha256
 	$(OPENROAD) -log $(BUILD_DIR)/reroute/reroute.log flow/reroute.tcl
 
 # The timing ECO on the checked route is a stage of its own, which the final stage reads when FINAL_SOURCE is eco

@@ -5,8 +5,8 @@ source flow/detail.tcl
 set out $::env(BUILD_DIR)/reroute
 file mkdir $out
 
-# Read the detailed route
-open_stage route
+# Read the detailed route after the slew repair
+open_stage slew
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 set_thread_count $::env(ROUTE_THREADS)

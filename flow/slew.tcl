@@ -1,0 +1,176 @@
+# Slew repair on the extracted route of tl1
+
+source flow/common.tcl
+source flow/clock.tcl
+source flow/detail.tcl
+set out $::env(BUILD_DIR)/slew
+file mkdir $out
+
+# Extract the route in a session of its own, since extraction rewrites the wires of the database that it reads
+set script [open $out/extract.tcl w]
+puts $script "source flow/common.tcl"
+puts $script "open_stage route"
+puts $script "define_process_corner -ext_model_index 0 X"
+puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $script "write_spef $out/tl1_route.spef"
+close $script
+exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $out/extract.tcl >@ stdout 2>@ stderr
+puts "slew: route extracted to $out/tl1_route.spef"
+
+# Read the route at the slow and fast corners with its extracted wires
+open_stage route {slow fast}
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+free_scan_enable
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach pattern $::env(DONT_USE) {
+  set_dont_use [get_lib_cells -quiet */$pattern]
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/tl1_route.spef
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+puts "slew: route has [sta::max_slew_violation_count] slew misses"
+report_check_types -max_slew -violators > $out/slew_route.txt
+
+# List the input pins over the slew target at either corner.
+# The target lies a margin below the library's limit, since the nets are routed again after the split and
+# full-9's extracted wires of the same net differed from global routing's by up to three times in capacitance.
+set target [expr {$::env(SLEW_LIMIT_PS) * (100 - $::env(SLEW_REPAIR_MARGIN)) / 100.0}]
+set_max_transition $target [current_design]
+report_check_types -max_slew -violators > $out/slew_target.txt
+set loads [dict create]
+set kept 0
+foreach line [split [exec cat $out/slew_target.txt] \n] {
+  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line match name]} {
+    continue
+  }
+  set pin [get_pins $name]
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set net [get_full_name [get_nets -of_objects $pin]]
+  if {[dict exists $loads $net] && $name in [dict get $loads $net]} {
+    continue
+  }
+  if {[get_property $pin slack_max] < $::env(ECO_SETUP_GUARD_PS)} {
+    puts "slew: $name left over the target, since a buffer would cost its setup slack"
+    incr kept
+    continue
+  }
+  dict lappend loads $net $name
+}
+puts "slew: [dict size $loads] nets with loads over $target ps, $kept loads left for their setup slack"
+
+# Keep the route as it is when no net needs a split
+if {![dict size $loads]} {
+  exec echo "slew buffers 0" > $out/buffer_count.txt
+  write_stage slew
+  exit
+}
+
+# Give the place of a net's driving cell in um, or nothing when a port drives it
+proc driver_place {net} {
+  foreach pin [get_pins -of_objects [get_nets $net]] {
+    if {[get_property $pin direction] eq "output"} {
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+      return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+    }
+  }
+  return ""
+}
+
+# Give the point on the line from a driver towards a group's centre whose longer reach, back to the driver or out
+# to the group's farthest load, is the shortest, so that neither wire of the split is much longer than the other
+proc split_point {driver group x y} {
+  lassign $driver driver_x driver_y
+  set best ""
+  for {set step 10} {$step <= 20} {incr step} {
+    set point_x [expr {$driver_x + ($x - $driver_x) * $step / 20.0}]
+    set point_y [expr {$driver_y + ($y - $driver_y) * $step / 20.0}]
+    set reach [expr {abs($point_x - $driver_x) + abs($point_y - $driver_y)}]
+    foreach load $group {
+      set reach [expr {max($reach, abs([lindex $load 0] - $point_x) + abs([lindex $load 1] - $point_y))}]
+    }
+    if {$best eq "" || $reach < $best} {
+      set best $reach
+      set chosen [list $point_x $point_y]
+    }
+  }
+  return $chosen
+}
+
+# Split each net: a new buffer between the driver and the centre of each group of loads over the target drives
+# that group.
+# The fill comes out first, since the rows around the loads are full of it.
+global_route -start_incremental
+remove_fillers
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
+}
+set added 0
+dict for {net names} $loads {
+  set points [lmap name $names {
+    lassign [[sta::sta_to_db_inst [[get_pins $name] instance]] getLocation] x y
+    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $name
+  }]
+  lassign [lindex $points 0] first_x first_y
+  foreach group [cluster_points $points $first_x $first_y $::env(SLEW_GROUP_SPAN_UM)] {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+    set driver [driver_place $net]
+    if {[llength $driver]} {
+      lassign [split_point $driver $group $x $y] x y
+    }
+    insert_buffer -buffer_cell $::env(SLEW_BUFFER) -load_pins [get_pins [lmap point $group {lindex $point 2}]] \
+      -location [list $x $y] -buffer_name slew_split_$added -net_name slew_split_net_$added
+    puts [format "slew: %s split, %d loads to slew_split_%d at (%.1f, %.1f) um" $net [llength $group] $added $x $y]
+    incr added
+  }
+}
+
+# Legalize the new buffers with every other cell locked, and fill the rows again
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(DETAIL_PADDING) -right $::env(DETAIL_PADDING)
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+check_supplies
+
+# Take the wires off every net and route the whole block again on the kept guides.
+# A detailed route over the old wires stalled at about 700 M1 and M2 spacing violations all over the die on
+# eco-2 and full-9, whatever the change, while a route from the guides converges as the route stage's does.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "slew: $added buffers added, the wires of $unrouted nets taken off"
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+route_in_detail slew $out/drc.rpt $out/detailed_route
+set violations [detailed_route_num_drvs]
+puts "slew: $violations violations after routing again"
+exec echo "detailed routing violations $violations" > $out/drc_count.txt
+exec echo "slew buffers $added" > $out/buffer_count.txt
+
+report_vt_mix slew
+write_stage slew
