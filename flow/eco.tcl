@@ -135,10 +135,5 @@ proc check_swaps_only {cells_before nets_before} {
 # Repair in the way that the settings choose, or by the moves file that a fault case names
 source [expr {[info exists ::env(ECO_MOVES_FILE)] ? $::env(ECO_MOVES_FILE) : "flow/eco_$::env(ECO_MOVES).tcl"}]
 
-# Buffer the nets that the swaps left over a slew limit, when a buffer is named for it
-if {$::env(ECO_MOVES) eq "swap" && $::env(ECO_SLEW_BUFFER) ne ""} {
-  source flow/eco_slew.tcl
-}
-
 report_vt_mix eco
 write_stage eco

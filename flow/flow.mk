@@ -66,7 +66,7 @@ $(BUILD_DIR)/reroute/inputs.sha256: FORCE
 	@$(call stamp,$@,$(SLEW_OUT) $(FLOW_TCL) flow/reroute.tcl flow/detail.tcl,$(REROUTE_SETTINGS))
 
 $(BUILD_DIR)/eco/inputs.sha256: FORCE
-	@$(call stamp,$@,$(REROUTE_OUT) $(FLOW_TCL) flow/eco.tcl flow/eco_$(ECO_MOVES).tcl flow/eco_slew.tcl flow/detail.tcl flow/clock.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS))
+	@$(call stamp,$@,$(REROUTE_OUT) $(FLOW_TCL) flow/eco.tcl flow/eco_$(ECO_MOVES).tcl flow/detail.tcl flow/clock.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS))
 
 $(BUILD_DIR)/final/inputs.sha256: FORCE
 	@$(call stamp,$@,$(FINAL_SOURCE_OUT) $(FLOW_TCL) flow/final.tcl $(SDC_FUNC),$(FINAL_SETTINGS))
