@@ -6,7 +6,7 @@ pins against the floorplan, timing budgets across boundaries and corners, the cl
 the pipeline's own hazards. Each fault below was shown with a failing case, and the plan was fixed as
 stated. A second review of the fixed plan found five more cases (R2-1 to R2-5), and a review of the
 flow after run full-4 found five in the flow (R3-1 to R3-5). Sign-off of full-8 and full-9 showed four more
-faults of the flow (R4-1 to R4-4). Each row names the
+faults of the flow (R4-1 to R4-5). Each row names the
 testbench run (``test=NAME``), the flow run or the model that covers it. The tag pipeline model is the
 Murphi model of the tag pipeline described in the model document (``doc/model.rst``).
 
@@ -195,8 +195,8 @@ estimate. Sign-off's IR drop check on a routed database has not been run, so DR-
        window instead, so that repair buffers it by its load. Sign-off's modes still hold it at 0 and 1.
      - full-7 in part: no enable pin misses at SS or TT (316 ps at worst against 320 ps), but 15 enable pins
        read up to 335.6 ps at FF. full-8, with slew repair at global route, had no miss. full-9 in part:
-       one ``scan_en`` branch of 28 enables, driven by a BUFx24 in SLVT, reads up to 329 ps at SS on its far
-       enables, which ``signoff/pending`` lists after three attempts
+       one ``scan_en`` branch of 28 enables, driven by a BUFx24 in SLVT, read up to 329 ps at SS on its far
+       enables. full-12 in full: the slew stage (R4-5) split that branch, and no pin misses at any corner
    * - R4-1
      - The router's own count after its last pass covers only the places that it worked on. full-8's route
        ended at zero by that count and still held an M4 spacing miss between a signal wire and a VDD via
@@ -226,3 +226,13 @@ estimate. Sign-off's IR drop check on a routed database has not been run, so DR-
      - medium
      - The ECO swaps cells for setup in its own loop, as it does for hold, under a hold guard.
      - full-9 (setup at SS from -21.3 ps to +4.0 ps by the ECO's extraction, +12.4 ps at sign-off)
+   * - R4-5
+     - A few nets carry up to three times the wire on the extracted route that global routing gave them, so
+       their loads read up to twice the estimated slew. full-9 kept 6 slew misses at SS and 13 at FF after
+       slew repair at global route with a 25% margin, and a detailed route over the old wires after the
+       ECO's buffers stalled at about 700 M1 and M2 spacing violations over the whole die.
+     - medium
+     - A slew stage after the route extracts it, gives each group of loads within 10% of the limit a buffer
+       between the driver and the group, takes every wire off and routes the block again from its guides.
+     - full-11 and full-12 (22 misses on the extracted route to 2 after the stage, none after the ECO and
+       none at sign-off)

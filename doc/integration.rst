@@ -18,10 +18,12 @@ ports and their behaviour are given in the interface document (*OLONGAPO-TL1 int
    on markers inside the SRAM abstract. The figures below give each of these, so plan your integration
    around them.
 
-   The flow on ``main`` has a later closing run, full-9 (``runs/full-9.rst``), which meets hold, the port
-   window and capacitance, and leaves six slew misses at SS and the DRC item open. ``make handoff`` wrote
-   its views too, and its Liberty models matched the block at SS and FF on all 2,053 port checks, but the
-   figures of this guide were not refreshed from them.
+   The flow on ``main`` has a later closing run, full-12 (``runs/full-11.rst``), made by one
+   ``make signoff`` from an empty build folder. It meets setup, hold, the port window, clock slew, slew and
+   capacitance at every corner, and leaves only the DRC item open on the SRAM abstract. ``make handoff``
+   wrote its views too, and ``check_timing_model`` checked its Liberty models against the block at SS and
+   FF and found them matching on all 2,053 port checks, but the figures of this guide were not refreshed
+   from them.
 
 What you provide and what you receive
 -------------------------------------

@@ -269,6 +269,26 @@ global or detailed routing.
      -
      - 21,258 um2 (55%)
      - full-9.rst
+   * - full-11
+     - 725f631, 48 entries
+     - sign-off, ``SIGNOFF FAIL`` on the stale slew row, one ``make signoff`` from an empty folder at aaa7cae
+     - +11.3 ps
+     - 0
+     - +26.2 ps (FF +8.2 ps)
+     - 0
+     - 0 after pass 4, twice
+     - 21,256 um2 (55%)
+     - full-11.rst
+   * - full-12
+     - 725f631, 48 entries
+     - sign-off, ``SIGNOFF OPEN``, one ``make signoff`` from an empty folder at 9acae60
+     - +11.3 ps
+     - 0
+     - +26.2 ps (FF +8.2 ps)
+     - 0
+     - 0 after pass 4, twice
+     - 21,256 um2 (55%)
+     - full-11.rst
 
 Slacks of the runs from cts-2 to full-3 are those at global route after repair, with propagated clocks.
 full-4's and full-5's slacks are sign-off's, on the extracted layout, and cts-3's are those after the tree's
@@ -296,7 +316,13 @@ table are sign-off's, and ``runs/full-7.rst`` gives its sign-off items, its caus
 sram-1 and full-8 carry the flow on ``main`` after release 1.0, with a reserved site beside each SRAM clock
 pin and slew repair at global route. sram-1's slacks are those at global route after repair. full-8 was
 made by ``make`` from an empty build folder, its detailed route in a later session from its saved global
-route, and its slacks are sign-off's (``runs/full-8.rst``). full-9 is the closing run of this closure, and its slacks are sign-off's (``runs/full-9.rst``). full-10 took full-9's placement through a tree
+route, and its slacks are sign-off's (``runs/full-8.rst``). full-9's slacks are sign-off's (``runs/full-9.rst``). full-10 took full-9's placement through a tree
 that moved the clock gates of late port registers up to two levels, and its global route stage stopped on
 congestion (GRT-0116) after placing 329 input hold cells. A copy of the stage that allowed the congestion
 gave the slacks in the table, and the change was backed out.
+
+full-11 adds the slew stage, which splits the nets near the slew limit on the extracted route and routes
+the block again, and it was made by one ``make signoff`` from an empty build folder. Its sign-off failed only
+on the slew row of ``signoff/pending``, which no item matched any more. full-12 repeats the command from an
+empty build folder after that row was removed, and it is the closing run of this closure
+(``runs/full-11.rst``).
