@@ -3,6 +3,8 @@
 # Read the kit's views, at the slow corner alone or at the slow and fast corners
 proc read_views {{corners slow}} {
   suppress_message STA 1212
+  # Silence global_connect's notice for each spare cell, whose supplies the placement stage connected
+  suppress_message ODB 383
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(STD_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
@@ -176,6 +178,22 @@ proc report_to {path command} {
   if {$status} {
     error $result
   }
+}
+
+# Extract a stage's routed database to a SPEF in a session of its own.
+# Extraction rewrites the wires of the database that it reads and drops the router's patches (139,491 of them in
+# full-4's routed database, 6 left after), so the calling stage's own copy stays unextracted.
+proc extract_stage {stage spef} {
+  set script [file rootname $spef]_extract.tcl
+  set channel [open $script w]
+  puts $channel "source flow/common.tcl"
+  puts $channel "open_stage $stage"
+  puts $channel "define_process_corner -ext_model_index 0 X"
+  puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $channel "write_spef $spef"
+  close $channel
+  exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $script >@ stdout 2>@ stderr
+  puts "extract: $stage extracted to $spef"
 }
 
 # Write the stage's checkpoint

@@ -135,6 +135,13 @@ puts [format "cts: after the tree, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f
 report_to $out/clock_skew_tree.txt {report_clock_skew}
 write_db $out/tl1_tree.odb
 
+# Keep the spare flip-flops out of repair, now that the tree has taken them as sinks
+foreach inst [$block getInsts] {
+  if {[string match $::env(SPARE_PREFIX)_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Repair setup, then hold at both corners with the delay cells that the placement stage leaves out
 unset_dont_use [get_lib_cells -quiet [lmap cell $::env(HOLD_BUFFERS) {string cat */ $cell}]]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)

@@ -6,18 +6,8 @@ source flow/detail.tcl
 set out $::env(BUILD_DIR)/eco
 file mkdir $out
 
-# Extract the routed wires in a session of their own.
-# Extraction rewrites the wires of the database that it reads and drops the router's patches (139,491 of them in
-# full-4's routed database, 6 left after), and this stage writes its database back, so its own copy stays unextracted.
-set script [open $out/extract.tcl w]
-puts $script "source flow/common.tcl"
-puts $script "open_stage reroute"
-puts $script "define_process_corner -ext_model_index 0 X"
-puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-puts $script "write_spef $out/tl1_routed.spef"
-close $script
-exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $out/extract.tcl >@ stdout 2>@ stderr
-puts "eco: routed wires extracted to $out/tl1_routed.spef"
+# Extract the routed wires
+extract_stage reroute $out/tl1_routed.spef
 
 # Name the functional mode before the corners are made.
 # OpenSTA deletes an unnamed default mode when a second mode is made, and with it the corners' timing.

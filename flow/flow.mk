@@ -48,7 +48,7 @@ $(BUILD_DIR)/floorplan/inputs.sha256: FORCE
 	@$(call stamp,$@,$(SYNTH_OUT) $(FLOW_TCL) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(SDC_FUNC),PLACE_LIBS MACRO_LIBS TECH_LEF STD_LEFS MACRO_LEFS $(FLOORPLAN_SETTINGS))
 
 $(BUILD_DIR)/place/inputs.sha256: FORCE
-	@$(call stamp,$@,$(FLOORPLAN_OUT) $(FLOW_TCL) flow/place.tcl flow/scan.tcl $(SDC_FUNC),$(PLACE_SETTINGS))
+	@$(call stamp,$@,$(FLOORPLAN_OUT) $(FLOW_TCL) flow/place.tcl flow/scan.tcl flow/spares.tcl $(SDC_FUNC),$(PLACE_SETTINGS))
 
 $(BUILD_DIR)/cts/inputs.sha256: FORCE
 	@$(call stamp,$@,$(PLACE_OUT) $(FLOW_TCL) flow/cts.tcl flow/clock.tcl $(SDC_FUNC),$(CTS_SETTINGS))

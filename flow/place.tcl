@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 set out $::env(BUILD_DIR)/place
 file mkdir $out
 
@@ -48,6 +49,32 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 check_constraints $out/check_setup.txt
 
+# Place the spare groups over the placed logic, after the chains so that none takes a spare flip-flop.
+# Connect their supplies first, since global_connect skips a cell that may not be touched. Then keep the
+# gates and tie nets out of every later repair. The flip-flops stay free until the clock tree is
+# built, since the tree builder stops on a register that it may not touch.
+set groups [place_spare_groups $out/spare_groups.txt]
+global_connect
+set spares {}
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match $::env(SPARE_PREFIX)_* [$inst getName]]} {
+    continue
+  }
+  lappend spares [$inst getName]
+  if {[[$inst getMaster] isSequential]} {
+    incr spare_flops
+  } else {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match $::env(SPARE_PREFIX)_*_low_* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+puts "place: $groups spare groups of [llength $spares] cells, $spare_flops of them flip-flops"
+
 # Repair slew, capacitance and fanout with scan_en free, then legalize
 estimate_parasitics -placement
 free_scan_enable
@@ -58,6 +85,13 @@ repair_design
 set_placement_padding -global -left $::env(DETAIL_PADDING) -right $::env(DETAIL_PADDING)
 detailed_placement -max_displacement {1000 200}
 check_placement -verbose
+
+# Fix the spare cells where the legalizer put them
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match $::env(SPARE_PREFIX)_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 check_supplies
 check_grid place
 
@@ -67,6 +101,7 @@ report_stage_timing place
 report_to $out/clocks.txt {report_clock_properties}
 report_to $out/area.txt {report_design_area}
 report_to $out/cell_usage.txt {report_cell_usage}
+report_to $out/spare_power.txt {report_power -instances [get_cells $spares]}
 puts "place: [exec cat $out/area.txt]"
 report_vt_mix place
 write_stage place

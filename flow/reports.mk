@@ -39,13 +39,19 @@ bank-slack-fault: $(BANK_DB)
 	grep "bank 5 has no timed read path" $(FAULT_DIR)/bank_slack.log
 	echo "bank-slack failed on the cut bank as it should"
 
-# Pictures of the final layout, and of the router's last violations over it
+# Pictures of the final layout, and of the last detailed route's violations over it.
+# The last route is the reroute stage's last round if it had one, else the slew stage's if it split a net,
+# else the route stage's.
 .PHONY: pictures
 pictures: $(FINAL_OUT)
 	LEFS="$(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS)" $(PYTHON_EXE) scripts/layout_picture.py \
 	  $(BUILD_DIR)/final/tl1_final.def $(BUILD_DIR)/final/layout.png
+	report=$$(ls $(BUILD_DIR)/reroute/drc_*.rpt 2>/dev/null | sort -V | tail -n 1); \
+	if [ -z "$$report" ] && [ -f $(BUILD_DIR)/slew/drc.rpt ]; then report=$(BUILD_DIR)/slew/drc.rpt; fi; \
+	if [ -z "$$report" ]; then report=$(BUILD_DIR)/route/drc.rpt; fi; \
+	echo "pictures: violations of the last detailed route from $$report"; \
 	LEFS="$(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS)" $(PYTHON_EXE) scripts/layout_picture.py \
-	  $(BUILD_DIR)/final/tl1_final.def $(BUILD_DIR)/final/violations.png $(BUILD_DIR)/route/drc.rpt
+	  $(BUILD_DIR)/final/tl1_final.def $(BUILD_DIR)/final/violations.png $$report
 
 # Sign-off's supply feed points, every 20 um along each M7 strap of the floorplan's grid
 .PHONY: power-sources

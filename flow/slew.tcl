@@ -6,16 +6,8 @@ source flow/detail.tcl
 set out $::env(BUILD_DIR)/slew
 file mkdir $out
 
-# Extract the route in a session of its own, since extraction rewrites the wires of the database that it reads
-set script [open $out/extract.tcl w]
-puts $script "source flow/common.tcl"
-puts $script "open_stage route"
-puts $script "define_process_corner -ext_model_index 0 X"
-puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-puts $script "write_spef $out/tl1_route.spef"
-close $script
-exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $out/extract.tcl >@ stdout 2>@ stderr
-puts "slew: route extracted to $out/tl1_route.spef"
+# Extract the route
+extract_stage route $out/tl1_route.spef
 
 # Read the route at the slow and fast corners with its extracted wires
 open_stage route {slow fast}

@@ -37,10 +37,12 @@ macros_layer = layout.layer(1001, 0)
 labels_layer = layout.layer(1002, 0)
 markers_layer = layout.layer(1003, 0)
 outline_layer = layout.layer(1004, 0)
+spares_layer = layout.layer(1005, 0)
 top.shapes(outline_layer).insert(top.bbox())
 
-# Draw the logic cells, and outline and name each macro
+# Draw the logic cells and the spare cells, and outline and name each macro
 logic_cells = 0
+spare_cells = 0
 macros = 0
 for instance in top.each_inst():
     master = instance.cell.name
@@ -55,10 +57,14 @@ for instance in top.each_inst():
         label.valign = pya.Text.VAlignCenter
         top.shapes(labels_layer).insert(label)
         macros += 1
+    elif "_ASAP7_75t_" in master and str(instance.property(name_key) or "").startswith("spare_"):
+        top.shapes(spares_layer).insert(box.enlarged(300, 300))
+        spare_cells += 1
     elif "_ASAP7_75t_" in master and not master.startswith(physical_cells):
         top.shapes(cells_layer).insert(box)
         logic_cells += 1
-print(f"layout_picture: {macros} macros and {logic_cells} logic cells drawn, fill and taps left out")
+print(f"layout_picture: {macros} macros, {logic_cells} logic cells and {spare_cells} spare cells drawn, "
+      "fill and taps left out")
 
 # Mark each violation of the router's report, widened so that it shows at this scale
 markers = 0
@@ -87,6 +93,7 @@ show("1004/0", 0x000000, 0xffffff, 1, 2, "die")
 show("1000/0", 0x9a9a9a, 0x9a9a9a, 0, 0, "logic cells")
 show("1001/0", 0x2f5f9f, 0x7fb2ff, 2, 3, "macros")
 show("1002/0", 0xffffff, 0xffffff, 1, 1, "macro names")
+show("1005/0", 0xffd21f, 0xffd21f, 0, 1, "spare cells")
 show("1003/0", 0xff3030, 0xff3030, 0, 1, "violations")
 view.set_config("background-color", "#000000")
 view.set_config("text-font", "0")

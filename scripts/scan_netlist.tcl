@@ -145,13 +145,20 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend inversion_counts [expr {$inversions % 2}]
 }
 
-# Count the scan flops on no chain
+# Count the scan flops on no chain, leaving out the spare groups' flops, which no chain takes
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
+puts "scan_netlist: $spare_flops spare flops left off the chains
 if {[dict size $visited] != $scan_flops} {
   puts "scan_netlist: FAIL [dict size $visited] of $scan_flops scan flops on the chains"
   incr failures

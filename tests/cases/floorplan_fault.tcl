@@ -31,6 +31,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Remove spare group 5 with its tie nets
+foreach net [$block getNets] {
+  if {[string match spare_05_* [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {[string match spare_05_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_05_* [$net getName]]} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "floorplan_fault: removed spare group 5, $removed cells"
+
 file mkdir build/ci
 write_db build/ci/floorplan_fault.odb
 puts "floorplan_fault: wrote build/ci/floorplan_fault.odb"
