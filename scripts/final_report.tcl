@@ -55,9 +55,13 @@ set logic_area 0.0
 set tap_area 0.0
 set fill_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 set logic_cells 0
 set physical_cells 0
 set macro_cells 0
+set spare_cells 0
+set fill_cells 0
+set tap_cells 0
 set vt_counts [dict create L 0 SL 0 R 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -68,12 +72,18 @@ foreach inst [$block getInsts] {
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     set tap_area [expr {$tap_area + $area}]
     incr physical_cells
+    incr tap_cells
   } elseif {[$master getType] eq "CORE_SPACER"} {
     set fill_area [expr {$fill_area + $area}]
     incr physical_cells
+    incr fill_cells
   } else {
     set logic_area [expr {$logic_area + $area}]
     incr logic_cells
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spare_cells
+    }
     if {![regexp {_ASAP7_75t_(L|SL|R)$} [$master getName] -> vt]} {
       error "physical_report: no threshold voltage in the name of [$master getName]"
     }
@@ -94,6 +104,7 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 note
 note "Utilization"
 note [format "  %-44s %10.1f" "standard cells, um2" $logic_area]
+note [format "  %-44s %10.1f" "of them spare cells and their ties, um2" $spare_area]
 note [format "  %-44s %10.1f" "taps, um2" $tap_area]
 note [format "  %-44s %10.1f" "fillers and decaps, um2" $fill_area]
 note [format "  %-44s %10.1f" "macros, um2" $macro_area]
@@ -102,6 +113,10 @@ note [format "  %-44s %10.1f" "design area (report_design_area), um2" $design_ar
 note [format "  %-44s %10s" "utilization (report_design_area), %" $utilization]
 note [format "  %-44s %10d" "cells, all" [expr {$logic_cells + $physical_cells + $macro_cells}]]
 note [format "  %-44s %10d" "cells, without fillers, decaps and taps" [expr {$logic_cells + $macro_cells}]]
+note [format "  %-44s %10d" "cells, logic without spares" [expr {$logic_cells - $spare_cells}]]
+note [format "  %-44s %10d" "cells, spare and their ties" $spare_cells]
+note [format "  %-44s %10d" "cells, fillers and decaps" $fill_cells]
+note [format "  %-44s %10d" "cells, taps" $tap_cells]
 note [format "  %-44s %10s" "die, um" [format "%.2f x %.2f" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]]
 
 # Count the threshold voltages of the standard cells, fillers, decaps and taps excluded

@@ -26,7 +26,7 @@ foreach inst $logic {
     break
   }
   set name [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} {
+  if {[$inst isDoNotTouch] || ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} {
     continue
   }
   set master [[ord::get_db] findMaster $twin]
