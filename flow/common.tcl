@@ -180,6 +180,15 @@ proc report_to {path command} {
   }
 }
 
+# End an incremental global route, then route every net afresh and fail only on the fresh route's congestion.
+# On full-13's first try the incremental route after repair reported 65,528 tracks of overflow on one M6 edge
+# and 192% of M6 in use, an underflow of the router's usage count, while a fresh route of the same database
+# found no overflow on any layer and 25% of M6 in use.
+proc finish_global_route {report} {
+  global_route -end_incremental -allow_congestion
+  global_route -congestion_report_file $report
+}
+
 # Extract a stage's routed database to a SPEF in a session of its own.
 # Extraction rewrites the wires of the database that it reads and drops the router's patches (139,491 of them in
 # full-4's routed database, 6 left after), so the calling stage's own copy stays unextracted.

@@ -76,7 +76,7 @@ puts "groute: $padded registers after inputs given a delay cell for hold below $
 set_placement_padding -global -left $::env(DETAIL_PADDING) -right $::env(DETAIL_PADDING)
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $out/congestion_incremental.rpt
+finish_global_route $out/congestion_incremental.rpt
 estimate_parasitics -global_routing
 report_stage_timing groute
 report_corners "groute: repaired"

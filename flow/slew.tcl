@@ -157,7 +157,7 @@ puts "slew: $added buffers added, the wires of $unrouted nets taken off"
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
+finish_global_route $out/congestion.rpt
 route_in_detail slew $out/drc.rpt $out/detailed_route
 set violations [detailed_route_num_drvs]
 puts "slew: $violations violations after routing again"
