@@ -153,7 +153,10 @@ SLEW_SETTINGS := SLEW_LIMIT_PS SLEW_REPAIR_MARGIN SLEW_GROUP_SPAN_UM SLEW_BUFFER
 export REROUTE_ROUNDS := 2
 export REROUTE_TILE_UM := 40
 export REROUTE_MARKER_TYPES := Short {Metal Spacing}
-REROUTE_SETTINGS := REROUTE_MARKER_TYPES REROUTE_TILE_UM REROUTE_ROUNDS ROUTING_ADJUSTMENT ROUTE_THREADS DETAIL_ROUTE_ITERATIONS MIN_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+# Router passes of each round. Its first pass routes the nets taken off, and later passes only churn on the
+# checker's own markers over the whole die: full-13's first round held 770 after passes 0 and 1, 10 minutes each.
+export REROUTE_ITERATIONS := 1
+REROUTE_SETTINGS := REROUTE_ITERATIONS REROUTE_MARKER_TYPES REROUTE_TILE_UM REROUTE_ROUNDS ROUTING_ADJUSTMENT ROUTE_THREADS DETAIL_ROUTE_ITERATIONS MIN_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # Timing ECO on the routed database
 # Repair by threshold-voltage swaps alone, which keep every footprint and pin, so the routed wires stand.

@@ -71,6 +71,8 @@ puts "reroute: $markers markers on the route, [dict size $nets] signal nets unde
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# Give the router only the rounds' passes, since route_in_detail reads its pass count from the environment
+set ::env(DETAIL_ROUTE_ITERATIONS) $::env(REROUTE_ITERATIONS)
 for {set round 1} {$markers > 0 && $round <= $::env(REROUTE_ROUNDS)} {incr round} {
   global_route -start_incremental
   dict for {name net} $nets {
