@@ -6,7 +6,8 @@ pins against the floorplan, timing budgets across boundaries and corners, the cl
 the pipeline's own hazards. Each fault below was shown with a failing case, and the plan was fixed as
 stated. A second review of the fixed plan found five more cases (R2-1 to R2-5), and a review of the
 flow after run full-4 found five in the flow (R3-1 to R3-5). Sign-off of full-8 and full-9 showed four more
-faults of the flow (R4-1 to R4-5). Each row names the
+faults of the flow (R4-1 to R4-5), and a review of the closed block for release found four more
+(R5-1 to R5-4). Each row names the
 testbench run (``test=NAME``), the flow run or the model that covers it. The tag pipeline model is the
 Murphi model of the tag pipeline described in the model document (``doc/model.rst``).
 
@@ -236,3 +237,33 @@ estimate. Sign-off's IR drop check on a routed database has not been run, so DR-
        between the driver and the group, takes every wire off and routes the block again from its guides.
      - full-11 and full-12 (22 misses on the extracted route to 2 after the stage, none after the ECO and
        none at sign-off)
+   * - R5-1
+     - The layout has no spare cells. A logic fix found after the base layers are made, even one gate,
+       then needs a full respin.
+     - high
+     - The placement stage places 32 groups of 31 spare cells over the logic, in proportion to its cells,
+       with inputs tied, outputs open, fixed and kept out of repair. ``check_floorplan`` holds their count,
+       mix and spread, and fails on a database with one group removed.
+     - full-13's placed database (``check_floorplan``) and CI's floorplan fault case. No sign-off of a
+       layout with spares has completed yet
+   * - R5-2
+     - The integration notes give release 1.0's figures (full-7), not those of the closed block, so the
+       chip top would budget for misses that are gone.
+     - medium
+     - ``doc/integration.rst`` is to give the release run's figures, each naming its run. It has a section
+       on the spare cells, and its figures are still full-7's.
+     - open, until release 1.1's release run
+   * - R5-3
+     - The picture of the router's violations reads the first route's report, while the slew stage routes
+       the block again, so it shows violations of a route that the layout no longer has.
+     - low
+     - ``make pictures`` reads the last detailed route's report: the reroute stage's last round, else the
+       slew stage's route, else the route stage's.
+     - not run yet, until release 1.1's release run
+   * - R5-4
+     - The README carries the closure's history and has grown to 361 lines, so a reader cannot find the
+       release, its verdict and what is open.
+     - low
+     - The README gives the design, the release note, the targets and the use of the repository, and the
+       history moves to ``runs/closure.rst``.
+     - the README at commit d6e0896 and later

@@ -380,9 +380,28 @@ starts the flow. It stops with a message when the final database is missing, so 
    * - ``tl1_pins_west.txt`` and the east, south and north files
      - The pin orders
      - ``scripts/handoff_views.tcl``
+   * - ``tl1_spares.txt``
+     - Each spare cell's instance, master, lower-left corner in um, orientation and group
+     - ``scripts/handoff_views.tcl``
    * - ``check/``, ``logs/``
      - The abstract's summary, the timing model check's tables and the logs
      - The scripts above
+
+Spare cells
+-----------
+
+The block carries 32 groups of spare cells for a logic fix in the metal layers alone, spread over the logic
+in proportion to its cells (*OLONGAPO-TL1 plan*, section Floorplan). Each group holds 31 cells: six XNOR2,
+two XOR2, six NAND2, six NOR2, three inverters, one each of AOI21, OAI21, AOI22 and OAI22, a buffer, a tie
+high, a tie low and one scan flip-flop. Their names begin with ``spare_`` and the group's two-digit number.
+Every input is tied low by a tie cell of the group, named ``spare_NN_tie_K``, and every output is open. The
+spare flip-flops' clock pins are on ``clk``'s ungated tree, balanced with the other registers, so a fix
+that uses one wires only its data input and output. ``tl1_spares.txt`` lists every spare cell with its
+place and group.
+
+The spares are part of the netlists that the hand-off writes, and they are fixed in the layout. Keep them
+out of any optimization at the top, for example with ``set_dont_touch`` on ``spare_*``, so that they stay
+free for a fix.
 
 Timing model
 ------------

@@ -552,6 +552,113 @@ west region, and the AXI4-Lite registers sit in its north-west corner under thei
 to M4 only, so M5 to M7 carry the read and fill buses over them. Signals use M1 to M7. M8 and M9 are left
 to the compute unit.
 
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells, so that a logic fix found after the base layers are made can be done in the
+metal layers alone. You size them by the largest such fix that the block should take anywhere in its
+logic. The plan takes a 28-bit equality compare with its gating and one register, such as a new tag or
+address match. It needs 28 XNOR2 gates, a reduction tree of 27 two-input NAND2 and NOR2 gates, about three
+gates of gating and one flip-flop, about 60 cells in all.
+
+A spare group holds a quarter of that fix, so the fix takes the four groups nearest to it. Each group has
+the cells in the table below, 31 spare cells, and four ``TIELOx1`` cells that tie their inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Cell
+     - In a group
+     - Use in a fix
+   * - ``XNOR2x1``, ``XOR2x1``
+     - 6, 2
+     - bit compares, parity
+   * - ``NAND2x1``, ``NOR2x1``
+     - 6, 6
+     - reduction trees, enables
+   * - ``INVx2``
+     - 3
+     - polarity
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - muxes and gating
+   * - ``BUFx4``
+     - 1
+     - a long new wire
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - a new constant
+   * - ``SDFHx1``
+     - 1
+     - a new register
+
+Four groups hold 32 XOR-type gates, 48 NAND2 and 48 NOR2, 16 complex gates and four flip-flops, which
+covers the compare with room for its gating. The block has 32 groups, 992 spare cells and 128 tie cells.
+
+The placement stage places the groups after global placement. It splits the placed logic cells into 32
+parts of equal count, each cut across the wider side of its part, and puts a group at the cell nearest the
+middle of each part. In full-13 each part held 1,577 or 1,578 cells. The groups therefore follow the
+logic's density, and none lands on a macro. The group's unit is the one that owns most of the named
+registers in its part, and ``place/spare_groups.txt`` in the build folder lists each group's unit and
+place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Region
+     - Unit
+     - Groups
+   * - Prefetch controller, west region
+     - ``u_pfctl``
+     - 12
+   * - Tag pipeline and queue, west region and the band's west end
+     - ``u_tag_pipe``
+     - 8
+   * - Crossbar band
+     - ``u_xbar``
+     - 8
+   * - Fill path, fill slices of the band
+     - ``u_fill``
+     - 4
+
+Every input of a spare cell is tied low by a tie cell of its group, each tie taking at most 16 pins so that
+its net stays under the capacitance limit. Every output is left open. The cells are fixed where the
+legalizer puts them and marked so that no repair, resizing or VT swap touches them, and the stage places
+them after the scan chains are stitched, so no chain takes a spare flip-flop.
+
+A spare flip-flop has its clock pin on ``clk`` from the start, and the tree builder balances it as a sink
+of the ungated tree. A fix then wires only its D input and its output. A clock pin hooked on in metal
+would hang off a leaf without balance, on the tightest hold paths of the block, and sign-off counts a
+register without a clock as unconstrained. The flip-flops cost a little clock power for that. The
+``axi_clk`` domain has no spare flip-flop of its own, so a fix there that needs a register has to move a
+spare's clock pin onto an ``axi_clk`` leaf in metal, and time its hold by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Spare cells in full-13's placement
+     - Figure
+     - Measured by
+   * - Groups, spare cells, tie cells
+     - 32, 992, 128
+     - ``check_floorplan``
+   * - Farthest logic cell from the centre of its nearest group
+     - 25.8 um (limit 30 um)
+     - ``check_floorplan``
+   * - Area of the spare and tie cells
+     - 124.1 um², 1.3% of full-12's 9,590.5 um² of cells
+     - the cells' LEF sizes, 3.70 um² of spares and 0.17 um² of ties a group
+   * - Leakage at SS
+     - 9.1 uW
+     - placement stage, ``place/spare_power.txt``
+   * - Clock pin power of the 32 flip-flops at SS
+     - 41 uW
+     - placement stage, ``place/spare_power.txt``
+
+
 Power grid
 ----------
 

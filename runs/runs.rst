@@ -289,6 +289,16 @@ global or detailed routing.
      - 0 after pass 4, twice
      - 21,256 um2 (55%)
      - full-11.rst
+   * - full-13
+     - 725f631, 48 entries
+     - the reroute stage, 32 spare groups, ``make signoff`` from an empty folder at 1e60d5c, resumed at d6e0896
+     - -12.5 ps
+     - -39.2 ps
+     - +25.3 ps (FF +4.5 ps)
+     - 0
+     - 0 after pass 4, twice
+     - 21,433 um2 (56%)
+     - full-13.rst
 
 Slacks of the runs from cts-2 to full-3 are those at global route after repair, with propagated clocks.
 full-4's and full-5's slacks are sign-off's, on the extracted layout, and cts-3's are those after the tree's
@@ -326,3 +336,8 @@ the block again, and it was made by one ``make signoff`` from an empty build fol
 on the slew row of ``signoff/pending``, which no item matched any more. full-12 repeats the command from an
 empty build folder after that row was removed, and it is the closing run of this closure
 (``runs/full-11.rst``).
+
+full-13 adds 32 groups of spare cells in the placement stage. Its first try stopped on an underflowed usage
+count in the incremental global route, and the run from an empty build folder after the fix stopped in the
+reroute stage, whose router churned on its own markers. Its slacks in the table are those at global route
+after repair (``runs/full-13.rst``).

@@ -1,0 +1,144 @@
+full-13: release 1.1 with spare cells
+=====================================
+
+full-13 was to be the release run of 1.1. It took the RTL of commit 725f631 through ``make signoff`` from an
+empty build folder at commit 1e60d5c, in a fresh clone beside the project's lock, on 8 threads and 12 for
+the router. It is full-12's flow with 32 groups of spare cells placed after global placement, one
+extraction procedure shared by the slew stage and the ECO, and a fresh global route after each incremental
+one. It did not complete in this session, so release 1.1 has no release run yet.
+
+Spare cells
+-----------
+
+The placement stage splits the placed logic cells into 32 parts of equal count and puts a group of 31
+spare cells and four tie cells at the middle cell of each part (``doc/plan.rst``, Floorplan). The groups
+follow the logic, 12 in the prefetch controller, 8 in the tag pipeline and queue, 8 in the crossbar band and
+4 on the fill path.
+
+.. code-block:: text
+
+   place: 32 spare groups of 1120 cells, 32 of them flip-flops
+   ok   all 10355 scan flip-flops outside the spare groups are on a chain
+   ok   32 spare groups, 992 spare cells, farthest logic cell 25.8 um from a group (limit 30 um)
+
+``check_floorplan`` held the count, mix and spread on the placed database, and failed as it should on a
+copy with group 5 removed (``31 spare groups, expected 32``). A signoff run of equiv and structure on a
+probe of the placed database with the spares passed before the release run started.
+
+First try
+---------
+
+The first try, at commit 9843d8f, stopped in the global route stage. The incremental global route after
+repair ended with ``GRT-0116``.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M6              745183       1433427          192.36%            65528 /  0 / 1245032
+
+65,528 tracks of overflow on one edge is 8 below 65,536, which reads as a usage count that went below zero
+in 16 bits and not as congestion. A fresh ``global_route`` of the same database gave no overflow on any layer and 25.3%
+of M6 in use. The flow now ends each incremental global route (global route and slew stages) with
+``-allow_congestion`` and then routes every net afresh, failing only on that route's congestion
+(``finish_global_route`` in ``flow/common.tcl``, commit 1e60d5c). full-13 started again from an empty
+build folder on that commit.
+
+Route and slew stages
+---------------------
+
+Both detailed routes converged as full-12's did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Router violations after pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - full-12, route stage
+     - 18,097
+     - 2,464
+     - 1,767
+     - 10
+     - 0
+   * - full-13, route stage
+     - 18,335
+     - 2,612
+     - 1,703
+     - 43
+     - 0
+   * - full-13, slew stage
+     - 18,445
+     - 2,281
+     - 1,568
+     - 12
+     - 0
+
+The global route stage ended at -12.5 ps setup at SS and +4.5 ps hold at FF by its own estimate, and the
+extracted route held 47 slew misses, against full-12's 22. The slew stage split 21 nets with 24 buffers.
+
+.. code-block:: text
+
+   groute: repaired at slow: setup WNS -12.5 ps, TNS -39.2 ps, hold WNS 25.3 ps, TNS 0.0 ps
+   groute: repaired at fast: setup WNS 162.2 ps, TNS 0.0 ps, hold WNS 4.5 ps, TNS 0.0 ps
+   slew: route has 47 slew misses
+   slew: 24 buffers added, the wires of 63746 nets taken off
+   slew: 0 violations after routing again
+
+Reroute stage
+-------------
+
+The route check found one metal spacing marker between two nets, the read data wire
+``g_bank[3].u_data_bank.read_data[16]`` beside a VSS shape at bank 3's M4 pin. It is the first run in which
+the reroute stage had a net to route again. Its router then held 770 violations after pass 0 and again
+after pass 1, 10 minutes a pass, as the ECO routes of eco-2 and full-9 had. Those are the checker's own
+markers over the whole die (931 besides the one acted on, end-of-line keep-outs, single-net and corner
+spacing), which sign-off's routing check has passed in every run. The stage had 62 more passes to go, so
+the run was stopped at 18:24.
+
+Commit d6e0896 gives each round of the reroute stage one router pass, and ``make signoff`` went on in the
+same build folder from the reroute stage, since make's content stamps showed no change in the inputs of any
+earlier stage. That run is therefore not one ``make signoff`` from an empty build folder at one commit.
+The resumed run had not reached sign-off when this record was written.
+
+Wall time
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Stage
+     - Ended at
+     - Minutes
+   * - Synthesis and floorplan (from 16:06)
+     - 16:07
+     - 1
+   * - Placement
+     - 16:14
+     - 7
+   * - Clock tree
+     - 16:21
+     - 6
+   * - Global route
+     - 16:31
+     - 11
+   * - Detailed route
+     - 17:15
+     - 44
+   * - Slew stage, extraction and second route
+     - 17:59
+     - 44
+
+The first try at 9843d8f reached global route in 22 minutes before it stopped.
+
+Not checked
+-----------
+
+No sign-off, project script, hand-off view or layout picture of a layout with spare cells exists yet. The
+spares' effect on timing, slew, power and IR drop after routing, the spare table of the hand-off and the
+violation picture's new report choice (``make pictures``) have therefore not been seen on a final database.
+The equiv and structure items passed on the probe of the placed database only.
