@@ -244,8 +244,8 @@ estimate. Sign-off's IR drop check on a routed database has not been run, so DR-
      - The placement stage places 32 groups of 31 spare cells over the logic, in proportion to its cells,
        with inputs tied, outputs open, fixed and kept out of repair. ``check_floorplan`` holds their count,
        mix and spread, and fails on a database with one group removed.
-     - full-13's placed database (``check_floorplan``) and CI's floorplan fault case. No sign-off of a
-       layout with spares has completed yet
+     - full-13's placed database (``check_floorplan``) and CI's floorplan fault case. full-13's sign-off,
+       the first of a layout with spares, failed on clocks and electrical, so the case is not covered in full
    * - R5-2
      - The integration notes give release 1.0's figures (full-7), not those of the closed block, so the
        chip top would budget for misses that are gone.

@@ -102,7 +102,92 @@ the run was stopped at 18:24.
 Commit d6e0896 gives each round of the reroute stage one router pass, and ``make signoff`` went on in the
 same build folder from the reroute stage, since make's content stamps showed no change in the inputs of any
 earlier stage. That run is therefore not one ``make signoff`` from an empty build folder at one commit.
-The resumed run had not reached sign-off when this record was written.
+In the resumed run, round 1 routed the net again with one router pass, and the check found the same marker
+in the same place, 61 by 24 nm on M4 where the wire meets bank 3's read data pin. Its 24 nm height is the
+gap between a read data pin and the supply rectangle beside it inside the kit's ``fakeram_256x64``
+abstract, the gap that sign-off's M4.S.2 markers show, so the router takes the same access point each time.
+Round 2 repeats round 1, and the stage keeps the marker for sign-off to judge.
+
+Round 2's router held 1,540 violations after pass 0 and the same after pass 1, and the check still found
+the one marker. The ECO's extraction of that route then read 49 slew misses and -20.7 ps of setup at SS, where
+full-12's read 2 and -12.8 ps. Its swaps left 36 slew misses, up to 423.9 ps on the loads of crossbar line word
+registers, and hold at FF of +2.5 ps by its own extraction, under its 12 ps margin.
+
+.. code-block:: text
+
+   eco: routed in slow: setup WNS -20.7 ps, TNS -20.7 ps, hold WNS 29.2 ps, TNS 0.0 ps
+   eco: routed: 49 slew and 0 capacitance misses
+   eco: repaired in fast: setup WNS 153.5 ps, TNS 0.0 ps, hold WNS 2.5 ps, TNS 0.0 ps
+   eco: repaired: 36 slew and 0 capacitance misses
+   eco: 19 cells swapped (1 for hold, 2 for setup, 16 for slew), no cell added or moved, every wire kept
+
+The slew stage's own extraction is not kept after its split, so it is not known whether these nets came
+out long from the slew stage's route or from the reroute rounds' whole-die router passes. The two rounds'
+passes worked over the whole die (770 and 1,540 violations), so they are the first suspect, ahead of the
+spare cells.
+
+Sign-off
+--------
+
+``signoff run`` on full-13's final database gave ``SIGNOFF FAIL`` with 25 checks passing, so full-13 is not
+a release run. It failed the clock and electrical items, and the DRC item stayed open on its ``tool:`` row
+with the same 58 M4.S.2 markers, which is this session's retry of that row.
+
+.. code-block:: text
+
+   port_skew/func/SS/clk fail 0.058516 ns (at most 0.04445), u_xbar.tex_valid$_SDFF_PP0_/CLK at 0.424, mean 0.3655
+   slew/func/SS fail 36 pins over; worst _64964_/B2 0.4239 ns (at most 0.32)
+   capacitance/func/SS fail 1 pins over; worst hold11731/Y 23.31 fF (at most 23.04)
+   SIGNOFF FAIL tl1 (not signed off): 25 passed; failed: clocks, electrical; open: drc
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off
+     - full-12
+     - full-13
+   * - Setup WNS at SS, TT, FF
+     - +11.3, +130.1, +169.7 ps
+     - +1.6, +123.6, +164.4 ps
+   * - Hold WNS at SS, TT, FF, both modes
+     - +26.2, +15.6, +8.2 ps
+     - +22.4, +13.3, +2.5 ps
+   * - Latest port register after the mean at SS
+     - 38.0 ps
+     - 58.5 ps on ``u_xbar.tex_valid`` (limit 44.5)
+   * - Register clock slew at TT
+     - 50.2 ps
+     - 48.0 ps over 10,391 pins, the 32 spare flip-flops among them
+   * - Slew misses at SS, TT, FF
+     - none
+     - 36, 18, 18 (worst 423.9 ps at SS)
+   * - Capacitance, worst
+     - 21.93 fF
+     - 23.31 fF on ``hold11731/Y`` (limit 23.04)
+   * - IR drop, VDD and VSS
+     - 2.22%
+     - 2.22%, 1.64%
+   * - Power at SS in the workload
+     - 159.1 mW
+     - 159.4 mW
+   * - Routing, LVS, equiv, structure, gate simulation
+     - pass
+     - pass
+   * - DRC
+     - M4.S.2 58
+     - M4.S.2 58
+   * - Wire length, cell area
+     - 781,810 um, 9,590.5 um2
+     - 792,650 um, 9,772.1 um2
+
+The port register ``u_xbar.tex_valid`` is the one that full-7 also left outside its window. The 32 spare
+flip-flops joined the ungated tree, whose balance moved. That cause was read from the item and the plan,
+not traced in the tree.
+
+The routing check passed, so sign-off's routing rules do not count the reroute stage's marker at bank 3's
+pin. Of the project's scripts after sign-off, macro-pin-gaps and its fault case passed before this record
+was written. The rest, the hand-off among them, had not finished.
 
 Wall time
 ---------
@@ -138,7 +223,7 @@ The first try at 9843d8f reached global route in 22 minutes before it stopped.
 Not checked
 -----------
 
-No sign-off, project script, hand-off view or layout picture of a layout with spare cells exists yet. The
-spares' effect on timing, slew, power and IR drop after routing, the spare table of the hand-off and the
-violation picture's new report choice (``make pictures``) have therefore not been seen on a final database.
-The equiv and structure items passed on the probe of the placed database only.
+No hand-off view or layout picture of a layout with spare cells was made, so the spare table of the
+hand-off and the violation picture's new report choice (``make pictures``) have not been seen on a final
+database. The cause of the 36 slew misses was not traced to the slew stage or the reroute rounds. The
+signoff figures of full-13 were not recorded in ``runs/signoff.csv``, which keeps full-12's.

@@ -291,10 +291,10 @@ global or detailed routing.
      - full-11.rst
    * - full-13
      - 725f631, 48 entries
-     - the reroute stage, 32 spare groups, ``make signoff`` from an empty folder at 1e60d5c, resumed at d6e0896
-     - -12.5 ps
-     - -39.2 ps
-     - +25.3 ps (FF +4.5 ps)
+     - sign-off, ``SIGNOFF FAIL`` on clocks and electrical, 32 spare groups, ``make signoff`` from an empty folder at 1e60d5c, resumed at d6e0896
+     - +1.6 ps
+     - 0
+     - +22.4 ps (FF +2.5 ps)
      - 0
      - 0 after pass 4, twice
      - 21,433 um2 (56%)
@@ -339,5 +339,6 @@ empty build folder after that row was removed, and it is the closing run of this
 
 full-13 adds 32 groups of spare cells in the placement stage. Its first try stopped on an underflowed usage
 count in the incremental global route, and the run from an empty build folder after the fix stopped in the
-reroute stage, whose router churned on its own markers. Its slacks in the table are those at global route
-after repair (``runs/full-13.rst``).
+reroute stage, whose router churned on its own markers. It went on from that stage after a fix, and its
+sign-off failed on one port register's window and 36 slew misses. Its slacks in the table are sign-off's
+(``runs/full-13.rst``).
