@@ -396,6 +396,60 @@ proc advance_clock_gates {clock stage_delay} {
   return $moved
 }
 
+# Move the leaf buffer of each ungated port register that sits alone on its leaf and arrives late by more than a
+# stage onto the input net of the buffer that drives the leaf buffer. u_xbar.tex_valid stands by the east edge,
+# away from the rest of the ungated tree, and its leaf buffer at the far end of a 190 um branch net put it
+# 58.5 ps after the port registers' mean at SS in full-13, over sign-off's window of 5% of the period.
+proc advance_port_leaves {clock stage_delay} {
+  set mean [mean_clock_arrival $clock slow]
+  set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+  set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
+  set pins [concat [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled]]
+  set registers [dict create]
+  foreach pin $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL" && [regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} {
+      dict set registers [$inst getName] $inst
+    }
+  }
+  set moved 0
+  dict for {name inst} $registers {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf eq "NULL" || [clock_gate_above $leaf] ne "" || [llength [$leaf getITerms]] != 2} {
+      continue
+    }
+    set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin "$name/CLK"] vertices] 0] rise]
+    if {![dict exists $arrival $clock slow]} {
+      continue
+    }
+    set late [expr {[sta::time_sta_ui [dict get $arrival $clock slow]] - $mean}]
+    if {$late <= $stage_delay} {
+      continue
+    }
+    set leaf_driver [$leaf getFirstOutput]
+    if {$leaf_driver eq "NULL" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set leaf_input [[$leaf_driver getInst] findITerm A]
+    set branch_driver [[$leaf_input getNet] getFirstOutput]
+    if {$branch_driver eq "NULL" || ![string match BUF* [[[$branch_driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set trunk [[[$branch_driver getInst] findITerm A] getNet]
+    if {$trunk eq "NULL"} {
+      continue
+    }
+    set branch [$leaf_input getNet]
+    $leaf_input disconnect
+    $leaf_input connect $trunk
+    incr moved
+    puts [format "clock: %s %.1f ps after the mean, its leaf buffer moved from %s to %s" $name $late \
+      [$branch getName] [$trunk getName]]
+  }
+  return $moved
+}
+
 # List the nets that carry a net's signal through buffers, from its root down
 proc buffered_copies {net} {
   while {1} {

@@ -180,12 +180,18 @@ proc report_to {path command} {
   }
 }
 
-# End an incremental global route, then route every net afresh and fail only on the fresh route's congestion.
+# End an incremental global route, and route every net afresh only when the incremental route reports congestion.
 # On full-13's first try the incremental route after repair reported 65,528 tracks of overflow on one M6 edge
 # and 192% of M6 in use, an underflow of the router's usage count, while a fresh route of the same database
-# found no overflow on any layer and 25% of M6 in use.
+# found no overflow on any layer and 25% of M6 in use. A fresh route on every call, as full-13 then ran, gave
+# new guides to every net, and 110 nets of the slew stage came out more than half as long again, some three times.
 proc finish_global_route {report} {
-  global_route -end_incremental -allow_congestion
+  if {![catch {global_route -end_incremental -congestion_report_file $report} message]} {
+    puts "groute: incremental route ended without congestion"
+    return
+  }
+  puts "groute: incremental route failed ($message), every net routed afresh"
+  catch {global_route -end_incremental -allow_congestion}
   global_route -congestion_report_file $report
 }
 

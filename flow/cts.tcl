@@ -71,6 +71,11 @@ estimate_parasitics -placement
 set advanced [advance_clock_gates clk $::env(CLOCK_STAGE_PS)]
 puts "cts: $advanced clock gates of late port registers moved up the tree"
 
+# Move the leaf buffers of late lone port registers up the tree
+estimate_parasitics -placement
+set advanced [advance_port_leaves clk $::env(CLOCK_STAGE_PS)]
+puts "cts: $advanced leaf buffers of late port registers moved up the tree"
+
 # Delay axi_clk's tree to the mean arrival of clk's registers at the slow corner.
 # The two pins arrive aligned and their domains share timed paths, but axi_clk's few registers give it a shallow tree.
 estimate_parasitics -placement

@@ -11,6 +11,34 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set block [ord::get_db_block]
 set_thread_count $::env(ROUTE_THREADS)
 
+# Tell whether a marker between a net and a supply reaches inside an SRAM's outline.
+# The kit's SRAM abstract puts each M4 pin 24 nm from a supply shape on the same track, and a wire that ends on
+# the pin gives a spacing marker there that no route can clear: full-13's two rounds took the same access point
+# each time while the router's whole-die passes churned. Sign-off's drc item lists these places.
+proc supply_marker_in_macro {names x0 y0 x1 y1} {
+  set supply 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet [string range $name 4 end]]
+    if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+      set supply 1
+    }
+  }
+  if {!$supply} {
+    return 0
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x1 * $dbu > [$box xMin] && $x0 * $dbu < [$box xMax] && $y1 * $dbu > [$box yMin] && $y0 * $dbu < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Check the die tile by tile with the router's own rules, and name the signal nets of each short or spacing
 # marker between two nets. The router's count after its last pass covers only the places that it worked on,
 # and full-8's route, at zero by that count, held an M4 spacing miss between a signal wire and a VDD via
@@ -39,8 +67,11 @@ proc check_route {report} {
   set nets {}
   set acted 0
   set left 0
+  set in_macros 0
   set type ""
-  foreach line [split $text \n] {
+  set lines [split $text \n]
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
     if {[regexp {^\s*violation type:\s*(.*?)\s*$} $line match type]} {
       continue
     }
@@ -52,6 +83,11 @@ proc check_route {report} {
       incr left
       continue
     }
+    if {[regexp {^\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [lindex $lines [expr {$index + 1}]] \
+          match x0 y0 x1 y1] && [supply_marker_in_macro $names $x0 $y0 $x1 $y1]} {
+      incr in_macros
+      continue
+    }
     incr acted
     foreach name $names {
       set net [[ord::get_db_block] findNet [string range $name 4 end]]
@@ -60,7 +96,7 @@ proc check_route {report} {
       }
     }
   }
-  puts "reroute: $acted shorts and spacing markers between two nets, $left other markers left"
+  puts "reroute: $acted shorts and spacing markers between two nets, $in_macros between a pin and a supply inside an SRAM, $left other markers left"
   return [list $acted $nets]
 }
 

@@ -158,7 +158,7 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
-puts "scan_netlist: $spare_flops spare flops left off the chains
+puts "scan_netlist: $spare_flops spare flops left off the chains"
 if {[dict size $visited] != $scan_flops} {
   puts "scan_netlist: FAIL [dict size $visited] of $scan_flops scan flops on the chains"
   incr failures
