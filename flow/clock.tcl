@@ -402,7 +402,7 @@ proc advance_clock_gates {clock stage_delay} {
 # 58.5 ps after the port registers' mean at SS in full-13, over sign-off's window of 5% of the period.
 proc advance_port_leaves {clock stage_delay} {
   set mean [mean_clock_arrival $clock slow]
-  set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+  set clock_ports [lmap each [all_clocks] {get_full_name [get_property $each sources]}]
   set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
   set pins [concat [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] \
     [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled]]
