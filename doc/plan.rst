@@ -687,6 +687,13 @@ the stride-table entries. The fill input register takes its enable straight from
 has eight gates of 64 flip-flops each. A single gate for all of it would sit near the root of its subtree,
 and its early clock would leave the enable no time within the L2 input budget.
 
+After the tree, the flow checks the port registers against the mean arrival at the slow corner by estimate.
+It delays the clock gates whose registers come early, and moves a late gate up to the input of the buffer
+that drives it. ``u_xbar.tex_valid`` needs the same move without a gate. It updates every cycle, so it
+hangs on the ungated tree, and it stands by the east edge among the texel register's gated leaves. The
+tree builder reaches it with a leaf buffer of its own at the end of a long branch, which put it 58.5 ps
+after the port registers' mean in full-13. The flow moves such a lone leaf buffer to the branch above.
+
 The 20 SRAM clock pins are kept out of the tree builder's reach, because it gives macros a tree of their
 own that clocked the banks up to 120 ps after the registers around them. Each data bank's clock pin sits at
 the macro's outer corner, about 40 um from the band, at the end of the pin channel between a pair of banks.
