@@ -42,19 +42,27 @@ foreach line [split [exec cat $out/slew_target.txt] \n] {
     continue
   }
   set pin [get_pins $name]
-  if {[get_property $pin direction] ne "input"} {
-    continue
-  }
   set net [get_full_name [get_nets -of_objects $pin]]
-  if {[dict exists $loads $net] && $name in [dict get $loads $net]} {
-    continue
+  # Take every load of a driver over the target.
+  # A hold buffer that drives an SRAM input over a long wire misses at its own output, since the SRAM's pin
+  # has no slew limit, and full-14's ECO left two of them over the limit, at up to 327.6 ps.
+  if {[get_property $pin direction] eq "input"} {
+    set candidates [list $pin]
+  } else {
+    set candidates [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
   }
-  if {[get_property $pin slack_max] < $::env(ECO_SETUP_GUARD_PS)} {
-    puts "slew: $name left over the target, since a buffer would cost its setup slack"
-    incr kept
-    continue
+  foreach candidate $candidates {
+    set load [get_full_name $candidate]
+    if {[dict exists $loads $net] && $load in [dict get $loads $net]} {
+      continue
+    }
+    if {[get_property $candidate slack_max] < $::env(ECO_SETUP_GUARD_PS)} {
+      puts "slew: $load left over the target, since a buffer would cost its setup slack"
+      incr kept
+      continue
+    }
+    dict lappend loads $net $load
   }
-  dict lappend loads $net $name
 }
 puts "slew: [dict size $loads] nets with loads over $target ps, $kept loads left for their setup slack"
 
@@ -107,8 +115,14 @@ foreach inst [$block getInsts] {
 }
 set added 0
 dict for {net names} $loads {
+  # Place a macro's load at its pin, since the macro's origin lies up to 42 um away
   set points [lmap name $names {
-    lassign [[sta::sta_to_db_inst [[get_pins $name] instance]] getLocation] x y
+    set inst [sta::sta_to_db_inst [[get_pins $name] instance]]
+    if {[[$inst getMaster] isBlock]} {
+      lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
+    } else {
+      lassign [$inst getLocation] x y
+    }
     list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $name
   }]
   lassign [lindex $points 0] first_x first_y
