@@ -299,6 +299,16 @@ global or detailed routing.
      - 0 after pass 4, twice
      - 21,433 um2 (56%)
      - full-13.rst
+   * - full-14
+     - 725f631, 48 entries
+     - sign-off, ``SIGNOFF FAIL`` on 2 slew misses, one ``make signoff`` from an empty folder at a4eedfc
+     - +17.9 ps
+     - 0
+     - +22.1 ps (FF +8.1 ps)
+     - 0
+     - 0 after pass 6, twice
+     - 21,444 um2 (56%)
+     - full-14.rst
 
 Slacks of the runs from cts-2 to full-3 are those at global route after repair, with propagated clocks.
 full-4's and full-5's slacks are sign-off's, on the extracted layout, and cts-3's are those after the tree's
@@ -342,3 +352,7 @@ count in the incremental global route, and the run from an empty build folder af
 reroute stage, whose router churned on its own markers. It went on from that stage after a fix, and its
 sign-off failed on one port register's window and 36 slew misses. Its slacks in the table are sign-off's
 (``runs/full-13.rst``).
+
+full-14 carries the fixes traced on full-13's databases, a kept guide set in the slew stage's global route,
+the leaf move of ``u_xbar.tex_valid`` and the reroute stage's SRAM pin markers. Its clocks passed, and its
+sign-off failed only on two hold buffers whose outputs the slew stage did not take (``runs/full-14.rst``).
