@@ -41,12 +41,12 @@ bank-slack-fault: $(BANK_DB)
 
 # Pictures of the final layout, and of the last detailed route's violations over it.
 # The last route is the reroute stage's last round if it had one, else the slew stage's if it split a net,
-# else the route stage's.
+# else the route stage's. A reroute stage without rounds leaves no report, and ls then fails under pipefail.
 .PHONY: pictures
 pictures: $(FINAL_OUT)
 	LEFS="$(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS)" $(PYTHON_EXE) scripts/layout_picture.py \
 	  $(BUILD_DIR)/final/tl1_final.def $(BUILD_DIR)/final/layout.png
-	report=$$(ls $(BUILD_DIR)/reroute/drc_*.rpt 2>/dev/null | sort -V | tail -n 1); \
+	report=$$(ls $(BUILD_DIR)/reroute/drc_*.rpt 2>/dev/null | sort -V | tail -n 1 || true); \
 	if [ -z "$$report" ] && [ -f $(BUILD_DIR)/slew/drc.rpt ]; then report=$(BUILD_DIR)/slew/drc.rpt; fi; \
 	if [ -z "$$report" ]; then report=$(BUILD_DIR)/route/drc.rpt; fi; \
 	echo "pictures: violations of the last detailed route from $$report"; \
