@@ -10,20 +10,15 @@ ports and their behaviour are given in the interface document (*OLONGAPO-TL1 int
 
 .. important::
 
-   Every measured figure in this guide comes from run full-7, the closing run, and from the hand-off views
-   that ``make handoff`` wrote from full-7's final database. These views are those of release 1.0. full-7 is
-   not signed off. Its sign-off ends in ``SIGNOFF OPEN (not signed off)``. Routing, LVS and IR drop measure
-   clean and setup is met at every corner, but hold misses by 0.05 ps at FF on one input, one port register
-   lies outside its window, some pins exceed their slew and capacitance limits, and the DRC item stays open
-   on markers inside the SRAM abstract. The figures below give each of these, so plan your integration
-   around them.
-
-   The flow on ``main`` has a later closing run, full-12 (``runs/full-11.rst``), made by one
-   ``make signoff`` from an empty build folder. It meets setup, hold, the port window, clock slew, slew and
-   capacitance at every corner, and leaves only the DRC item open on the SRAM abstract. ``make handoff``
-   wrote its views too, and ``check_timing_model`` checked its Liberty models against the block at SS and
-   FF and found them matching on all 2,053 port checks, but the figures of this guide were not refreshed
-   from them.
+   Every measured figure in this guide comes from run full-14, one ``make signoff`` from an empty build
+   folder at commit a4eedfc, and from the hand-off views that ``make handoff`` wrote from full-14's final
+   database. The block is not signed off. The verdict of full-14's sign-off is ``SIGNOFF FAIL tl1 (not
+   signed off)``, with 26 checks passed, the electrical check failed and the DRC check open. The electrical
+   check fails on the slew of two hold buffers at SS, ``hold11839/Y`` at 327.6 ps and ``hold11696/Y`` at
+   326.0 ps, against the limit of 320 ps. The DRC check stays open on a pending row that gives the tool as
+   its reason, for 58 markers inside the SRAM abstract. Routing, LVS and IR drop measure clean, and setup,
+   hold, the port window, clock slew and capacitance are met at every corner. The figures below give each of
+   these, so plan your integration around them.
 
 What you provide and what you receive
 -------------------------------------
@@ -114,29 +109,29 @@ pin with an ideal edge there, so your own tree's delay to the pin comes on top o
      - Port budgets count from (ps)
    * - ``clk``
      - SS
-     - 253.8
-     - 442.5
-     - 285.0 to 293.1
+     - 289.79
+     - 492.66
+     - 331.65 to 345.66
    * - ``axi_clk``
      - SS
-     - 302.0
-     - 332.1
-     - 303.4 to 309.3
+     - 305.15
+     - 335.34
+     - 306.09 to 311.94
    * - ``clk``
      - FF
-     - 169.9
-     - 296.6
-     - 192.9 to 199.3
+     - 179.37
+     - 324.15
+     - 202.90 to 210.61
    * - ``axi_clk``
      - FF
-     - 186.8
-     - 203.4
-     - 187.9 to 190.9
+     - 189.10
+     - 206.36
+     - 189.91 to 192.85
 
 The first two columns are the model's minimum and maximum clock tree paths, and the last column is the early
-and late arrival at the register nearest the mean, from which the SDC counts the port budgets (full-7, hand-off
-views). Sign-off drives the pins through the SDC's ``BUFx2`` driving cell, and with it measured a mean arrival
-of 350.4 ps for ``clk`` and 354.0 ps for ``axi_clk`` at SS, and 206.3 ps and 207.9 ps at FF (full-7,
+and late arrival at the register nearest the mean, from which the SDC counts the port budgets (full-14,
+hand-off views). Sign-off drives the pins through the SDC's ``BUFx2`` driving cell, and with it measured a mean
+arrival of 367.5 ps for ``clk`` and 359.4 ps for ``axi_clk`` at SS, and 216.6 ps and 211.2 ps at FF (full-14,
 sign-off).
 
 Because the budgets count from the mean arrival at the registers, the block's insertion delay does not enter
@@ -202,7 +197,7 @@ block's M7 straps every 20 um along each strap.
    * - Item
      - Value
    * - Straps
-     - 24 VDD and 24 VSS on M7 in full-7, 0.544 um wide. 23 of each lie on a 10.8 um pitch for each net, and
+     - 24 VDD and 24 VSS on M7 in full-14, 0.544 um wide. 23 of each lie on a 10.8 um pitch for each net, and
        one more pair crosses the tag column, halfway between the two pairs over it
    * - Positions
      - VSS from x = 3.888 um, VDD from x = 4.624 um on the pitch, and the tag column's pair at x = 30.888 um
@@ -214,16 +209,16 @@ block's M7 straps every 20 um along each strap.
 
 Sign-off draws the block's current from the same feed, a point every 20 um along each M7 strap
 (``signoff/tl1.sources.toml``, written by ``make power-sources``). The 3% is the block's own share, and
-full-7 meets it on both rails. Fed at these points, sign-off measured a static drop of 14.0 mV (2.22%) on
-VDD and 10.3 mV (1.64%) on VSS, both worst at tag macro 1 in the west column (full-7, sign-off). The block
-drew 158.7 mW at SS in the bench's workload, 131.9 mW of it in the SRAM macros and 6.4 mW in the clock
-(full-7, sign-off). The SRAM macros have typical views only, so both figures are estimates.
+full-14 meets it on both rails. Fed at these points, sign-off measured a static drop of 14.0 mV (2.22%) on
+VDD and 10.3 mV (1.64%) on VSS, both worst at tag macro 1 in the west column (full-14, sign-off). The block
+drew 159.4 mW at SS in the bench's workload, 131.9 mW of it in the SRAM macros and 6.8 mW in the clock
+(full-14, sign-off). The SRAM macros have typical views only, so both figures are estimates.
 
 Routing layers and abstract
 ---------------------------
 
 The block routes its signals on M2 to M7 and uses M1 to M7 for its grid. M8 and M9 are left entirely to you,
-for the compute unit's grid and for routing over the block. The summary of the abstract (full-7, hand-off
+for the compute unit's grid and for routing over the block. The summary of the abstract (full-14, hand-off
 views) shows what the LEF abstract holds.
 
 .. list-table::
@@ -254,7 +249,7 @@ Each edge faces one neighbour. The floorplan places each edge's pins as one orde
 ``make handoff`` writes each edge's pins from the final database into a pin file, in order along the edge.
 Each line gives the pin's name, layer, side and the offset of its centre from the block's lower left corner
 along that edge, in um. Take the coordinates from these files, since the pin placer chooses where a group sits
-within its region. The figures below are full-7's (hand-off views).
+within its region. The figures below are full-14's (hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -341,8 +336,8 @@ Hand-off views
 
 ``make handoff`` writes every view from the final database into ``handoff`` in the build folder, and never
 starts the flow. It stops with a message when the final database is missing, so run it after ``make final`` or
-``make signoff``. None of the views is committed. On full-7's final database it took 9 minutes 25 seconds on
-2 threads and wrote 540 MB, most of it in the database, the GDS and the two SPEF files.
+``make signoff``. None of the views is committed. On full-14's final database it took 3 minutes 59 seconds on
+2 threads and wrote 527 MB, most of it in the database, the GDS and the two SPEF files.
 
 .. list-table::
    :header-rows: 1
@@ -430,19 +425,20 @@ and let your own SDC set the neighbours' delays, loads and drivers. Keep the fol
      - What to do
    * - No on-chip variation derate
      - ``write_timing_model`` sets the SDC's derates aside, and your derates reach the clock-to-output arcs but
-       not the setup and hold constraints. In full-7 the block's own derated slack on the inputs is smaller
-       by up to 44 ps at SS and 26 ps at FF (hand-off views, table below). Keep that margin on the inputs'
-       setup and hold, or time the compute unit flat with the block's netlist and SPEF
+       not the setup and hold constraints. In full-14 the block's own derated slack on the inputs is smaller
+       by up to 46.4 ps at SS and 27.5 ps at FF (full-14, hand-off views, the port tables in
+       ``handoff/check/``). Keep that margin on the inputs' setup and hold, or time the compute unit flat with
+       the block's netlist and SPEF
    * - Late clock-to-output only
      - The model gives each output one clock-to-output, the late one, so its output hold slack is optimistic
-       by the spread between late and early arrival. In full-7 that is 18 ps on average and 81 ps at most at
-       SS, and 9 ps on average and 50 ps at most at FF (hand-off views), the worst on ``req_ready`` and the
-       AXI readys, whose reset gating gives them a longer path. Take output hold from the block's own
-       figures below
+       by the spread between late and early arrival. In full-14 that is 18.0 ps on average and 101.9 ps at
+       most at SS, and 8.7 ps on average and 62.2 ps at most at FF (full-14, hand-off views), the worst on
+       ``req_ready`` and the AXI readys, whose reset gating gives them a longer path. Take output hold from
+       the block's own figures below
    * - Output load
      - The output tables take the load at the pin for the whole net, so they leave out the block's wire to
-       the pin. The model's clock-to-output is then early on the scan outputs, by up to 2.9 ps at SS on
-       ``scan_out[8]`` and 3.3 ps at FF on ``scan_out[2]`` (full-7, hand-off views)
+       the pin. The model's clock-to-output is then early on the scan outputs, by up to 3.19 ps at SS on
+       ``scan_out[9]`` and 4.25 ps at FF on ``scan_out[2]`` (full-14, hand-off views)
    * - Input slew
      - Setup and hold are single values, written with ideal input slews. Your drivers' slews do not change
        them
@@ -455,10 +451,10 @@ corner, then times the model inside a wrapper with the same SDC, and compares ev
 slack against its budget. Both sides are timed without derates, as the model is written. It fails when an
 input differs by more than 1 ps or an output by more than 8 ps, or when a port has a path on one side only.
 Output hold is reported as the model's optimism and not compared. ``make check-timing-model-fault`` gives the
-check the FF model under the SS model's name and conditions. On full-7's models the check then fails on 2,042
+check the FF model under the SS model's name and conditions. On full-14's models the check then fails on 2,046
 of the 2,053 compared port checks, as it should.
 
-Slack against the port budgets, in ps, worst port of each kind (full-7, hand-off views). "Model" is the model
+Slack against the port budgets, in ps, worst port of each kind (full-14, hand-off views). "Model" is the model
 timed against the budgets, "block" the block's own port timing without derates, and "derated" the block with
 the SDC's derates and without input drivers.
 
@@ -475,59 +471,60 @@ the SDC's derates and without input drivers.
    * - Input setup
      - SS
      - 708
-     - +132.3, ``l2_fill_data[509]``
-     - +132.3
-     - +90.9, ``l2_fill_data[509]``
+     - +89.46, ``l2_fill_valid``
+     - +89.46
+     - +53.87, ``l2_fill_data[435]``
    * - Input hold
      - SS
      - 708
-     - +4.9, ``l2_fill_data[378]``
-     - +4.9
-     - -27.1, ``l2_fill_data[435]``
+     - +52.18, ``l2_fill_data[175]``
+     - +52.18
+     - +16.58, ``l2_fill_data[175]``
    * - Output setup
      - SS
      - 637
-     - +117.3, ``scan_out[3]``
-     - +115.2
-     - +100.0, ``scan_out[3]``
+     - +125.76, ``scan_out[3]``
+     - +123.45
+     - +108.72, ``scan_out[3]``
    * - Output hold
      - SS
      - 637
-     - +104.0, ``scan_out[15]``
-     - +93.6
-     - +88.6, ``scan_out[15]``
+     - +87.09, ``tex_data[337]``
+     - +69.52
+     - +64.27, ``tex_data[384]``
    * - Input setup
      - FF
      - 708
-     - +190.6, ``l2_fill_valid``
-     - +190.6
-     - +169.1, ``l2_fill_valid``
+     - +182.08, ``l2_fill_valid``
+     - +182.08
+     - +159.16, ``l2_fill_valid``
    * - Input hold
      - FF
      - 708
-     - +12.2, ``l2_fill_data[171]``
-     - +12.2
-     - -8.6, ``l2_fill_data[171]``
+     - +26.20, ``l2_fill_data[175]``
+     - +26.20
+     - +3.71, ``l2_fill_data[175]``
    * - Output setup
      - FF
      - 637
-     - +272.5, ``scan_out[3]``
-     - +270.9
-     - +263.5, ``scan_out[3]``
+     - +248.45, ``scan_out[3]``
+     - +244.91
+     - +236.25, ``scan_out[3]``
    * - Output hold
      - FF
      - 637
-     - +41.9, ``tex_data[393]``
-     - +33.1
-     - +31.0, ``tex_data[393]``
+     - +41.92, ``tex_data[119]``
+     - +33.82
+     - +31.05, ``tex_data[384]``
 
-The model meets every budget at both corners. The derated block, timed without input drivers, misses input
-hold on 70 ports at SS and 6 at FF, nearly all of them ``l2_fill_data`` bits, with ``l2_fill_beat``, three
-``l2_fill_id`` bits and one scan input among them. With the SDC's ``BUFx2`` driving cell on the inputs,
-sign-off meets hold at SS and misses it on one endpoint at FF, by 0.05 ps from ``l2_fill_data[171]`` into
-fill input slice 2 (full-7, sign-off). The timing ECO on the routed database ran in full-7 and swapped no
-cell, since its own extraction read hold at FF as met by 5.9 ps. Expect your flat timing to show these misses
-where your drivers are faster than the SDC's, and the model to hide them.
+The model meets every budget at both corners. The derated block, timed without input drivers, meets every
+budget too, with its smallest input hold slack of 3.71 ps at FF on ``l2_fill_data[175]`` (full-14, hand-off
+views). With the SDC's ``BUFx2`` driving cell on the inputs, sign-off meets hold at every corner, by 22.1 ps
+at SS from ``scan_in[3]`` and by 8.1 ps at FF on a path inside the tag pipeline (full-14, sign-off). The
+timing ECO on the routed database ran in full-14 and swapped 8 cells, none of them for hold, 4 for setup and
+4 for slew (full-14, ECO log). The model leaves the derates out and shows 26.20 ps on ``l2_fill_data[175]``
+at FF, where the derated block has 3.71 ps. Keep that margin on the inputs' hold in your own timing, or time
+the compute unit flat.
 
 Scan and test modes
 -------------------
@@ -553,7 +550,7 @@ Scan and test modes
 gates take ``scan_en`` as their test enable, so every scan flip-flop shifts. Every flip-flop is a scan
 flip-flop except the four of the reset synchronizers.
 
-The flow stitches 16 chains. The table below is full-7's (hand-off views). ``tl1_scan_chains.txt`` gives the
+The flow stitches 16 chains. The table below is full-14's (hand-off views). ``tl1_scan_chains.txt`` gives the
 same with each chain's first and last flip-flop, traced through the buffers and inverters of the final netlist.
 
 .. list-table::
@@ -577,18 +574,19 @@ same with each chain's first and last flip-flop, traced through the buffers and 
      - 73
      - ``scan_in[15]`` to ``scan_out[15]``
 
-The chains hold 10,355 scan flip-flops. Each stage inverts, since the kit's scan flip-flop has only an inverted
-output, so a chain of odd length returns its input inverted. The seven chains of 686 return it true and the
-other nine inverted. A load takes 686 shift cycles, 3.4 us at 200 MHz. ``make scan-shift`` shifts a stream
-through all 16 chains of the final netlist without delays, and passed on full-7 (full-7, project scripts).
-The shift constraints time the reset inputs as synchronous inputs, which the flow does not repair, and in
-full-7 they meet hold in shift mode. The mode's only hold miss is the 0.05 ps at FF on ``l2_fill_data[171]``,
-the same path as in the functional mode (full-7, sign-off).
+The chains hold 10,355 scan flip-flops, and the 32 spare scan flip-flops are on no chain (full-14, hand-off
+views). Each stage inverts, since the kit's scan flip-flop has only an inverted output, so a chain of odd
+length returns its input inverted. The seven chains of 686 return it true and the other nine inverted. A load
+takes 686 shift cycles, 3.4 us at 200 MHz. ``make scan-shift`` shifts a stream through all 16 chains of the
+final netlist without delays, and passed on full-14 (full-14, project scripts). The shift constraints time the
+reset inputs as synchronous inputs, which the flow does not repair, and in full-14 they meet hold in shift
+mode. Sign-off meets hold in shift mode at every corner, with its smallest slack of 8.1 ps at FF on the same
+path as in the functional mode (full-14, sign-off).
 
 Figures of the final run
 ------------------------
 
-All figures below are from run full-7, the closing run. Each row names where it was measured.
+All figures below are from run full-14. Each row names where it was measured.
 
 .. list-table::
    :header-rows: 1
@@ -596,47 +594,46 @@ All figures below are from run full-7, the closing run. Each row names where it 
 
    * - Item
      - Limit
-     - full-7
+     - full-14
      - Measured by
    * - Outline
      - 1.6:1, 48% starting utilization
-     - Die 251.64 x 159.30 um (40,086 um2), core 247.32 x 154.98 um, 55% utilization after routing
+     - Die 251.64 x 159.30 um (40,086 um2), core 247.32 x 154.98 um, 56% utilization after routing
      - Sign-off
    * - Cells
      - About 50,000
-     - 62,062 placed, fillers and taps aside, with 20 SRAM macros
+     - 63,970 placed, fillers and taps aside, with 20 SRAM macros
      - Sign-off
    * - Setup, func mode
      - 889 ps
-     - +16.1 ps at SS, +128.7 ps at TT, +162.9 ps at FF
+     - +17.9 ps at SS, +117.8 ps at TT, +156.3 ps at FF
      - Sign-off
    * - Hold, func mode
      - 8 ps uncertainty
-     - +15.9 ps at SS, +7.9 ps at TT, -0.05 ps at FF on one endpoint, from ``l2_fill_data[171]`` into fill
-       input slice 2
+     - +22.1 ps at SS, +15.9 ps at TT, +8.1 ps at FF
      - Sign-off
    * - Hold, shift mode
      - 8 ps uncertainty
-     - +15.9 ps at SS, +7.9 ps at TT, -0.05 ps at FF on the same ``l2_fill_data[171]`` path
+     - +22.1 ps at SS, +15.9 ps at TT, +8.1 ps at FF
      - Sign-off
    * - Port registers against the mean arrival
      - Within 44.5 ps
-     - Up to 66.8 ps at SS on ``u_xbar.tex_valid``, 1 of 1,562 on ``clk``. Those of ``axi_clk`` lie within
-       12.5 ps, against their own limit of 88.9 ps
+     - Up to 36.8 ps at SS, none of the 1,561 of ``clk`` outside. Those of ``axi_clk`` lie within 12.7 ps,
+       against their own limit of 88.9 ps
      - Sign-off
    * - Clock-pin slew at TT
      - 60 ps
-     - 40.5 ps on the flip-flops. The SRAM clock pins, which sign-off does not list, reach 85.6 ps at data
+     - 50.9 ps on the flip-flops. The SRAM clock pins, which sign-off does not list, reach 21.2 ps at data
        bank 12
      - Sign-off, physical report
    * - Signal slew
      - 320 ps
-     - 216 pins over at SS, worst 464.8 ps, and 15 at FF, worst 335.6 ps, 14 of them the scan enable pins
-       of crossbar flip-flops
+     - 2 pins over at SS, the hold buffers ``hold11839/Y`` at 327.6 ps and ``hold11696/Y`` at 326.0 ps.
+       None over at TT (worst 278.7 ps) or FF (worst 292.7 ps)
      - Sign-off
    * - Load capacitance
      - Each cell's own limit
-     - One hold buffer over, 23.09 fF against its 23.04 fF
+     - None over, worst 19.98 fF on ``hold11839/Y`` against its 23.04 fF
      - Sign-off
    * - Static IR drop at SS
      - 3% per rail
@@ -644,7 +641,7 @@ All figures below are from run full-7, the closing run. Each row names where it 
      - Sign-off
    * - Power at SS
      - None set
-     - 158.7 mW, 131.9 mW of it in the SRAM macros
+     - 159.4 mW, 131.9 mW of it in the SRAM macros
      - Sign-off
    * - DRC and LVS
      - Clean
@@ -653,12 +650,12 @@ All figures below are from run full-7, the closing run. Each row names where it 
      - Sign-off
    * - Timing models
      - Match the block
-     - Within 0.01 ps on inputs and 3.3 ps on outputs, on all 2,053 compared port checks at SS and at FF
+     - Within 0.01 ps on inputs and 4.25 ps on outputs, on all 2,053 compared port checks at SS and at FF
      - Hand-off views
    * - Abstract
      - M8 and M9 free, supply on M7
      - Held, with 24 supply shapes of each net on M7
      - Hand-off views
 
-The open items behind the failing rows are listed with their figures in the sign-off pending list and in the
-run record of full-7.
+The failing slew row and the open DRC row are given with their figures in the sign-off report in the build
+folder (``signoff/tl1/report.json``) and in the run record of full-14.
