@@ -244,26 +244,28 @@ estimate. Sign-off's IR drop check on a routed database has not been run, so DR-
      - The placement stage places 32 groups of 31 spare cells over the logic, in proportion to its cells,
        with inputs tied, outputs open, fixed and kept out of repair. ``check_floorplan`` holds their count,
        mix and spread, and fails on a database with one group removed.
-     - full-13's placed database (``check_floorplan``) and CI's floorplan fault case. full-13's sign-off,
-       the first of a layout with spares, failed on clocks and electrical, so the case is not covered in full
+     - full-15, the release run of 1.1, with ``check_floorplan`` on its placed database, its sign-off
+       (``SIGNOFF OPEN``, drc alone open on its ``tool:`` row) and the spare table of its hand-off views.
+       CI's floorplan fault case fails on a database with group 5 removed
    * - R5-2
      - The integration notes give release 1.0's figures (full-7), not those of the closed block, so the
        chip top would budget for misses that are gone.
      - medium
-     - ``doc/integration.rst`` is to give the release run's figures, each naming its run. It has a section
-       on the spare cells, and its figures are still full-7's.
-     - open, until release 1.1's release run
+     - ``doc/integration.rst`` gives the release run's figures, each naming its run, and a section on the
+       spare cells.
+     - full-15 and its hand-off views
    * - R5-3
      - The picture of the router's violations reads the first route's report, while the slew stage routes
        the block again, so it shows violations of a route that the layout no longer has.
      - low
      - ``make pictures`` reads the last detailed route's report: the reroute stage's last round, else the
-       slew stage's route, else the route stage's.
-     - not run yet, until release 1.1's release run
+       slew stage's route, else the route stage's. A reroute stage without rounds made the lookup fail in
+       full-14, which commit b63cc61 mends.
+     - full-13 (the reroute stage's round 2), full-15 (the slew stage's route)
    * - R5-4
      - The README carries the closure's history and has grown to 361 lines, so a reader cannot find the
        release, its verdict and what is open.
      - low
      - The README gives the design, the release note, the targets and the use of the repository, and the
        history moves to ``runs/closure.rst``.
-     - the README at commit d6e0896 and later
+     - the README of release 1.1

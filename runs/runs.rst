@@ -309,6 +309,16 @@ global or detailed routing.
      - 0 after pass 6, twice
      - 21,444 um2 (56%)
      - full-14.rst
+   * - full-15
+     - 725f631, 48 entries
+     - sign-off, ``SIGNOFF OPEN``, one ``make signoff`` from an empty folder at 586621f, the release run of 1.1
+     - +22.6 ps
+     - 0
+     - +20.4 ps (FF +7.9 ps)
+     - 0
+     - 0 after pass 6, twice
+     - 21,445 um2 (56%)
+     - full-15.rst
 
 Slacks of the runs from cts-2 to full-3 are those at global route after repair, with propagated clocks.
 full-4's and full-5's slacks are sign-off's, on the extracted layout, and cts-3's are those after the tree's
@@ -356,3 +366,7 @@ sign-off failed on one port register's window and 36 slew misses. Its slacks in 
 full-14 carries the fixes traced on full-13's databases, a kept guide set in the slew stage's global route,
 the leaf move of ``u_xbar.tex_valid`` and the reroute stage's SRAM pin markers. Its clocks passed, and its
 sign-off failed only on two hold buffers whose outputs the slew stage did not take (``runs/full-14.rst``).
+
+full-15 adds the slew stage's split of hold buffers that miss at their own output. Its sign-off gave
+``SIGNOFF OPEN`` with only the DRC item's ``tool:`` row open, the verdict of full-12, and it is the release
+run of 1.1 (``runs/full-15.rst``).
