@@ -10,15 +10,21 @@ ports and their behaviour are given in the interface document (*OLONGAPO-TL1 int
 
 .. important::
 
-   Every measured figure in this guide comes from run full-14, one ``make signoff`` from an empty build
-   folder at commit a4eedfc, and from the hand-off views that ``make handoff`` wrote from full-14's final
-   database. The block is not signed off. The verdict of full-14's sign-off is ``SIGNOFF FAIL tl1 (not
-   signed off)``, with 26 checks passed, the electrical check failed and the DRC check open. The electrical
-   check fails on the slew of two hold buffers at SS, ``hold11839/Y`` at 327.6 ps and ``hold11696/Y`` at
-   326.0 ps, against the limit of 320 ps. The DRC check stays open on a pending row that gives the tool as
-   its reason, for 58 markers inside the SRAM abstract. Routing, LVS and IR drop measure clean, and setup,
-   hold, the port window, clock slew and capacitance are met at every corner. The figures below give each of
-   these, so plan your integration around them.
+   Every measured figure in this guide comes from run full-15, one ``make signoff`` from an empty build
+   folder at commit 586621f, and from the hand-off views that ``make handoff`` wrote from full-15's final
+   database. The checkout moved forward to commit b63cc61 during the global route stage, so the project's
+   scripts after sign-off ran at b63cc61. That commit changes only ``flow/reports.mk`` and run records, so no
+   stage input differs from 586621f.
+
+   The block is not signed off. The verdict of full-15's sign-off is ``SIGNOFF OPEN tl1 (not signed off): 27
+   passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record``. The DRC check stays
+   open on a pending row that gives the tool as its reason, and the block is not signed off while that row
+   stands. The row's 58 markers of rule M4.S.2 lie inside the SRAM abstract. Six checks do not apply. The
+   configuration freezes nothing and lists no rebuilt view and no fault case, no macro is a hardened block
+   without a netlist, the kit has no antenna rules, and the record check writes its figures without comparing
+   them. Routing, LVS and IR drop measure clean, and setup, hold, the port window, clock slew, signal slew and
+   capacitance are met at every corner. The figures below give each of these, so plan your integration around
+   them.
 
 What you provide and what you receive
 -------------------------------------
@@ -109,29 +115,29 @@ pin with an ideal edge there, so your own tree's delay to the pin comes on top o
      - Port budgets count from (ps)
    * - ``clk``
      - SS
-     - 289.79
-     - 492.66
-     - 331.65 to 345.66
+     - 291.26
+     - 493.21
+     - 331.94 to 345.94
    * - ``axi_clk``
      - SS
-     - 305.15
-     - 335.34
+     - 305.12
+     - 335.36
      - 306.09 to 311.94
    * - ``clk``
      - FF
-     - 179.37
-     - 324.15
-     - 202.90 to 210.61
+     - 180.81
+     - 324.71
+     - 203.05 to 210.75
    * - ``axi_clk``
      - FF
-     - 189.10
-     - 206.36
+     - 189.09
+     - 206.37
      - 189.91 to 192.85
 
 The first two columns are the model's minimum and maximum clock tree paths, and the last column is the early
-and late arrival at the register nearest the mean, from which the SDC counts the port budgets (full-14,
+and late arrival at the register nearest the mean, from which the SDC counts the port budgets (full-15,
 hand-off views). Sign-off drives the pins through the SDC's ``BUFx2`` driving cell, and with it measured a mean
-arrival of 367.5 ps for ``clk`` and 359.4 ps for ``axi_clk`` at SS, and 216.6 ps and 211.2 ps at FF (full-14,
+arrival of 367.7 ps for ``clk`` and 359.3 ps for ``axi_clk`` at SS, and 216.8 ps and 211.2 ps at FF (full-15,
 sign-off).
 
 Because the budgets count from the mean arrival at the registers, the block's insertion delay does not enter
@@ -197,7 +203,7 @@ block's M7 straps every 20 um along each strap.
    * - Item
      - Value
    * - Straps
-     - 24 VDD and 24 VSS on M7 in full-14, 0.544 um wide. 23 of each lie on a 10.8 um pitch for each net, and
+     - 24 VDD and 24 VSS on M7 in full-15, 0.544 um wide. 23 of each lie on a 10.8 um pitch for each net, and
        one more pair crosses the tag column, halfway between the two pairs over it
    * - Positions
      - VSS from x = 3.888 um, VDD from x = 4.624 um on the pitch, and the tag column's pair at x = 30.888 um
@@ -209,16 +215,16 @@ block's M7 straps every 20 um along each strap.
 
 Sign-off draws the block's current from the same feed, a point every 20 um along each M7 strap
 (``signoff/tl1.sources.toml``, written by ``make power-sources``). The 3% is the block's own share, and
-full-14 meets it on both rails. Fed at these points, sign-off measured a static drop of 14.0 mV (2.22%) on
-VDD and 10.3 mV (1.64%) on VSS, both worst at tag macro 1 in the west column (full-14, sign-off). The block
+full-15 meets it on both rails. Fed at these points, sign-off measured a static drop of 14.0 mV (2.22%) on
+VDD and 10.3 mV (1.64%) on VSS, both worst at tag macro 1 in the west column (full-15, sign-off). The block
 drew 159.4 mW at SS in the bench's workload, 131.9 mW of it in the SRAM macros and 6.8 mW in the clock
-(full-14, sign-off). The SRAM macros have typical views only, so both figures are estimates.
+(full-15, sign-off). The SRAM macros have typical views only, so both figures are estimates.
 
 Routing layers and abstract
 ---------------------------
 
 The block routes its signals on M2 to M7 and uses M1 to M7 for its grid. M8 and M9 are left entirely to you,
-for the compute unit's grid and for routing over the block. The summary of the abstract (full-14, hand-off
+for the compute unit's grid and for routing over the block. The summary of the abstract (full-15, hand-off
 views) shows what the LEF abstract holds.
 
 .. list-table::
@@ -249,7 +255,7 @@ Each edge faces one neighbour. The floorplan places each edge's pins as one orde
 ``make handoff`` writes each edge's pins from the final database into a pin file, in order along the edge.
 Each line gives the pin's name, layer, side and the offset of its centre from the block's lower left corner
 along that edge, in um. Take the coordinates from these files, since the pin placer chooses where a group sits
-within its region. The figures below are full-14's (hand-off views).
+within its region. The figures below are full-15's (hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +342,7 @@ Hand-off views
 
 ``make handoff`` writes every view from the final database into ``handoff`` in the build folder, and never
 starts the flow. It stops with a message when the final database is missing, so run it after ``make final`` or
-``make signoff``. None of the views is committed. On full-14's final database it took 3 minutes 59 seconds on
+``make signoff``. None of the views is committed. On full-15's final database it took 3 minutes 48 seconds on
 2 threads and wrote 527 MB, most of it in the database, the GDS and the two SPEF files.
 
 .. list-table::
@@ -425,20 +431,20 @@ and let your own SDC set the neighbours' delays, loads and drivers. Keep the fol
      - What to do
    * - No on-chip variation derate
      - ``write_timing_model`` sets the SDC's derates aside, and your derates reach the clock-to-output arcs but
-       not the setup and hold constraints. In full-14 the block's own derated slack on the inputs is smaller
-       by up to 46.4 ps at SS and 27.5 ps at FF (full-14, hand-off views, the port tables in
+       not the setup and hold constraints. In full-15 the block's own derated slack on the inputs is smaller
+       by up to 46.5 ps at SS and 27.5 ps at FF (full-15, hand-off views, the port tables in
        ``handoff/check/``). Keep that margin on the inputs' setup and hold, or time the compute unit flat with
        the block's netlist and SPEF
    * - Late clock-to-output only
      - The model gives each output one clock-to-output, the late one, so its output hold slack is optimistic
-       by the spread between late and early arrival. In full-14 that is 18.0 ps on average and 101.9 ps at
-       most at SS, and 8.7 ps on average and 62.2 ps at most at FF (full-14, hand-off views), the worst on
+       by the spread between late and early arrival. In full-15 that is 18.0 ps on average and 102.8 ps at
+       most at SS, and 8.7 ps on average and 62.8 ps at most at FF (full-15, hand-off views), the worst on
        ``req_ready`` and the AXI readys, whose reset gating gives them a longer path. Take output hold from
        the block's own figures below
    * - Output load
      - The output tables take the load at the pin for the whole net, so they leave out the block's wire to
-       the pin. The model's clock-to-output is then early on the scan outputs, by up to 3.19 ps at SS on
-       ``scan_out[9]`` and 4.25 ps at FF on ``scan_out[2]`` (full-14, hand-off views)
+       the pin. The model's clock-to-output is then early on the scan outputs, by up to 3.18 ps at SS on
+       ``scan_out[9]`` and 4.24 ps at FF on ``scan_out[2]`` (full-15, hand-off views)
    * - Input slew
      - Setup and hold are single values, written with ideal input slews. Your drivers' slews do not change
        them
@@ -451,10 +457,10 @@ corner, then times the model inside a wrapper with the same SDC, and compares ev
 slack against its budget. Both sides are timed without derates, as the model is written. It fails when an
 input differs by more than 1 ps or an output by more than 8 ps, or when a port has a path on one side only.
 Output hold is reported as the model's optimism and not compared. ``make check-timing-model-fault`` gives the
-check the FF model under the SS model's name and conditions. On full-14's models the check then fails on 2,046
+check the FF model under the SS model's name and conditions. On full-15's models the check then fails on 2,046
 of the 2,053 compared port checks, as it should.
 
-Slack against the port budgets, in ps, worst port of each kind (full-14, hand-off views). "Model" is the model
+Slack against the port budgets, in ps, worst port of each kind (full-15, hand-off views). "Model" is the model
 timed against the budgets, "block" the block's own port timing without derates, and "derated" the block with
 the SDC's derates and without input drivers.
 
@@ -471,60 +477,62 @@ the SDC's derates and without input drivers.
    * - Input setup
      - SS
      - 708
-     - +89.46, ``l2_fill_valid``
-     - +89.46
-     - +53.87, ``l2_fill_data[435]``
+     - +90.76, ``l2_fill_valid``
+     - +90.75
+     - +54.64, ``l2_fill_data[435]``
    * - Input hold
      - SS
      - 708
-     - +52.18, ``l2_fill_data[175]``
-     - +52.18
-     - +16.58, ``l2_fill_data[175]``
+     - +51.46, ``l2_fill_data[175]``
+     - +51.45
+     - +15.79, ``l2_fill_data[175]``
    * - Output setup
      - SS
      - 637
-     - +125.76, ``scan_out[3]``
-     - +123.45
-     - +108.72, ``scan_out[3]``
+     - +125.69, ``scan_out[3]``
+     - +123.39
+     - +108.65, ``scan_out[3]``
    * - Output hold
      - SS
      - 637
-     - +87.09, ``tex_data[337]``
-     - +69.52
-     - +64.27, ``tex_data[384]``
+     - +87.51, ``tex_data[337]``
+     - +70.01
+     - +64.73, ``tex_data[384]``
    * - Input setup
      - FF
      - 708
-     - +182.08, ``l2_fill_valid``
-     - +182.08
-     - +159.16, ``l2_fill_valid``
+     - +183.41, ``l2_fill_valid``
+     - +183.41
+     - +160.47, ``l2_fill_valid``
    * - Input hold
      - FF
      - 708
-     - +26.20, ``l2_fill_data[175]``
-     - +26.20
-     - +3.71, ``l2_fill_data[175]``
+     - +25.51, ``l2_fill_data[175]``
+     - +25.51
+     - +2.97, ``l2_fill_data[175]``
    * - Output setup
      - FF
      - 637
-     - +248.45, ``scan_out[3]``
-     - +244.91
-     - +236.25, ``scan_out[3]``
+     - +248.28, ``scan_out[3]``
+     - +244.74
+     - +236.07, ``scan_out[3]``
    * - Output hold
      - FF
      - 637
-     - +41.92, ``tex_data[119]``
-     - +33.82
-     - +31.05, ``tex_data[384]``
+     - +42.32, ``tex_data[119]``
+     - +34.22
+     - +31.42, ``tex_data[384]``
 
 The model meets every budget at both corners. The derated block, timed without input drivers, meets every
-budget too, with its smallest input hold slack of 3.71 ps at FF on ``l2_fill_data[175]`` (full-14, hand-off
-views). With the SDC's ``BUFx2`` driving cell on the inputs, sign-off meets hold at every corner, by 22.1 ps
-at SS from ``scan_in[3]`` and by 8.1 ps at FF on a path inside the tag pipeline (full-14, sign-off). The
-timing ECO on the routed database ran in full-14 and swapped 8 cells, none of them for hold, 4 for setup and
-4 for slew (full-14, ECO log). The model leaves the derates out and shows 26.20 ps on ``l2_fill_data[175]``
-at FF, where the derated block has 3.71 ps. Keep that margin on the inputs' hold in your own timing, or time
-the compute unit flat.
+budget too, with its smallest input hold slack of 2.97 ps at FF on ``l2_fill_data[175]`` (full-15, hand-off
+views). With the SDC's ``BUFx2`` driving cell on the inputs, sign-off meets hold at every corner, by 20.4 ps
+at SS from ``scan_in[3]`` and by 7.9 ps at FF on a path inside the tag pipeline (full-15, sign-off). The slew
+stage split 11 nets with a buffer each, among them the outputs of five hold buffers in front of data bank 8's
+write data pins (full-15, slew log). The timing ECO on the routed database then swapped 5 cells, 1 of them for
+hold, 4 for setup and none for slew (full-15, ECO log). Sign-off finds no pin over the slew limit or over its
+load limit at any corner (full-15, sign-off). The model leaves the derates out and shows 25.51 ps on
+``l2_fill_data[175]`` at FF, where the derated block has 2.97 ps. Keep that margin on the inputs' hold in your
+own timing, or time the compute unit flat.
 
 Scan and test modes
 -------------------
@@ -550,7 +558,7 @@ Scan and test modes
 gates take ``scan_en`` as their test enable, so every scan flip-flop shifts. Every flip-flop is a scan
 flip-flop except the four of the reset synchronizers.
 
-The flow stitches 16 chains. The table below is full-14's (hand-off views). ``tl1_scan_chains.txt`` gives the
+The flow stitches 16 chains. The table below is full-15's (hand-off views). ``tl1_scan_chains.txt`` gives the
 same with each chain's first and last flip-flop, traced through the buffers and inverters of the final netlist.
 
 .. list-table::
@@ -574,19 +582,19 @@ same with each chain's first and last flip-flop, traced through the buffers and 
      - 73
      - ``scan_in[15]`` to ``scan_out[15]``
 
-The chains hold 10,355 scan flip-flops, and the 32 spare scan flip-flops are on no chain (full-14, hand-off
+The chains hold 10,355 scan flip-flops, and the 32 spare scan flip-flops are on no chain (full-15, hand-off
 views). Each stage inverts, since the kit's scan flip-flop has only an inverted output, so a chain of odd
 length returns its input inverted. The seven chains of 686 return it true and the other nine inverted. A load
 takes 686 shift cycles, 3.4 us at 200 MHz. ``make scan-shift`` shifts a stream through all 16 chains of the
-final netlist without delays, and passed on full-14 (full-14, project scripts). The shift constraints time the
-reset inputs as synchronous inputs, which the flow does not repair, and in full-14 they meet hold in shift
-mode. Sign-off meets hold in shift mode at every corner, with its smallest slack of 8.1 ps at FF on the same
-path as in the functional mode (full-14, sign-off).
+final netlist without delays, and passed on full-15 (full-15, project scripts). The shift constraints time the
+reset inputs as synchronous inputs, which the flow does not repair, and in full-15 they meet hold in shift
+mode. Sign-off meets hold in shift mode at every corner, with its smallest slack of 7.9 ps at FF on the same
+path as in the functional mode (full-15, sign-off).
 
 Figures of the final run
 ------------------------
 
-All figures below are from run full-14. Each row names where it was measured.
+All figures below are from run full-15. Each row names where it was measured.
 
 .. list-table::
    :header-rows: 1
@@ -594,7 +602,7 @@ All figures below are from run full-14. Each row names where it was measured.
 
    * - Item
      - Limit
-     - full-14
+     - full-15
      - Measured by
    * - Outline
      - 1.6:1, 48% starting utilization
@@ -602,38 +610,38 @@ All figures below are from run full-14. Each row names where it was measured.
      - Sign-off
    * - Cells
      - About 50,000
-     - 63,970 placed, fillers and taps aside, with 20 SRAM macros
+     - 63,976 placed, fillers and taps aside, with 20 SRAM macros
      - Sign-off
    * - Setup, func mode
      - 889 ps
-     - +17.9 ps at SS, +117.8 ps at TT, +156.3 ps at FF
+     - +22.6 ps at SS, +119.1 ps at TT, +158.6 ps at FF
      - Sign-off
    * - Hold, func mode
      - 8 ps uncertainty
-     - +22.1 ps at SS, +15.9 ps at TT, +8.1 ps at FF
+     - +20.4 ps at SS, +15.8 ps at TT, +7.9 ps at FF
      - Sign-off
    * - Hold, shift mode
      - 8 ps uncertainty
-     - +22.1 ps at SS, +15.9 ps at TT, +8.1 ps at FF
+     - +20.4 ps at SS, +15.8 ps at TT, +7.9 ps at FF
      - Sign-off
    * - Port registers against the mean arrival
      - Within 44.5 ps
-     - Up to 36.8 ps at SS, none of the 1,561 of ``clk`` outside. Those of ``axi_clk`` lie within 12.7 ps,
+     - Up to 37.0 ps at SS, none of the 1,561 of ``clk`` outside. Those of ``axi_clk`` lie within 12.7 ps,
        against their own limit of 88.9 ps
      - Sign-off
    * - Clock-pin slew at TT
      - 60 ps
-     - 50.9 ps on the flip-flops. The SRAM clock pins, which sign-off does not list, reach 21.2 ps at data
+     - 51.1 ps on the flip-flops. The SRAM clock pins, which sign-off does not list, reach 21.2 ps at data
        bank 12
      - Sign-off, physical report
    * - Signal slew
      - 320 ps
-     - 2 pins over at SS, the hold buffers ``hold11839/Y`` at 327.6 ps and ``hold11696/Y`` at 326.0 ps.
-       None over at TT (worst 278.7 ps) or FF (worst 292.7 ps)
+     - None over at any corner. The worst pin is ``_62679_/A1`` at 289.7 ps at SS, and the worst at TT
+       (272.1 ps) and FF (285.6 ps) is the scan enable of a clock gate in the tag pipeline's queue
      - Sign-off
    * - Load capacitance
      - Each cell's own limit
-     - None over, worst 19.98 fF on ``hold11839/Y`` against its 23.04 fF
+     - None over, worst 18.27 fF at SS on ``_57604_/Y`` against its 23.04 fF
      - Sign-off
    * - Static IR drop at SS
      - 3% per rail
@@ -650,12 +658,13 @@ All figures below are from run full-14. Each row names where it was measured.
      - Sign-off
    * - Timing models
      - Match the block
-     - Within 0.01 ps on inputs and 4.25 ps on outputs, on all 2,053 compared port checks at SS and at FF
+     - Within 0.01 ps on inputs and 4.24 ps on outputs, on all 2,053 compared port checks at SS and at FF
      - Hand-off views
    * - Abstract
      - M8 and M9 free, supply on M7
      - Held, with 24 supply shapes of each net on M7
      - Hand-off views
 
-The failing slew row and the open DRC row are given with their figures in the sign-off report in the build
-folder (``signoff/tl1/report.json``) and in the run record of full-14.
+The open DRC row is given with its figures in the sign-off report in the build folder
+(``signoff/tl1/report.json``) and in the run record of full-15 (*full-15: release run of 1.1*, section
+Sign-off).

@@ -16,8 +16,8 @@ Slew stage
 
 Up to the route stage, full-15 gave the same figures as full-14, since no input of those stages changed.
 The slew stage now takes every load of a driver whose own output is over its target, and places a macro's
-load at its pin. It split 11 nets with 11 buffers, against full-14's 5. Six of the new splits are the hold
-buffers in front of data bank 8's write data pins, each now driving a ``BUFx8`` about 9 um away.
+load at its pin. It split 11 nets with 11 buffers, against full-14's 5. The six new splits are all hold buffers into
+data bank write data pins, five of them into bank 8 and ``hold12113`` into bank 13.
 
 .. code-block:: text
 
