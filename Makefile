@@ -78,3 +78,4 @@ include flow/four_state.mk
 include flow/reports.mk
 include flow/handoff.mk
 include model/model.mk
+include eco/eco.mk

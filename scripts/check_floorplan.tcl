@@ -4,23 +4,7 @@ set database $::env(CHECK_DB)
 set settings $::env(CHECK_SETTINGS)
 set failures 0
 
-proc fail {message} {
-  global failures
-  puts "FAIL $message"
-  incr failures
-}
-
-proc pass {message} {
-  puts "ok   $message"
-}
-
-# Pass a section only if it added no failure
-proc section_pass {start message} {
-  global failures
-  if {$failures == $start} {
-    pass $message
-  }
-}
+source [file join [file dirname [info script]] spare_groups.tcl]
 
 read_db $database
 set block [ord::get_db_block]
@@ -455,111 +439,9 @@ if {$chained != $scan_flops} {
 }
 
 # Spare groups
-# Read the group count, mix and reach from the settings, with make's line continuations joined
-set joined [string map [list "\\\n" " "] $settings_text]
-proc setting {text name} {
-  if {![regexp "(?n)^export $name\\s*:=\\s*(.*)\$" $text -> value]} {
-    fail "the settings give no $name"
-    return ""
-  }
-  return [string trim $value]
-}
-set spare_start $failures
-set spare_groups [setting $joined SPARE_GROUPS]
-set spare_mix [setting $joined SPARE_MIX]
-set spare_reach [setting $joined SPARE_REACH_UM]
-set groups [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^spare_(\d+)_(.+)$} [$inst getName] -> group rest]} {
-    dict lappend groups $group $inst
-  }
-}
-if {[dict size $groups] != $spare_groups} {
-  fail "[dict size $groups] spare groups, expected $spare_groups"
-}
-set centres {}
-set spare_cells 0
-dict for {group insts} $groups {
-  set counts [dict create]
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach inst $insts {
-    set master [[$inst getMaster] getName]
-    set name [$inst getName]
-    set input_tie [string match "spare_*_tie_*" $name]
-    if {!$input_tie} {
-      dict incr counts $master
-    }
-    set box [$inst getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    if {[$inst getPlacementStatus] ne "FIRM"} {
-      fail "spare $name is [$inst getPlacementStatus], not fixed"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      set pin [[$iterm getMTerm] getName]
-      if {[$iterm isOutputSignal]} {
-        if {$input_tie} {
-          continue
-        }
-        if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
-          fail "spare $name/$pin drives [$net getName]"
-        }
-      } elseif {[$iterm isInputSignal] && $pin ne "CLK"} {
-        set driver ""
-        if {$net ne "NULL"} {
-          foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
-              set driver [[$other getInst] getName]
-            }
-          }
-        }
-        if {![string match "spare_${group}_tie_*" $driver]} {
-          fail "spare $name/$pin is not tied by its group's tie cell"
-        }
-      }
-    }
-  }
-  foreach {master count} $spare_mix {
-    set found [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
-    if {$found != $count} {
-      fail "spare group $group has $found $master, the mix gives $count"
-    }
-    incr spare_cells $found
-  }
-  lappend centres [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
-}
-
-# Measure the farthest logic cell from its nearest spare group
-set farthest 0.0
-set farthest_name ""
-if {[llength $centres] > 0} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE" || [string match "spare_*" [$inst getName]]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set nearest Inf
-    foreach centre $centres {
-      set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
-      if {$distance < $nearest} {
-        set nearest $distance
-      }
-    }
-    if {$nearest > $farthest} {
-      set farthest $nearest
-      set farthest_name [$inst getName]
-    }
-  }
-}
-if {$spare_reach ne "" && $farthest > $spare_reach} {
-  fail [format "logic cell %s lies %.1f um from the nearest spare group, over %s um" $farthest_name $farthest $spare_reach]
-}
-section_pass $spare_start [format "%d spare groups, %d spare cells, farthest logic cell %.1f um from a group (limit %s um)" \
-  [dict size $groups] $spare_cells $farthest $spare_reach]
+# A used spare is one that the spare map given by CHECK_SPARE_MAP lists, which the ECO writes
+set used_spares [expr {[info exists ::env(CHECK_SPARE_MAP)] ? [read_spare_map $::env(CHECK_SPARE_MAP)] : {}}]
+check_spare_groups $block $settings_text $used_spares 1
 
 # Routing layers
 if {![regexp {MAX_ROUTING_LAYER\s*[:?]?=\s*(\S+)} $settings_text -> top_layer] || $top_layer ne "M7"} {

@@ -15,6 +15,14 @@ if not lefs:
     sys.exit("layout_picture: LEFS names no LEF file")
 physical_cells = ("FILLER", "DECAP", "TAPCELL")
 
+# Read the used spares of an ECO's spare map, given by SPARE_MAP, to draw them apart
+used_spares = set()
+if os.environ.get("SPARE_MAP"):
+    with open(os.environ["SPARE_MAP"]) as spare_map:
+        next(spare_map)
+        used_spares = {line.split()[0] for line in spare_map if line.strip()}
+    print(f"layout_picture: {len(used_spares)} used spares from {os.environ['SPARE_MAP']}")
+
 # Read the DEF with the technology, cell and macro LEFs, keeping the component names
 options = pya.LoadLayoutOptions()
 lefdef = options.lefdef_config
@@ -38,11 +46,13 @@ labels_layer = layout.layer(1002, 0)
 markers_layer = layout.layer(1003, 0)
 outline_layer = layout.layer(1004, 0)
 spares_layer = layout.layer(1005, 0)
+used_layer = layout.layer(1006, 0)
 top.shapes(outline_layer).insert(top.bbox())
 
 # Draw the logic cells and the spare cells, and outline and name each macro
 logic_cells = 0
 spare_cells = 0
+used_cells = 0
 macros = 0
 for instance in top.each_inst():
     master = instance.cell.name
@@ -57,14 +67,19 @@ for instance in top.each_inst():
         label.valign = pya.Text.VAlignCenter
         top.shapes(labels_layer).insert(label)
         macros += 1
+    elif str(instance.property(name_key) or "") in used_spares:
+        top.shapes(used_layer).insert(box.enlarged(600, 600))
+        used_cells += 1
     elif "_ASAP7_75t_" in master and str(instance.property(name_key) or "").startswith("spare_"):
         top.shapes(spares_layer).insert(box.enlarged(300, 300))
         spare_cells += 1
     elif "_ASAP7_75t_" in master and not master.startswith(physical_cells):
         top.shapes(cells_layer).insert(box)
         logic_cells += 1
-print(f"layout_picture: {macros} macros, {logic_cells} logic cells and {spare_cells} spare cells drawn, "
-      "fill and taps left out")
+print(f"layout_picture: {macros} macros, {logic_cells} logic cells, {spare_cells} unused and {used_cells} used "
+      "spare cells drawn, fill and taps left out")
+if used_cells != len(used_spares):
+    sys.exit(f"layout_picture: the layout holds {used_cells} of the {len(used_spares)} used spares")
 
 # Mark each violation of the router's report, widened so that it shows at this scale
 markers = 0
@@ -94,6 +109,7 @@ show("1000/0", 0x9a9a9a, 0x9a9a9a, 0, 0, "logic cells")
 show("1001/0", 0x2f5f9f, 0x7fb2ff, 2, 3, "macros")
 show("1002/0", 0xffffff, 0xffffff, 1, 1, "macro names")
 show("1005/0", 0xffd21f, 0xffd21f, 0, 1, "spare cells")
+show("1006/0", 0x30e0ff, 0x30e0ff, 0, 1, "used spare cells")
 show("1003/0", 0xff3030, 0xff3030, 0, 1, "violations")
 view.set_config("background-color", "#000000")
 view.set_config("text-font", "0")
