@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/tl1.toml
 
 help:
 	@echo "make ci          the CI run: lock, design, bench, coverage, mutants, flow to placement, early sign-off,"
-	@echo "                 the floorplan check and the flow's checks on bad inputs"
+	@echo "                 the floorplan check, the flow's checks on bad inputs and the placed netlist's simulations"
 	@echo "make bench       lock, design and bench checks of signoff"
 	@echo "make synth | floorplan | place | cts | groute | route | slew | reroute | eco | final    flow stages, to the GDS"
 	@echo "make signoff     the flow to GDS, a whole signoff run and the project's own scripts on the final database"
@@ -22,6 +22,8 @@ help:
 	@echo "make handoff     the hand-off views of the final database, with the timing models checked"
 	@echo "make pictures    the layout picture with the spare groups, and the last route's violations over it"
 	@echo "make model       the Murphi models (outside CI)"
+	@echo "make eco1        tl1_eco1, release 1.2's page rule made in metal on tl1's final database"
+	@echo "make eco1-check-spares | eco1-scripts | eco1-handoff | eco1-pictures    checks and views of tl1_eco1"
 
 # Function checks
 bench:
@@ -75,6 +77,7 @@ check-flow-faults: place
 include flow/flow.mk
 include flow/scan_shift.mk
 include flow/four_state.mk
+include flow/ci_netlist.mk
 include flow/reports.mk
 include flow/handoff.mk
 include model/model.mk

@@ -37,6 +37,13 @@ echo "ci: function started at $(date +%H:%M:%S)"
 make function >build/ci/function.log 2>&1 &
 function_pid=$!
 step place make place
+
+# Simulate the placed netlist and check the netlist writer and the reroute stage's marker filter, each beside its
+# bad input, while the function checks may still run. None of them needs a routed database.
+step scan-shift make ci-scan-shift
+step four-state make ci-four-state
+step scan-netlist-fault make check-scan-netlist-fault
+step reroute-filter make check-reroute-filter
 wait "$function_pid"
 record function $?
 
