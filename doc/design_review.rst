@@ -5,11 +5,13 @@ The plan of OLONGAPO-TL1 was reviewed before design work by working concrete cas
 pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and
 the pipeline's own hazards. Each fault below was shown with a failing case, and the plan was fixed as
 stated. A second review of the fixed plan found five more cases (R2-1 to R2-5), and a review of the
-flow after run full-4 found five in the flow (R3-1 to R3-5). Sign-off of full-8 and full-9 showed four more
+flow after run full-4 found five in the flow (R3-1 to R3-5). Sign-off of full-8 and full-9 showed five more
 faults of the flow (R4-1 to R4-5), and a review of the closed block for release found four more
-(R5-1 to R5-4). Each row names the
-testbench run (``test=NAME``), the flow run or the model that covers it. The tag pipeline model is the
-Murphi model of the tag pipeline described in the model document (``doc/model.rst``).
+(R5-1 to R5-4). A review of release 1.1 as released found four more (R6-1 to R6-4), and a review of the
+plan for release 1.2's ECO found four faults in that plan (E-1 to E-4). These two have sections of their
+own below. Each row names the testbench run (``test=NAME``), the flow run or the model that covers it. The
+tag pipeline model is the Murphi model of the tag pipeline described in the model document
+(``doc/model.rst``).
 
 All 12 testbench runs pass on the RTL from commit d2227dd on, through sign-off's bench check, and the Murphi
 models pass. The flow has been run through placement (runs place-1 to place-5), and their placed timing reports
@@ -269,3 +271,127 @@ estimate. Sign-off's IR drop check on a routed database has not been run, so DR-
      - The README gives the design, the release note, the targets and the use of the repository, and the
        history moves to ``runs/closure.rst``.
      - the README of release 1.1
+
+Release 1.1 review
+------------------
+
+This review worked through release 1.1's records, what CI runs and the reroute stage's check, after the
+release run full-15. Three of its fixes wait on work that is not yet written, and their rows say so with
+a placeholder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R6-1
+     - Releases 1.0 and 1.1 are marked by the git tags ``v1.0`` and ``v1.1`` in the working repository, but
+       tags are not carried when work lands. In the landed history the two releases exist only in notes,
+       and a reader cannot tell which commit a release is.
+     - medium
+     - A releases table in the run records names each release's commit with its run, verdict and date, and
+       the README points at it.
+     - the releases table (*OLONGAPO-TL1 releases*)
+   * - R6-2
+     - The reroute stage's check on full-15's route leaves 1,014 other markers, outside the shorts and
+       spacing markers between two nets and the pin-to-supply markers inside an SRAM, and nothing classifies
+       them. Sign-off's DRC item checks about a fifth of the die in sampled windows, so a real violation
+       among them outside the windows would go unseen.
+     - high
+     - The markers are classified from the release run's report by rule, layer and place against
+       sign-off's 84 windows. 366 lie in a window. The deck flags line-end spacing of two nets on adjacent
+       M4 and M5 tracks at 7 places and V1.S.4 at 2, both rules that sign-off does not judge, and these
+       stand on the README's open list. The rest is router-only where the deck looked, and the 648 markers
+       outside every window stay unjudged.
+     - the run record *full-15: the reroute check's other markers*
+   * - R6-3
+     - CI runs no script that needs a routed database, since it runs the flow through placement only. A
+       missing quote in ``scripts/scan_netlist.tcl`` passed CI and stopped the hand-off, scan shift and
+       four-state runs of full-13.
+     - medium
+     - CI writes the scan netlist of its placed database and shifts all 16 chains through it, then the
+       same with chains 3 and 8 swapped, runs the four-state simulation and the same with the reset input
+       behind ``s_axi_bvalid`` open, and runs the netlist writer on a copy with one chain cut. The missing
+       quote of full-13, planted in a copy, fails three of these steps. The hand-off and timing models,
+       the macro pin gap check, the swap ECO's check, the pictures and every ``tl1_eco1`` step need a
+       routed database and run only in ``make signoff``, and the placed netlist has none of the tree's,
+       the hold repair's or the slew stage's cells.
+     - CI steps ``scan-shift``, ``four-state`` and ``scan-netlist-fault``
+   * - R6-4
+     - The reroute stage leaves a marker between a pin and a supply inside an SRAM to sign-off's DRC item,
+       and this filter has no planted fault case. A filter that matched too widely would leave a short
+       between two signal nets inside an SRAM outline, or a supply marker outside every SRAM, with its nets
+       not routed again.
+     - medium
+     - A fault case plants a marker between two signal nets inside an SRAM outline and a supply marker
+       outside any SRAM, and the reroute stage must act on both.
+     - ``make check-reroute-filter`` (``tests/cases/reroute_filter_fault.tcl``), a CI step, which also
+       fails on copies of the filter with its SRAM test inverted, its supply test removed or its outline
+       grown
+
+Release 1.2 ECO plan review
+---------------------------
+
+Release 1.2 adds the prefetch page rule (plan, section Page rule) as a metal-only ECO on release 1.1's
+routed database, level ``tl1_eco1``, using spare cells alone. Its plan was worked through against the
+rule's arithmetic, the placed timing, the spare groups and the router before the ECO was made. Rows whose
+covering run has not been made carry the placeholder TODO-RUN.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E-1
+     - The plan said that a quarter of the candidates cross a page at a stride of 8 lines and ``DISTANCE``
+       3. The offset is then 8 x 4 = 32 lines, a whole page, so every candidate crosses and that stride
+       never prefetches.
+     - medium
+     - The plan gives the crossing fraction as ``|stride| * (DISTANCE + 1) / 32`` of the demand line's
+       places in its page, capped at all of them, with its consequences. The loss is accepted.
+     - ``test=page`` of the ``tl1_eco1`` bench, with stride 8 at ``DISTANCE`` 3 (no prefetch) and stride 8
+       at ``DISTANCE`` 0 (prefetches only from the first 24 lines of a page)
+   * - E-2
+     - The plan put a 28-bit compare of the candidate's page against the demand line's behind the
+       adder's outputs. The adder's path, ``u_stride.sum_line`` to ``u_stride.candidate_line``, was the
+       worst placed path (+9.5 ps in place-5), and the compare would add about 250 ps behind it.
+     - high
+     - The in-page bit is formed from register outputs only, by the carry of the low five bits, all-zero
+       and all-one detects of the offset's high 13 bits and a select (plan, section Forming the in-page
+       bit). The plan's fallback flip-flop is dropped. The slack that the added loads on the adder's inputs
+       cost is measured on release 1.1's routed database first.
+     - Sign-off timing of the ECO database at SS, FF and TT, with the stride paths before and after.
+       TODO-RUN: release run, see runs/ record
+   * - E-3
+     - The plan counted 48 NAND2 and 48 NOR2 in four spare groups and said that they cover a 28-bit
+       compare with room for its gating. Four groups hold 24 NAND2 and 24 NOR2, and 24 XNOR2 and 8 XOR2
+       against the compare's 28 XNOR2. Every flip-flop, ``DFFHQN`` and ``SDFH``, has an inverted output
+       only.
+     - medium
+     - The counts are corrected (plan, section Spare cells). The short form of E-2 needs no XOR-type cell,
+       about 46 NAND2, NOR2, inverter, AOI and OAI cells, and no flip-flop.
+     - The ECO's spare map, checked by the floorplan check on the ECO database. TODO-RUN: release run,
+       see runs/ record
+   * - E-4
+     - The plan wired the new branches with a plain incremental route, which cannot hold M5 to M9. The
+       router moves neighbouring wires and clock trunks whatever their wire type, the clock tree is wired
+       on M5, and the tapped nets have segments on M5 to M7. The flow's existing ECO route also takes off
+       the whole wire of any net that it touches and places fill and antenna diodes again.
+     - high
+     - A script in ``eco/`` connects the chosen spares on release 1.1's final database by query and takes
+       their used inputs off the tie cells. A scratch session read from the DEF holds every other net as
+       special with its own shapes and routes only the new branches, on M2 to M4. The tapped nets keep
+       their wires, and the new wiring is spliced back. No fill is removed or placed and no antenna diode
+       is added, so masks M5 to M9 and V4 to V9 stay and at most M1 to M4 and V1 to V3 are made again.
+     - The frozen check of sign-off's ``tl1_eco1`` configuration (release 1.1's final database as start,
+       its ports, pins, outline, placement, base layers, clock tree and layers M5 to M9 and V4 to V9 kept,
+       no cell added, removed or moved), on a trial database and in the release run. TODO-RUN: release
+       run, see runs/ record

@@ -305,7 +305,8 @@ free miss buffer, so at most 8 requests are outstanding. ``l2_req_valid`` is hig
 request, and ``l2_req_line_addr``, ``l2_req_id`` and ``l2_req_prefetch`` hold their values until the next
 request (0 after a core reset). ``l2_req_id`` is the lowest-numbered free miss buffer. No two outstanding
 requests carry the same line address, and no request is sent for a line that is present or already being
-filled.
+filled. In release 1.2 a prefetch request (``l2_req_prefetch`` = 1) always lies in the 4 KB page of the
+demand line whose stride-table update formed it (see Cache behaviour). Release 1.1 lacks this page rule.
 
 L2 must keep these rules, and the reference model checks the block against them:
 
@@ -474,20 +475,31 @@ later beat). The way of a committed prefetch is reserved until the prefetch's ta
 cycle in which no demand request uses the tag macros. A reserved way is never a demand's victim and is not
 aged, but it does not delay the issue of hits on it once its fill is written.
 
-Prefetch. Each demand request updates the stride-table entry of its wave (16 entries, 33-bit ``last``,
-16-bit signed ``stride``) and makes it the most recent. With ``A`` the request's line, an absent wave takes
-the lowest-numbered invalid entry, else the least recently used one, with ``last = A``, ``stride = 0`` and
+Prefetch. Each demand request updates the stride-table entry of its wave (16 entries, 33-bit ``last``, 16-bit
+signed ``stride``) and makes it the most recent. With ``A`` the request's line, an absent wave takes the
+lowest-numbered invalid entry, else the least recently used one, with ``last = A``, ``stride = 0`` and
 confidence 0, and ``A == last`` changes nothing else. Otherwise ``delta = A - last`` (33-bit wrap). A
-``delta`` outside -32,768 to 32,767 sets ``stride`` and the confidence to 0, so it never prefetches. Else,
-if ``delta == stride`` the confidence rises by one (at most 3), else ``stride = delta`` and the confidence
-is 0. In each of these cases ``last = A``. After such a change, if the confidence is at least
-``THRESHOLD``, ``stride`` is not 0 and ``PREFETCH_ENABLE`` is 1, the line ``A + stride * (DISTANCE + 1)``
-(33-bit wrap) is offered to the 4-entry candidate buffer. The buffer discards it if it is full or already
-holds it, counting the prefetch in flight, which stays at the head until its decision. Candidates are
-looked up in order, one prefetch at a time, in tag cycles that no demand wants, and only with a free miss
-buffer and a credit. A candidate offered by a request that leaves the compare stage at edge E3 reaches the
-candidate buffer at edge E3+6. With the tag macros idle and nothing ahead of it, it enters the lookup at
-E3+7 and is decided at E3+9, and L2 samples its request at E3+11.
+``delta`` outside -32,768 to 32,767 sets ``stride`` and the confidence to 0, so it never prefetches. Else, if
+``delta == stride`` the confidence rises by one (at most 3), else ``stride = delta`` and the confidence is 0.
+In each of these cases ``last = A``. After such a change, if the confidence is at least ``THRESHOLD``,
+``stride`` is not 0 and ``PREFETCH_ENABLE`` is 1, the line ``A + stride * (DISTANCE + 1)`` (33-bit wrap) is
+formed as a candidate. In release 1.1 every candidate formed is offered to the 4-entry candidate buffer.
+Release 1.2 adds a page rule, under which the candidate is offered only when its line address bits 32:5 equal
+those of ``A``, so that it lies in the same 4 KB page of 32 lines. A candidate outside that page, one that
+wraps at 33 bits among them, is discarded and not counted, as a duplicate is. The buffer discards an offered
+candidate if it is full or already holds it, counting the prefetch in flight, which stays at the head until
+its decision. Candidates are looked up in order, one prefetch at a time, in tag cycles that no demand wants,
+and only with a free miss buffer and a credit. A candidate offered by a request that leaves the compare stage
+at edge E3 reaches the candidate buffer at edge E3+6. With the tag macros idle and nothing ahead of it, it
+enters the lookup at E3+7 and is decided at E3+9, and L2 samples its request at E3+11.
+
+Under the page rule of release 1.2, whether a candidate is offered depends on the place of ``A`` in its page.
+With an offset ``|stride| * (DISTANCE + 1)`` of fewer than 32 lines, the candidate leaves the page for that
+fraction of the 32 places, ``|stride| * (DISTANCE + 1) / 32``, and with an offset of 32 lines or more it
+always does. A stride of 8 lines at ``DISTANCE`` 0 therefore prefetches only from the first 24 lines of a page
+(the last 24 for a stride of -8), strides of 8 lines or more never prefetch at ``DISTANCE`` 3, and strides of
+32 lines or more never prefetch at all. The rule has no enable bit and no counter, and the stride table's
+update and confidence are the same in both releases.
 
 At its decision a prefetch takes the first of these outcomes: present or pending (drop, count
 ``PREFETCH_DROP_PRESENT``), victim among ways not pending (invalid first, else highest RRPV, lowest number,

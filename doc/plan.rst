@@ -312,7 +312,8 @@ For each demand request that leaves s2 (hit or miss), with wave W and line A:
    ``confidence = 0``. Else if ``delta == stride``, confidence rises by one, saturating at 3. Otherwise
    ``stride = delta`` and ``confidence = 0``. In every case ``last = A``.
 #. After a change in step 3, if ``confidence >= THRESHOLD``, ``stride != 0`` and ``PREFETCH_ENABLE`` is
-   1, the candidate ``A + stride * (DISTANCE + 1)`` is offered to the candidate buffer.
+   1, the candidate ``A + stride * (DISTANCE + 1)`` is formed. In release 1.2 it is offered to the candidate
+   buffer only when it lies in the page of ``A`` (see Page rule). Release 1.1 offers every candidate formed.
 
 A stride too large for 16 bits is therefore stored as 0, never matches and never prefetches. The entry
 becomes the most recent on every request of its wave, including one with ``A == last``. The confidence
@@ -325,6 +326,108 @@ is looked up in the cycle after E3, its trigger is decided at E3+3 with the ``TH
 ``PREFETCH_ENABLE`` of that cycle, its offset at E3+4 with that cycle's ``DISTANCE``, and its candidate
 reaches the candidate buffer at E3+6. Each stage writes its result before the next request of the wave
 reads it, so back-to-back requests of one wave see each other's updates.
+
+Page rule
+~~~~~~~~~
+
+Release 1.2 keeps every prefetch inside the page of the demand line that formed it. A page is 4 KB, 32
+lines of 128 bytes, and two lines share a page when their line address bits 32:5 are equal. A candidate is
+offered to the candidate buffer only when its bits 32:5 equal those of the demand line ``A``. Otherwise it
+is discarded and not counted, as a duplicate is. The rule has no enable bit and no counter, and the stride
+table, its update and its confidence are unchanged. Release 1.1 lacks the rule.
+
+Whether a candidate leaves the page depends on the place of ``A`` in its page. Take the offset
+``|stride| * (DISTANCE + 1)`` in lines. When it is under 32, the candidate crosses for that fraction of the
+32 places, ``|stride| * (DISTANCE + 1) / 32``. When it is 32 or more, the candidate always crosses. An
+upward stride prefetches only from the first ``32 - offset`` lines of a page, and a downward stride only
+from the last ``32 - offset``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 22 34
+
+   * - Stride (lines)
+     - ``DISTANCE``
+     - Offset (lines)
+     - Candidates that cross
+     - Demand lines that prefetch, stride upward
+   * - 1
+     - 0
+     - 1
+     - 1 in 32
+     - the first 31 of a page
+   * - 8
+     - 0
+     - 8
+     - a quarter
+     - the first 24 of a page
+   * - 4
+     - 3
+     - 16
+     - half
+     - the first 16 of a page
+   * - 8
+     - 3
+     - 32
+     - all
+     - none
+   * - 32 or more
+     - any
+     - 32 or more
+     - all
+     - none
+
+Strides of 8 lines or more therefore never prefetch at ``DISTANCE`` 3, and strides of a page or more never
+prefetch at any distance. The wide strides of 1,024 lines or more that release 1.1 prefetches are among
+them. This loss is accepted, as it is for any prefetcher bounded by pages. A candidate whose sum wraps at
+33 bits has a different page number, so it always crosses.
+
+The run ``test=page`` of release 1.2's bench (level ``tl1_eco1``) checks the rule at both edges of a page, at
+each ``DISTANCE`` from both sides of an edge, for stride 8 at ``DISTANCE`` 0 and 3, for strides of a page and
+of 32,767 lines, and across the 33-bit wrap.
+
+Forming the in-page bit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The stride table's last stage adds the registered offset ``sum_offset`` (18 bits, signed) to the registered
+demand line ``sum_line`` in a 33-bit adder and loads the sum into ``candidate_line``. That adder's path,
+``u_stride.sum_line`` to ``u_stride.candidate_line``, was the worst path of the placed block in run place-5,
+at +9.5 ps. A 28-bit compare of the sum against ``A`` would add about 250 ps behind it, by the estimate in
+the design review's row E-2. The in-page bit is therefore formed beside the adder from the same register
+outputs, and never from the adder's outputs.
+
+With ``p = sum_line[4:0]``, the candidate stays in the page exactly when one of these holds:
+
+* the carry out of ``p + sum_offset[4:0]`` is 0 and ``sum_offset[17:5]`` is all zero;
+* the carry out is 1 and ``sum_offset[17:5]`` is all one.
+
+The candidate's page number is that of ``A`` plus the offset's high bits, sign-extended, plus that carry. It
+is unchanged only when the two cancel, which is a high part of 0 without a carry or of -1 with one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Signal
+     - Logic
+   * - ``page_carry``
+     - Carry out of ``sum_line[4:0] + sum_offset[4:0]``
+   * - ``offset_high_zero``
+     - ``sum_offset[17:5]`` all zero, a 13-bit detect
+   * - ``offset_high_one``
+     - ``sum_offset[17:5]`` all one, a 13-bit detect
+   * - ``candidate_in_page``
+     - ``offset_high_one`` when ``page_carry`` is 1, else ``offset_high_zero``
+
+``candidate_in_page`` gates the data pin of ``candidate_valid``, so a crossing candidate never becomes valid
+at the candidate buffer. The adder and ``candidate_line`` are unchanged. Their path sees only the added load
+of the new logic on its input registers' outputs, and the slack that this load costs is measured on release
+1.1's routed database before the edit.
+
+Each flip-flop of the block gives only an inverted output, so the logic is written for the inverted register
+values. The carry needs no XOR-type cell, and the whole bit takes about 46 NAND2, NOR2, inverter, AOI and OAI
+cells and no flip-flop. Release 1.2 builds it from the spare cells of the groups nearest the stride unit, in
+metal alone (see Spare cells).
 
 Candidate buffer and entry rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -557,12 +660,15 @@ Spare cells
 
 The block carries spare cells, so that a logic fix found after the base layers are made can be done in the
 metal layers alone. You size them by the largest such fix that the block should take anywhere in its
-logic. The plan takes a 28-bit equality compare with its gating and one register, such as a new tag or
-address match. It needs 28 XNOR2 gates, a reduction tree of 27 two-input NAND2 and NOR2 gates, about three
-gates of gating and one flip-flop, about 60 cells in all.
+logic. The groups were sized for a 28-bit equality compare with its gating and one register, such as a new
+tag or address match, taken from the four groups nearest to it. That compare needs 28 XNOR2 gates, a
+reduction tree of 27 two-input NAND2 and NOR2 gates, about three gates of gating and one flip-flop, about
+60 cells in all. Four groups hold only 24 XNOR2, so the compare in that form takes a fifth group, or XOR2
+cells whose inverted sense the reduction tree takes up. No fix of that size has been mapped onto the
+groups cell by cell.
 
-A spare group holds a quarter of that fix, so the fix takes the four groups nearest to it. Each group has
-the cells in the table below, 31 spare cells, and four ``TIELOx1`` cells that tie their inputs.
+Each group has the cells in the table below, 31 spare cells, and four ``TIELOx1`` cells that tie their
+inputs.
 
 .. list-table::
    :header-rows: 1
@@ -591,17 +697,23 @@ the cells in the table below, 31 spare cells, and four ``TIELOx1`` cells that ti
      - a new constant
    * - ``SDFHx1``
      - 1
-     - a new register
+     - a new register, inverted output ``QN`` only
 
-Four groups hold 32 XOR-type gates, 48 NAND2 and 48 NOR2, 16 complex gates and four flip-flops, which
-covers the compare with room for its gating. The block has 32 groups, 992 spare cells and 128 tie cells.
+Four groups hold 24 XNOR2 and 8 XOR2, 24 NAND2 and 24 NOR2, 12 inverters, 16 complex gates, four buffers and
+four flip-flops. Every flip-flop of the block, ``DFFHQN`` and ``SDFH`` alike, has an inverted output only, so
+a fix that taps a register, or uses a spare flip-flop, works with the inverted value or spends an inverter.
+The block has 32 groups, 992 spare cells and 128 tie cells.
+
+Release 1.2's page rule (see Forming the in-page bit) is the first fix planned on the spares. It takes about
+46 NAND2, NOR2, inverter, AOI and OAI cells from the groups nearest the stride unit, and no XOR-type cell and
+no flip-flop. The inputs that it uses are taken off their tie cells, and the others stay tied.
 
 The placement stage places the groups after global placement. It splits the placed logic cells into 32
 parts of equal count, each cut across the wider side of its part, and puts a group at the cell nearest the
-middle of each part. In full-13 each part held 1,577 or 1,578 cells. The groups therefore follow the
-logic's density, and none lands on a macro. The group's unit is the one that owns most of the named
-registers in its part, and ``place/spare_groups.txt`` in the build folder lists each group's unit and
-place.
+middle of each part. In full-15, the release run of 1.1, each part held 1,577 or 1,578 cells. The groups
+therefore follow the logic's density, and none lands on a macro. The group's unit is the one that owns most
+of the named registers in its part, and ``place/spare_groups.txt`` in the build folder lists each group's
+unit and place. The table gives full-15's groups by unit.
 
 .. list-table::
    :header-rows: 1
@@ -629,7 +741,7 @@ legalizer puts them and marked so that no repair, resizing or VT swap touches th
 them after the scan chains are stitched, so no chain takes a spare flip-flop.
 
 A spare flip-flop has its clock pin on ``clk`` from the start, and the tree builder balances it as a sink
-of the ungated tree. A fix then wires only its D input and its output. A clock pin hooked on in metal
+of the ungated tree. A fix then wires only its D input and its ``QN`` output. A clock pin hooked on in metal
 would hang off a leaf without balance, on the tightest hold paths of the block, and sign-off counts a
 register without a clock as unconstrained. The flip-flops cost a little clock power for that. The
 ``axi_clk`` domain has no spare flip-flop of its own, so a fix there that needs a register has to move a
@@ -639,24 +751,27 @@ spare's clock pin onto an ``axi_clk`` leaf in metal, and time its hold by hand.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Spare cells in full-13's placement
+   * - Spare cells in full-15, the release run of 1.1
      - Figure
      - Measured by
-   * - Groups, spare cells, tie cells
-     - 32, 992, 128
-     - ``check_floorplan``
+   * - Groups, spare cells
+     - 32, 992
+     - ``check_floorplan`` on full-15's placed database
+   * - Spare cells and their tie cells
+     - 1,120, so 128 tie cells
+     - physical report of full-15's final database
    * - Farthest logic cell from the centre of its nearest group
      - 25.8 um (limit 30 um)
-     - ``check_floorplan``
+     - ``check_floorplan`` on full-15's placed database
    * - Area of the spare and tie cells
-     - 124.1 um², 1.3% of full-12's 9,590.5 um² of cells
-     - the cells' LEF sizes, 3.70 um² of spares and 0.17 um² of ties a group
+     - 124.1 um², 1.3% of full-15's 9,780.1 um² of standard cells
+     - physical report of full-15's final database
    * - Leakage at SS
      - 9.1 uW
-     - placement stage, ``place/spare_power.txt``
+     - full-15's placement stage, ``place/spare_power.txt``
    * - Clock pin power of the 32 flip-flops at SS
      - 41 uW
-     - placement stage, ``place/spare_power.txt``
+     - full-15's placement stage, ``place/spare_power.txt``
 
 
 Power grid

@@ -6,6 +6,9 @@ ideal clocks up to placement and propagated clocks after the tree, 27 ps of setu
 typical-only views, so they are estimates. Overflow and DRC count are blank for runs that stopped before
 global or detailed routing.
 
+The releases, each with its commit and the run that gave its figures, are in the releases table
+(*OLONGAPO-TL1 releases*).
+
 .. list-table::
    :header-rows: 1
 

@@ -1,0 +1,44 @@
+OLONGAPO-TL1 releases
+=====================
+
+This table is the record of each release of the block: the commit that it is, the run that gave its
+figures, and that run's sign-off verdict. The git tags ``v1.0`` and ``v1.1`` are set on these commits in
+the working repository, but tags are not carried when work lands, so you find a release by its commit here
+and not by a tag. The date is that of the release commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 11 10 52 18
+
+   * - Version
+     - Commit
+     - Run
+     - Verdict
+     - Date
+   * - 1.0
+     - 85c5622
+     - full-7
+     - ``SIGNOFF OPEN (not signed off)``, 24 checks passing. Open are drc on its ``tool:`` row, and slack
+       (hold at FF), clocks (one port register outside its window) and electrical (slew and capacitance)
+       on rows of the pending list
+     - 21 December 2026
+   * - 1.1
+     - 2679af5
+     - full-15
+     - ``SIGNOFF OPEN (not signed off)``, 27 checks passing, drc alone open on its ``tool:`` row
+     - 23 December 2026
+   * - 1.2
+     - not yet released (TODO-REL)
+     - TODO-REL
+     - TODO-REL
+     - TODO-REL
+
+Neither release is signed off, since only ``SIGNOFF PASS`` counts. In both, the DRC item's 58 markers of
+rule M4.S.2 are gaps between pins and supply shapes inside the kit's ``fakeram_256x64`` abstract, which
+``make check-macro-pin-gaps`` matches one by one.
+
+Release 1.0 is the first closed block, and its run record is *full-7: the closing run*. Release 1.1 adds 32
+groups of spare cells and the flow fixes of runs full-13 and full-14, and its run record is *full-15: release
+run of 1.1*. full-15 started at commit 586621f, and the commits from there to 2679af5 change documents,
+records and the picture step's report lookup only, so 2679af5 builds the layout of full-15. Release 1.2
+adds the prefetch page rule as a metal-only ECO on release 1.1's routed database, level ``tl1_eco1`` (*OLONGAPO-TL1 texture L1 cache*, section Page rule).
