@@ -82,3 +82,4 @@ include flow/reports.mk
 include flow/handoff.mk
 include model/model.mk
 include eco/eco.mk
+include eco/source.mk

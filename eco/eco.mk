@@ -28,7 +28,7 @@ $(ECO1_DIR)/eco/inputs.sha256: FORCE
 	@$(call stamp,$@,$(ECO1_START) $(FLOW_TCL) eco/edit.tcl eco/measure.tcl eco/tap_load.py $(SDC_FUNC),SPARE_PREFIX)
 
 $(ECO1_DIR)/route/inputs.sha256: FORCE
-	@$(call stamp,$@,$(ECO1_EDIT) eco/route.tcl eco/splice.py,ROUTE_THREADS)
+	@$(call stamp,$@,$(ECO1_EDIT) eco/route.tcl eco/splice.py,ECO_ROUTE_THREADS)
 
 $(ECO1_DIR)/final/inputs.sha256: FORCE
 	@$(call stamp,$@,$(ECO1_ROUTED) $(FLOW_TCL) eco/final.tcl flow/stream.py $(SDC_FUNC),RCX_RULES STD_GDS FILL_CELLS TAP_CELL)
@@ -39,11 +39,17 @@ $(ECO1_EDIT): $(ECO1_START) $(ECO1_DIR)/eco/inputs.sha256
 	ECO_START=$(ECO1_START) ECO_SPEF=$(ECO1_START_SPEF) ECO_DIR=$(ECO1_DIR)/eco \
 	  $(ECO1_OPENROAD) -log $(ECO1_DIR)/eco/measure.log eco/measure.tcl
 
-# Route the new branches alone with every other wire held, and splice them into the edited database
+# Route the new branches alone with every other wire held, and splice them into the edited database.
+# The scratch route is pinned at ECO_ROUTE_THREADS, since the router's result repeats only at one thread count.
+export ECO_ROUTE_THREADS := 8
 $(ECO1_ROUTED): $(ECO1_EDIT) $(ECO1_DIR)/route/inputs.sha256
-	ECO_DIR=$(ECO1_DIR)/eco openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
-	  -log $(ECO1_DIR)/eco/route.log eco/route.tcl
-	ECO_DIR=$(ECO1_DIR)/eco $(ECO1_OPENROAD) -python -log $(ECO1_DIR)/eco/splice.log eco/splice.py
+	ECO_DIR=$(ECO1_DIR)/eco ECO_START=$(ECO1_START) openroad -no_init -no_splash -exit eco/route.tcl \
+	  > $(ECO1_DIR)/eco/route.log 2>&1 || { tail -n 20 $(ECO1_DIR)/eco/route.log; exit 1; }
+	tail -n 5 $(ECO1_DIR)/eco/route.log
+	ECO_DIR=$(ECO1_DIR)/eco ECO_START=$(ECO1_START) openroad -no_init -no_splash -exit -python eco/splice.py \
+	  > $(ECO1_DIR)/eco/splice.log 2>&1 || { tail -n 20 $(ECO1_DIR)/eco/splice.log; exit 1; }
+	tail -n 5 $(ECO1_DIR)/eco/splice.log
+	cat $(ECO1_DIR)/eco/route_summary.txt
 
 # Extract, time and stream the ECO's layout
 $(ECO1_FINAL): $(ECO1_ROUTED) $(ECO1_DIR)/final/inputs.sha256
