@@ -322,6 +322,16 @@ The releases, each with its commit and the run that gave its figures, are in the
      - 0 after pass 6, twice
      - 21,445 um2 (56%)
      - full-15.rst
+   * - eco-3
+     - 725f631, 48 entries, with the page rule's patch
+     - page rule ECO on full-15's database, sign-off without its function and DRC checks, at 0054da3
+     - +5.4 ps
+     - 0
+     - +20.1 ps (FF +7.9 ps)
+     - 0
+     - 0 in the scratch route
+     - 21,445 um2 (56%)
+     - eco-3.rst
 
 Slacks of the runs from cts-2 to full-3 are those at global route after repair, with propagated clocks.
 full-4's and full-5's slacks are sign-off's, on the extracted layout, and cts-3's are those after the tree's
@@ -373,3 +383,7 @@ sign-off failed only on two hold buffers whose outputs the slew stage did not ta
 full-15 adds the slew stage's split of hold buffers that miss at their own output. Its sign-off gave
 ``SIGNOFF OPEN`` with only the DRC item's ``tool:`` row open, the verdict of full-12, and it is the release
 run of 1.1 (``runs/full-15.rst``).
+
+eco-3 tries release 1.2's page rule ECO on full-15's final database, first on a trial edit of two spares and
+then whole, through make, into a folder of its own. Its frozen check passed, and its slacks are sign-off's
+(``runs/eco-3.rst``).
