@@ -10,13 +10,13 @@ ports and their behaviour are given in the interface document (*OLONGAPO-TL1 int
 
 .. important::
 
-   Every measured figure in this guide comes from run full-15, one ``make signoff`` from an empty build
-   folder at commit 586621f, and from the hand-off views that ``make handoff`` wrote from full-15's final
-   database. The checkout moved forward to commit b63cc61 during the global route stage, so the project's
-   scripts after sign-off ran at b63cc61. That commit changes only ``flow/reports.mk`` and run records, so no
-   stage input differs from 586621f.
+   Every measured figure in this guide outside the section Releases 1.1 and 1.2 comes from run full-15,
+   the release run of 1.1, one ``make signoff`` from an empty build folder at commit 586621f, and from the
+   hand-off views that ``make handoff`` wrote from full-15's final database. The checkout moved forward to
+   commit b63cc61 during the global route stage, so the project's scripts after sign-off ran at b63cc61.
+   That commit changes only ``flow/reports.mk`` and run records, so no stage input differs from 586621f.
 
-   The block is not signed off. The verdict of full-15's sign-off is ``SIGNOFF OPEN tl1 (not signed off): 27
+   Release 1.1 is not signed off. The verdict of full-15's sign-off is ``SIGNOFF OPEN tl1 (not signed off): 27
    passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record``. The DRC check stays
    open on a pending row that gives the tool as its reason, and the block is not signed off while that row
    stands. The row's 58 markers of rule M4.S.2 lie inside the SRAM abstract. Six checks do not apply. The
@@ -25,6 +25,78 @@ ports and their behaviour are given in the interface document (*OLONGAPO-TL1 int
    them. Routing, LVS and IR drop measure clean, and setup, hold, the port window, clock slew, signal slew and
    capacitance are met at every corner. The figures below give each of these, so plan your integration around
    them.
+
+Releases 1.1 and 1.2
+--------------------
+
+Release 1.2 ships level ``tl1_eco1``. It is the same block ``tl1`` as release 1.1, with the prefetch page
+rule made in the metal layers alone on release 1.1's routed database. Integrate ``tl1_eco1`` for release 1.2.
+The top module, its ports, pins and pin order, the outline, the clocks, the port budgets and the supply
+pins are those of release 1.1. A compute-unit top that integrated release 1.1 therefore takes release 1.2's
+views in place of release 1.1's and needs no other change.
+
+The change is in function only. A stride prefetch whose candidate lies outside the 4 KB page of the demand
+line that formed it is discarded, so every prefetch request that L2 receives lies in that page
+(*OLONGAPO-TL1 texture L1 cache*, section Page rule, and *OLONGAPO-TL1 interface*, sections L2 link and Cache
+behaviour). The rule has no enable bit and no counter, so the register map is unchanged and no event
+counter counts a discarded candidate. Each stride prefetches from fewer demand lines than in release 1.1, and a stride whose offset
+ahead reaches 32 lines, as any stride of a page or more does, never prefetches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Release 1.2 against release 1.1
+   * - Level to integrate
+     - ``tl1_eco1``, cell ``tl1``, the shipped level of release 1.2
+   * - Function
+     - The page rule above. Nothing else
+   * - Ports, pins, pin order, outline
+     - Unchanged
+   * - Clocks, port budgets, SDCs
+     - Unchanged
+   * - Supply pins
+     - Unchanged, the same M7 straps
+   * - Layers
+     - Base layers, M5 to M9 and V4 to V9 unchanged. The ECO reconnects 46 spare cells of groups 8 to 11 and
+       routes 79 nets on M2 to M4
+   * - Masks remade
+     - M1 to M4 and V1 to V3. M1 changes because each new connection to a cell pin lays a ``VIA12``
+   * - Hand-off views
+     - The same views as release 1.1, written by ``make eco1-handoff`` into ``build/tl1_eco1/handoff``, and
+       the spare map ``tl1_spare_map.txt`` beside them (see Hand-off views)
+
+Sign-off of ``tl1_eco1`` holds the ports, pins, pin order, outline, placement, base layers and clock tree
+against release 1.1's final database, together with the wires, vias and fill on M5 to M9 and V4 to V9. Its
+goals allow no cell added, removed or moved. Its DRC item carries the same pending row as release 1.1's,
+on the 24 nm gaps inside the SRAM abstract, which the ECO does not touch.
+
+The figures of this guide are release 1.1's, from run full-15, unless they name the release run of 1.2.
+The table gives release 1.2's own figures beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 1.1 (full-15)
+     - Release 1.2 (release run of 1.2)
+   * - Sign-off verdict
+     - ``SIGNOFF OPEN``, drc alone open on its ``tool:`` row
+     - TODO-FIG
+   * - Worst setup at SS, func mode
+     - +22.6 ps
+     - TODO-FIG
+   * - Hold at FF, func mode
+     - +7.9 ps
+     - TODO-FIG
+   * - Timing model check, port checks compared at SS and FF
+     - 2,053
+     - TODO-FIG
+   * - Power at SS
+     - 159.4 mW
+     - TODO-FIG
 
 What you provide and what you receive
 -------------------------------------
@@ -73,6 +145,8 @@ What you provide and what you receive
      - Liberty models of the block at SS and at FF, checked against the block's own timing
    * - Pin orders
      - One file for each neighbour, with each pin's layer, side and offset, in order along the edge
+   * - Spare map
+     - Release 1.2 only. The spare cells that the page rule uses, with their groups and functions
 
 Clocks
 ------
@@ -345,6 +419,10 @@ starts the flow. It stops with a message when the final database is missing, so 
 ``make signoff``. None of the views is committed. On full-15's final database it took 3 minutes 48 seconds on
 2 threads and wrote 527 MB, most of it in the database, the GDS and the two SPEF files.
 
+For release 1.2, ``make eco1-handoff`` runs the same ``make handoff`` on ``tl1_eco1``'s final database, with
+both timing models checked, and writes the views into ``build/tl1_eco1/handoff``. It then copies the ECO's
+spare map beside them as ``tl1_spare_map.txt``. Take release 1.2's views from that folder.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 48 26
@@ -382,8 +460,13 @@ starts the flow. It stops with a message when the final database is missing, so 
      - The pin orders
      - ``scripts/handoff_views.tcl``
    * - ``tl1_spares.txt``
-     - Each spare cell's instance, master, lower-left corner in um, orientation and group
+     - Each spare cell and tie cell's instance, master, lower-left corner in um, orientation, group and use
+       (free, used or tie)
      - ``scripts/handoff_views.tcl``
+   * - ``tl1_spare_map.txt``
+     - Release 1.2 only. Each spare cell that the ECO uses, with its instance, group, master, the name of the
+       in-page bit's gate that it makes, and its function as output net, cell type and input nets
+     - ``eco/edit.tcl``, copied by ``make eco1-handoff``
    * - ``check/``, ``logs/``
      - The abstract's summary, the timing model check's tables and the logs
      - The scripts above
@@ -392,17 +475,21 @@ Spare cells
 -----------
 
 The block carries 32 groups of spare cells for a logic fix in the metal layers alone, spread over the logic
-in proportion to its cells (*OLONGAPO-TL1 plan*, section Floorplan). Each group holds 31 cells: six XNOR2,
-two XOR2, six NAND2, six NOR2, three inverters, one each of AOI21, OAI21, AOI22 and OAI22, a buffer, a tie
-high, a tie low and one scan flip-flop. Their names begin with ``spare_`` and the group's two-digit number.
-Every input is tied low by a tie cell of the group, named ``spare_NN_tie_K``, and every output is open. The
-spare flip-flops' clock pins are on ``clk``'s ungated tree, balanced with the other registers, so a fix
-that uses one wires only its data input and output. ``tl1_spares.txt`` lists every spare cell with its
-place and group.
+in proportion to its cells (*OLONGAPO-TL1 texture L1 cache*, section Spare cells). Each group holds 31
+cells: six XNOR2, two XOR2, six NAND2, six NOR2, three inverters, one each of AOI21, OAI21, AOI22 and OAI22,
+a buffer, a tie high, a tie low and one scan flip-flop. Their names begin with ``spare_`` and the group's
+two-digit number. Every input is tied low by a tie cell of the group, named ``spare_NN_tie_K``, and every
+output is open. The spare flip-flops' clock pins are on ``clk``'s ungated tree, balanced with the other
+registers, so a fix that uses one wires only its data input and output. ``tl1_spares.txt`` lists every spare
+cell with its place and group.
+
+Release 1.2's page rule uses 46 spare cells of groups 8 to 11 (NAND2, NOR2, inverters, AOI and OAI gates)
+and no spare flip-flop. ``tl1_spare_map.txt`` names them with their functions, and ``tl1_spares.txt`` marks
+them used, since their outputs drive a load. The other spares stay free for a later fix.
 
 The spares are part of the netlists that the hand-off writes, and they are fixed in the layout. Keep them
-out of any optimization at the top, for example with ``set_dont_touch`` on ``spare_*``, so that they stay
-free for a fix.
+out of any optimization at the top, for example with ``set_dont_touch`` on ``spare_*``, so that the free
+ones stay free for a fix and the used ones keep the page rule.
 
 Timing model
 ------------

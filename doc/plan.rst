@@ -382,9 +382,10 @@ prefetch at any distance. The wide strides of 1,024 lines or more that release 1
 them. This loss is accepted, as it is for any prefetcher bounded by pages. A candidate whose sum wraps at
 33 bits has a different page number, so it always crosses.
 
-The run ``test=page`` of release 1.2's bench (level ``tl1_eco1``) checks the rule at both edges of a page, at
+The test ``page`` of release 1.2's bench (level ``tl1_eco1``) checks the rule at both edges of a page, at
 each ``DISTANCE`` from both sides of an edge, for stride 8 at ``DISTANCE`` 0 and 3, for strides of a page and
-of 32,767 lines, and across the 33-bit wrap.
+of 32,767 lines, and across the 33-bit wrap. It runs after ``stride`` in the bench run ``+test=stride,page``
+(see Bench of release 1.2).
 
 Forming the in-page bit
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -972,6 +973,79 @@ The hit latency figure is printed only for hits without contention, and sign-off
 specification's limit of 8. The throughput figure is the number of texel bytes returned per cycle over the
 workload's steady window.
 
+Bench of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's bench, of level ``tl1_eco1``, is release 1.1's bench with the page rule added to the reference
+model and to the tests. The frozen sources stay as they are. ``make eco1-source`` copies them into
+``build/tl1_eco1/src`` and applies ``eco/tl1_eco1.patch`` to the copy, and it fails unless the patch applies
+exactly, with no offset or fuzz. The copy's ``design.json`` names the copy's RTL and bench.
+
+Sign-off allows a bench at most 12 runs, and release 1.1's bench already has 12. ``+test=`` therefore takes
+a comma-separated list of tests, which run in order in one simulation after one power-on, and the page cases
+run as the test ``page`` after ``stride`` in the twelfth run, ``+test=stride,page``. The other 11 runs keep
+their names.
+
+The reference model forms each candidate as before and then discards it when it leaves the page of the
+demand line. It counts such candidates apart for the tests, since the block counts them nowhere. The test
+``page`` runs at threshold 0 unless a case says otherwise. Each case but the streams judges every candidate
+that it forms as kept or discarded against the case's expectation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - What it shows
+   * - Page edges
+     - At stride +1 and -1, the candidates beyond the last line and before the first line of a page are
+       discarded, and candidates on the last and on the first line are kept
+   * - Each ``DISTANCE``
+     - At ``DISTANCE`` 0 to 3, strides of +3 and -3 land just inside and just across one edge, from both
+       sides. Strides of +5 from line 26 and -5 from line 5 are kept at ``DISTANCE`` 0 only
+   * - Stride 8, ``DISTANCE`` 3
+     - From each of 8 starting offsets upward, and once downward, no candidate is kept
+   * - Stride 8, ``DISTANCE`` 0
+     - From each of 8 starting offsets, only the demand lines among the first 24 of a page keep their
+       candidates, 4 of the 5 in each sequence
+   * - Strides of a page and more
+     - Strides of +32, -32, +32,767 and -32,767 lines at ``DISTANCE`` 0 and 3, from the first and the last
+       line of a page, are all discarded
+   * - Offset bits above the page
+     - Each of offset bits 5 to 16 set alone, which the all-zero detect must refuse, and as the one zero
+       among ones with a carry out of the low five bits, which the all-one detect must refuse
+   * - 33-bit wrap
+     - Candidates that wrap up from the last page, at ``DISTANCE`` 0 and 3, and down from the first page are
+       discarded. Candidates within the last and within the first page are kept
+   * - Drop order
+     - Kept candidates that are then dropped as present and as filtered
+   * - Duplicate
+     - Two waves offer the same kept candidate at consecutive edges. The second is discarded as a duplicate
+       and the line is prefetched once
+   * - Streams
+     - A back-to-back stream of stride 2 through four pages, and a longer one with gaps, at threshold 1 and
+       ``DISTANCE`` 1. Every prefetch request to L2 must be a candidate that the reference model offered,
+       and the counters must agree with L2's requests
+
+The page rule would discard candidates on which release 1.1's tests rely, so the patch moves them into the
+demand line's page. ``prefetch_drops`` shifts its stride 5 and stride 7 commits, ``hazards`` aims its
+prefetch pairs at lines of the same page, and ``registers`` walks its counter stream within one page. The
+pair that a test trains to offer a chosen target steps towards it within the target's page.
+``stride`` now requires every entry to form candidates with strides of 1,024 lines or more in both
+directions, all of which the rule discards, and adds strides of 1 to 6 lines in both directions, which
+every entry must keep in its page. ``hazards`` also repeats its hold from a pinned set in 16 rounds. A round
+pushes 19 queue entries when it goes as the reference model says, so the queued hits start 3 entries further
+on in each round and stand in every entry. The bench does not see the queue's pointer, so that placement
+rests on the count.
+
+``make eco1-bench`` runs sign-off's lock, design and bench checks on the patched copy, and CI runs
+``make eco1-source eco1-bench eco1-source-fault``. ``eco1-source-fault`` changes one context line of the
+patch, the stride table's declaration of ``sum_offset``, and requires ``make eco1-source`` to fail on it.
+``make eco1-function`` runs lock, design, bench, coverage and mutants on the patched copy. On the sources
+of commit 0054da3 it passed, with all 12 runs passing, 802 of 802 lines and 334 of 336 branches covered,
+and 30 of 30 mutants and 19 of 20 in control logic caught (``make eco1-function``). The release run of 1.2
+judges the same checks again on ``tl1_eco1``.
+
 Model checking
 ~~~~~~~~~~~~~~
 
@@ -1000,6 +1074,10 @@ figures are estimates.
    * - All 12 bench runs
      - Pass on the RTL from commit d2227dd on, through sign-off's bench check
      - The 12 runs above
+   * - Bench, coverage and mutants of ``tl1_eco1``
+     - Pass on the patched copy of commit 0054da3's sources. 802 of 802 lines, 334 of 336 branches, 30 of
+       30 mutants and 19 of 20 in control logic
+     - ``make eco1-function``
    * - Hit latency
      - 7 cycles for a hit in every way and bank, against the limit of 8
      - ``test=latency``
