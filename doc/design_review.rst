@@ -338,8 +338,7 @@ Release 1.2 ECO plan review
 
 Release 1.2 adds the prefetch page rule (plan, section Page rule) as a metal-only ECO on release 1.1's
 routed database, level ``tl1_eco1``, using spare cells alone. Its plan was worked through against the
-rule's arithmetic, the placed timing, the spare groups and the router before the ECO was made. Rows whose
-covering run has not been made carry the placeholder TODO-RUN.
+rule's arithmetic, the placed timing, the spare groups and the router before the ECO was made.
 
 .. list-table::
    :header-rows: 1
@@ -368,8 +367,9 @@ covering run has not been made carry the placeholder TODO-RUN.
        and all-one detects of the offset's high 13 bits and a select (plan, section Forming the in-page
        bit). The plan's fallback flip-flop is dropped. The slack that the added loads on the adder's inputs
        cost is measured on release 1.1's routed database first.
-     - Sign-off timing of the ECO database at SS, FF and TT, with the stride paths before and after.
-       TODO-RUN: release run, see runs/ record
+     - Sign-off timing of the ECO database at SS, FF and TT in full-16, and the stride paths before and
+       after in *full-16: release run of 1.2* (``sum_offset[1]`` +38.6 ps before, +5.4 ps after, the block's
+       worst at SS)
    * - E-3
      - The plan counted 48 NAND2 and 48 NOR2 in four spare groups and said that they cover a 28-bit
        compare with room for its gating. Four groups hold 24 NAND2 and 24 NOR2, and 24 XNOR2 and 8 XOR2
@@ -378,8 +378,9 @@ covering run has not been made carry the placeholder TODO-RUN.
      - medium
      - The counts are corrected (plan, section Spare cells). The short form of E-2 needs no XOR-type cell,
        about 46 NAND2, NOR2, inverter, AOI and OAI cells, and no flip-flop.
-     - The ECO's spare map, checked by the floorplan check on the ECO database. TODO-RUN: release run,
-       see runs/ record
+     - The ECO's spare map, checked against the ECO database by ``make eco1-check-spares`` in full-16 (46
+       used, the rest tied and open), which fails on a map that leaves out a used spare
+       (``make eco1-check-spares-fault``)
    * - E-4
      - The plan wired the new branches with a plain incremental route, which cannot hold M5 to M9. The
        router moves neighbouring wires and clock trunks whatever their wire type, the clock tree is wired
@@ -393,5 +394,5 @@ covering run has not been made carry the placeholder TODO-RUN.
        is added, so masks M5 to M9 and V4 to V9 stay and at most M1 to M4 and V1 to V3 are made again.
      - The frozen check of sign-off's ``tl1_eco1`` configuration (release 1.1's final database as start,
        its ports, pins, outline, placement, base layers, clock tree and layers M5 to M9 and V4 to V9 kept,
-       no cell added, removed or moved), on a trial database and in the release run. TODO-RUN: release
-       run, see runs/ record
+       no cell added, removed or moved), on the trial database of eco-3 (18 of 18 items) and in the
+       release run full-16 (18 of 18 items, 0 cells added, removed or moved)

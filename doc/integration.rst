@@ -72,7 +72,7 @@ against release 1.1's final database, together with the wires, vias and fill on 
 goals allow no cell added, removed or moved. Its DRC item carries the same pending row as release 1.1's,
 on the 24 nm gaps inside the SRAM abstract, which the ECO does not touch.
 
-The figures of this guide are release 1.1's, from run full-15, unless they name the release run of 1.2.
+The figures of this guide are release 1.1's, from run full-15, unless they name full-16, the release run of 1.2.
 The table gives release 1.2's own figures beside them.
 
 .. list-table::
@@ -81,22 +81,22 @@ The table gives release 1.2's own figures beside them.
 
    * - Figure
      - Release 1.1 (full-15)
-     - Release 1.2 (release run of 1.2)
+     - Release 1.2 (full-16)
    * - Sign-off verdict
      - ``SIGNOFF OPEN``, drc alone open on its ``tool:`` row
-     - TODO-FIG
+     - ``SIGNOFF OPEN``, drc alone open on its own ``tool:`` row, frozen passing
    * - Worst setup at SS, func mode
      - +22.6 ps
-     - TODO-FIG
+     - +5.4 ps, on the stride unit's path through ``sum_offset[1]``
    * - Hold at FF, func mode
      - +7.9 ps
-     - TODO-FIG
+     - +7.9 ps
    * - Timing model check, port checks compared at SS and FF
      - 2,053
-     - TODO-FIG
+     - 2,053, all matching
    * - Power at SS
      - 159.4 mW
-     - TODO-FIG
+     - 159.4 mW
 
 What you provide and what you receive
 -------------------------------------

@@ -28,12 +28,13 @@ and not by a tag. The date is that of the release commit.
      - ``SIGNOFF OPEN (not signed off)``, 27 checks passing, drc alone open on its ``tool:`` row
      - 23 December 2026
    * - 1.2
-     - not yet released (TODO-REL)
-     - TODO-REL
-     - TODO-REL
-     - TODO-REL
+     - named in the commit after it
+     - full-16
+     - level ``tl1_eco1``: ``SIGNOFF OPEN (not signed off)``, 28 checks passing, frozen among them, drc alone
+       open on its own ``tool:`` row. ``tl1`` in the same run: 27 passing, drc alone open, as full-15
+     - 23 December 2026
 
-Neither release is signed off, since only ``SIGNOFF PASS`` counts. In both, the DRC item's 58 markers of
+No release is signed off, since only ``SIGNOFF PASS`` counts. In each, the DRC item's 58 markers of
 rule M4.S.2 are gaps between pins and supply shapes inside the kit's ``fakeram_256x64`` abstract, which
 ``make check-macro-pin-gaps`` matches one by one.
 
@@ -41,4 +42,8 @@ Release 1.0 is the first closed block, and its run record is *full-7: the closin
 groups of spare cells and the flow fixes of runs full-13 and full-14, and its run record is *full-15: release
 run of 1.1*. full-15 started at commit 586621f, and the commits from there to 2679af5 change documents,
 records and the picture step's report lookup only, so 2679af5 builds the layout of full-15. Release 1.2
-adds the prefetch page rule as a metal-only ECO on release 1.1's routed database, level ``tl1_eco1`` (*OLONGAPO-TL1 texture L1 cache*, section Page rule).
+adds the prefetch page rule as a metal-only ECO on release 1.1's routed database, level ``tl1_eco1``
+(*OLONGAPO-TL1 texture L1 cache*, section Page rule), and its run record is *full-16: release run of 1.2*.
+full-16 started at commit 9b91373 and moved to 876fc8f before the ECO's first step. The commits from
+876fc8f to the release commit change documents, records, ``runs/signoff.csv`` and ``runs/layout.png``
+only, so the release commit builds both levels of full-16.

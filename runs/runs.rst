@@ -332,6 +332,16 @@ The releases, each with its commit and the run that gave its figures, are in the
      - 0 in the scratch route
      - 21,445 um2 (56%)
      - eco-3.rst
+   * - full-16
+     - 725f631, 48 entries, and the page rule's patch for ``tl1_eco1``
+     - sign-off of ``tl1`` and ``tl1_eco1``, ``SIGNOFF OPEN`` both, one ``make signoff`` from an empty folder at 9b91373, the release run of 1.2
+     - +5.4 ps (``tl1`` +22.6 ps)
+     - 0
+     - +20.1 ps (FF +7.9 ps)
+     - 0
+     - 0 after pass 6, twice, and 0 in the ECO's scratch route
+     - 21,445 um2 (56%)
+     - full-16.rst
 
 Slacks of the runs from cts-2 to full-3 are those at global route after repair, with propagated clocks.
 full-4's and full-5's slacks are sign-off's, on the extracted layout, and cts-3's are those after the tree's
@@ -387,3 +397,6 @@ run of 1.1 (``runs/full-15.rst``).
 eco-3 tries release 1.2's page rule ECO on full-15's final database, first on a trial edit of two spares and
 then whole, through make, into a folder of its own. Its frozen check passed, and its slacks are sign-off's
 (``runs/eco-3.rst``).
+
+full-16 is the release run of 1.2. It built ``tl1`` with every figure of full-15, then ``tl1_eco1`` on its
+final database with the figures of eco-3, and signed off both (``runs/full-16.rst``).

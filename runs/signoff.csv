@@ -16,3 +16,20 @@ tl1,setup_slack_ns,0.022625
 tl1,synth_cells,50082
 tl1,timed_endpoints,45598
 tl1,wire_length_um,788089
+tl1_eco1,bench_hit_bytes_per_cycle,64
+tl1_eco1,bench_hit_latency_cycles,7
+tl1_eco1,bench_stream_end_ns,3316.8
+tl1_eco1,bench_stream_start_ns,640.6
+tl1_eco1,cell_area_um2,9780.12
+tl1_eco1,core_area_um2,38329.7
+tl1_eco1,die_area_um2,40086.3
+tl1_eco1,excepted_endpoints,10
+tl1_eco1,exceptions,10
+tl1_eco1,hold_slack_ns,0.007947
+tl1_eco1,max_delays_ns,2.667
+tl1_eco1,period_ns,0.889
+tl1_eco1,power_mw,159.375
+tl1_eco1,setup_slack_ns,0.005358
+tl1_eco1,synth_cells,49958
+tl1_eco1,timed_endpoints,45598
+tl1_eco1,wire_length_um,789354
