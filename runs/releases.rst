@@ -2,7 +2,7 @@ OLONGAPO-TL1 releases
 =====================
 
 This table is the record of each release of the block: the commit that it is, the run that gave its
-figures, and that run's sign-off verdict. The git tags ``v1.0`` and ``v1.1`` are set on these commits in
+figures, and that run's sign-off verdict. The git tags ``v1.0``, ``v1.1`` and ``v1.2`` are set on these commits in
 the working repository, but tags are not carried when work lands, so you find a release by its commit here
 and not by a tag. The date is that of the release commit.
 
@@ -28,7 +28,7 @@ and not by a tag. The date is that of the release commit.
      - ``SIGNOFF OPEN (not signed off)``, 27 checks passing, drc alone open on its ``tool:`` row
      - 23 December 2026
    * - 1.2
-     - named in the commit after it
+     - 084aeb3
      - full-16
      - level ``tl1_eco1``: ``SIGNOFF OPEN (not signed off)``, 28 checks passing, frozen among them, drc alone
        open on its own ``tool:`` row. ``tl1`` in the same run: 27 passing, drc alone open, as full-15
@@ -46,4 +46,5 @@ adds the prefetch page rule as a metal-only ECO on release 1.1's routed database
 (*OLONGAPO-TL1 texture L1 cache*, section Page rule), and its run record is *full-16: release run of 1.2*.
 full-16 started at commit 9b91373 and moved to 876fc8f before the ECO's first step. The commits from
 876fc8f to the release commit change documents, records, ``runs/signoff.csv`` and ``runs/layout.png``
-only, so the release commit builds both levels of full-16.
+only, so 084aeb3 builds both levels of full-16. This table names it in the
+commit after it, which changes this table alone.
