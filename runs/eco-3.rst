@@ -25,6 +25,11 @@ router ignores the special wiring of a net that it routes. Only the changed nets
 branch to its net's wire, so placement status, dont_touch and the other nets' wires stay as they are. It
 traces each changed net from pin to pin and runs the router's checker in a box around the new wiring.
 
+eco-2's route on full-7 stalled with M1 and M2 spacing markers between cells' own shapes, after that ECO
+had added buffers, legalized them and placed fill again, and the cause was never read. This ECO adds,
+moves and removes no cell and places no fill, and its scratch route lays no M1 wire, so it does not meet
+that case. The cause of eco-2's markers is still not read.
+
 Trial edit
 ----------
 
