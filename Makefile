@@ -22,8 +22,6 @@ help:
 	@echo "make handoff     the hand-off views of the final database, with the timing models checked"
 	@echo "make pictures    the layout picture with the spare groups, and the last route's violations over it"
 	@echo "make model       the Murphi models (outside CI)"
-	@echo "make eco1        tl1_eco1, release 1.2's page rule made in metal on tl1's final database"
-	@echo "make eco1-check-spares | eco1-scripts | eco1-handoff | eco1-pictures    checks and views of tl1_eco1"
 
 # Function checks
 bench:
@@ -81,5 +79,3 @@ include flow/ci_netlist.mk
 include flow/reports.mk
 include flow/handoff.mk
 include model/model.mk
-include eco/eco.mk
-include eco/source.mk

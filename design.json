@@ -41,7 +41,7 @@
       "+test=invalidate",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=stride"
+      "+test=stride,page"
     ]
   },
   "spec": "doc/plan.rst",

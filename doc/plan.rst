@@ -813,9 +813,13 @@ after the port registers' mean in full-13. The flow moves such a lone leaf buffe
 The 20 SRAM clock pins are kept out of the tree builder's reach, because it gives macros a tree of their
 own that clocked the banks up to 120 ps after the registers around them. Each data bank's clock pin sits at
 the macro's outer corner, about 40 um from the band, at the end of the pin channel between a pair of banks.
-After the tree, each pin gets a ``BUFx12`` of its own at the channel's mouth, fed from the nearest leaf of
-``clk`` that passes no clock gate. The buffer drives the 25 fF pin over the channel without loading a
-register leaf. The tag macros' pins face the west column and sit a few microns from their leaves.
+The floorplan reserves a site beside each SRAM clock pin as a hard blockage. After the tree, the flow places
+a ``BUFx12`` fixed in that site, 2.2 to 3.2 um from the pin, and carves its footprint out of the blockage.
+The buffer drives the 25 fF pin without loading a register leaf. A data bank's buffer takes its input from
+a feed buffer at the band's edge, which the two banks of a pin channel share and which hangs on the
+nearest leaf of ``clk`` that passes no clock gate. A tag macro's pin faces the west column a few microns
+from its leaf, so its ``BUFx12`` hangs on the leaf directly. In full-16 all 16 data banks were fed this
+way, from leaves whose drivers stood 1.1 to 35.0 um from the feed buffer.
 
 ``axi_clk`` has a small tree in the north-west corner. Its 81 sinks give it a shallower tree than
 ``clk``'s, so a chain of ``BUFx8`` delay stages at its root brings its mean arrival to that of ``clk``.

@@ -344,18 +344,27 @@ proc balance_clock_gates {clock stage_delay} {
   return $added
 }
 
-# Name the clock gates above the first register after each data input and the last register before each output
-proc port_register_gates {} {
+# Map the name of each flip-flop that is the first register after a data input or the last before an output
+# to its instance
+proc port_registers {} {
   set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
   set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
   set pins [concat [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] \
     [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled]]
-  set gates [dict create]
+  set registers [dict create]
   foreach pin $pins {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {$inst eq "NULL" || ![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} {
-      continue
+    if {$inst ne "NULL" && [regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} {
+      dict set registers [$inst getName] $inst
     }
+  }
+  return $registers
+}
+
+# Name the clock gates above the port registers
+proc port_register_gates {} {
+  set gates [dict create]
+  dict for {name inst} [port_registers] {
     set gate [clock_gate_above [[$inst findITerm CLK] getNet]]
     if {$gate ne ""} {
       dict set gates $gate 1
@@ -402,19 +411,8 @@ proc advance_clock_gates {clock stage_delay} {
 # 58.5 ps after the port registers' mean at SS in full-13, over sign-off's window of 5% of the period.
 proc advance_port_leaves {clock stage_delay} {
   set mean [mean_clock_arrival $clock slow]
-  set clock_ports [lmap each [all_clocks] {get_full_name [get_property $each sources]}]
-  set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
-  set pins [concat [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] \
-    [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled]]
-  set registers [dict create]
-  foreach pin $pins {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {$inst ne "NULL" && [regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} {
-      dict set registers [$inst getName] $inst
-    }
-  }
   set moved 0
-  dict for {name inst} $registers {
+  dict for {name inst} [port_registers] {
     set leaf [[$inst findITerm CLK] getNet]
     if {$leaf eq "NULL" || [clock_gate_above $leaf] ne "" || [llength [$leaf getITerms]] != 2} {
       continue

@@ -80,8 +80,8 @@ export DETAIL_PADDING := 1
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 # Spare cells
-# Each group holds enough for a quarter of the largest fix planned for metal alone, a 28-bit equality compare
-# with its gating and one register, so that fix takes the four groups nearest to it.
+# Each group holds 31 spare cells, so the four groups nearest a fix give 24 XNOR2, 24 NAND2 and 24 NOR2.
+# A 28-bit equality compare in XNOR form therefore takes a fifth group, or the XOR2 cells in inverted sense.
 export SPARE_PREFIX := spare
 export SPARE_GROUPS := 32
 export SPARE_MIX := INVx2_ASAP7_75t_L 3 NAND2x1_ASAP7_75t_L 6 NOR2x1_ASAP7_75t_L 6 AOI21x1_ASAP7_75t_L 1 \

@@ -36,6 +36,7 @@ set target [expr {$::env(SLEW_LIMIT_PS) * (100 - $::env(SLEW_REPAIR_MARGIN)) / 1
 set_max_transition $target [current_design]
 report_check_types -max_slew -violators > $out/slew_target.txt
 set loads [dict create]
+set judged [dict create]
 set kept 0
 foreach line [split [exec cat $out/slew_target.txt] \n] {
   if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line match name]} {
@@ -52,10 +53,12 @@ foreach line [split [exec cat $out/slew_target.txt] \n] {
     set candidates [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
   }
   foreach candidate $candidates {
+    # Judge each load once, since a load and its driver can both stand over the target
     set load [get_full_name $candidate]
-    if {[dict exists $loads $net] && $load in [dict get $loads $net]} {
+    if {[dict exists $judged $load]} {
       continue
     }
+    dict set judged $load 1
     if {[get_property $candidate slack_max] < $::env(ECO_SETUP_GUARD_PS)} {
       puts "slew: $load left over the target, since a buffer would cost its setup slack"
       incr kept

@@ -68,6 +68,11 @@ module tl1_stride (
   logic                         sum_valid;
   logic [17:0]                  sum_offset;
   logic [32:0]                  sum_line;
+  logic [5:0]                   page_low_sum;
+  logic                         page_carry;
+  logic                         offset_high_zero;
+  logic                         offset_high_one;
+  logic                         candidate_in_page;
 
   // Or each bit with all bits below it, in four levels
   function automatic logic [Waves-1:0] prefix_or(input logic [Waves-1:0] bits);
@@ -302,12 +307,22 @@ module tl1_stride (
     end
   end
 
+  // Keep the candidate within the demand line's 4 KB page
+  // Decide from the stage registers beside the adder: the carry out of the line's place in the page plus the
+  // offset's low five bits must cancel the offset's high bits, so the page number is unchanged. A wrap at 33
+  // bits changes the page number and is discarded with the others.
+  assign page_low_sum = {1'b0, sum_line[4:0]} + {1'b0, sum_offset[4:0]};
+  assign page_carry = page_low_sum[5];
+  assign offset_high_zero = (sum_offset[17:5] == '0);
+  assign offset_high_one = (sum_offset[17:5] == '1);
+  assign candidate_in_page = page_carry ? offset_high_one : offset_high_zero;
+
   // Add the offset to the line
   always_ff @(posedge clk) begin
     if (core_reset)
       candidate_valid <= 1'b0;
     else
-      candidate_valid <= sum_valid;
+      candidate_valid <= sum_valid && candidate_in_page;
   end
 
   always_ff @(posedge clk) begin

@@ -47,9 +47,6 @@ step reroute-filter make check-reroute-filter
 wait "$function_pid"
 record function $?
 
-# Patch a copy of the sources for tl1_eco1, run its bench there, and try a patch that must not apply
-step eco1-bench make eco1-source eco1-bench eco1-source-fault
-
 step early make early
 step floorplan make check-floorplan
 step floorplan-fault make check-floorplan-fault

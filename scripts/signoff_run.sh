@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Whole sign-off run of tl1 and tl1_eco1
+# Whole sign-off run of tl1
 
 set -u -o pipefail
 cd "$(dirname "$0")/.."
@@ -52,19 +52,6 @@ step handoff make handoff
 step check-timing-model-fault make check-timing-model-fault
 step check-abstract-fault make check-abstract-fault
 step pictures make pictures
-
-# Patch and synthesize tl1_eco1's RTL, make its metal-only ECO on tl1's final database, judge it and record its
-# figures, then run the project's scripts on its views.
-# check-macro-pin-gaps stands in for the same drc item as for tl1, on the ECO's sign-off report.
-step eco1-source make eco1-source eco1-synth
-step eco1 make eco1
-step eco1-signoff signoff run signoff/tl1_eco1.toml --out build/signoff/tl1_eco1 --record
-step eco1-macro-pin-gaps make eco1-macro-pin-gaps
-step eco1-check-spares make eco1-check-spares
-step eco1-check-spares-fault make eco1-check-spares-fault
-step eco1-scripts make eco1-scripts
-step eco1-handoff make eco1-handoff
-step eco1-pictures make eco1-pictures
 
 echo "signoff-run: misses: ${misses[*]:-none}"
 echo "signoff-run: $passed passed, $failed failed"

@@ -1,6 +1,6 @@
 # Spare group checks
 
-# Count a failure or a pass, as check_floorplan.tcl and check_spares.tcl print them
+# Count a failure or a pass, as check_floorplan.tcl prints them
 proc fail {message} {
   global failures
   puts "FAIL $message"

@@ -58,6 +58,11 @@ package tl1_ref_pkg;
     return int'(line[5:0]);
   endfunction
 
+  // Compare the 4 KB pages of two lines, 32 lines of 128 bytes each
+  function automatic bit same_page(line_t first, line_t second);
+    return first[32:5] == second[32:5];
+  endfunction
+
   // Replacement, prefetch and filter state in the order of decisions at E3
   class tl1_ref_model;
 
@@ -86,6 +91,11 @@ package tl1_ref_pkg;
     int         stride_confidence [WAVES];
     longint     stride_used       [WAVES];
     longint     update_count;
+
+    // last candidate formed by the table, offered or not, for the tests
+    bit         formed;
+    line_t      formed_line;
+    int unsigned page_discards;
 
     // event counters
     int unsigned hits;
@@ -121,6 +131,7 @@ package tl1_ref_pkg;
       psel = 511;
       bimodal_count = 0;
       update_count = 0;
+      page_discards = 0;
       for (int e = 0; e < WAVES; e++) begin
         stride_valid[e] = 0;
         stride_used[e] = 0;
@@ -292,10 +303,12 @@ package tl1_ref_pkg;
     endfunction
 
     // Update the stride table for a demand request leaving s2, 1 when it offers a candidate
+    // A candidate outside the demand line's page is formed but discarded, and counts in page_discards alone.
     function bit stride_update(int wave, line_t line, output line_t candidate);
       int entry;
       line_t delta;
       candidate = '0;
+      formed = 0;
       update_count++;
       entry = -1;
       for (int e = 0; e < WAVES; e++)
@@ -341,7 +354,13 @@ package tl1_ref_pkg;
       stride_last[entry] = line;
 
       if (stride_confidence[entry] >= threshold && stride_delta[entry] != 0 && prefetch_enable) begin
-        candidate = line + 33'(stride_delta[entry] * 33'(distance + 1));
+        formed = 1;
+        formed_line = line + 33'(stride_delta[entry] * 33'(distance + 1));
+        if (!same_page(formed_line, line)) begin
+          page_discards++;
+          return 0;
+        end
+        candidate = formed_line;
         return 1;
       end
       return 0;

@@ -1,116 +1,0 @@
-# OLONGAPO-TL1 release 1.2 functional change (tl1_eco1) sign-off configuration
-
-# make eco1-source writes the patched copy of the sources under $build/src. Its design.json names its
-# files from the project's root, as sign-off reads them.
-include = ["signoff/tl1.limits.toml", "signoff/tl1.sources.toml"]
-design = "build/tl1_eco1/src/design.json"
-
-# axi_clk is clk divided by two in the compute unit, with rising edges aligned
-related_clocks = [["clk", "axi_clk"]]
-
-[vars]
-build = "build/tl1_eco1"
-start = "build/tl1/final/tl1_final.odb"
-
-[files]
-synth = "$build/synth/tl1_synth.v"
-odb = "$build/final/tl1_final.odb"
-gds = "$build/final/tl1_final.gds"
-
-# Metal-only change from release 1.1's final database, rebuilt by make; give -D start=FILE to judge a kept one.
-# M1 to M4 and V1 to V3 stay open for the change's wires. M1 cannot be held, since every new connection to a
-# cell pin lays a VIA12, which the frozen check counts on M1 (three changes in the route method's trial).
-[frozen]
-start = "$start"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
-
-# No cell added, removed or moved against the start
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Macros with our own simulation models
-[[macro]]
-name = "fakeram_256x64"
-model = ["build/tl1_eco1/src/sim/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_64x28"
-model = ["build/tl1_eco1/src/sim/fakeram7_64x28.sv"]
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/tl1_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tl1_shift.sdc"]
-
-# Scan added by the flow
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in and chains stitched after synthesis"
-
-# Scan ports in functional mode, where scan_en holds them out of every path
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.444]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.444]
-
-# Shift mode, at 5 ns from the tester
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 0.355]
-output_ns = [0.0, 0.355]
-
-# Reset pins
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "axi_rst_n"]
-modes = ["func"]
-reason = "each reset pin enters only the first stage of its domain's two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "scan_mode passes each reset pin straight to its domain, so that the tester holds reset during shift and capture"
-
-# AXI4-Lite bits that no register uses
-[[allow]]
-what = "unread_input"
-names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
-reason = "registers are 32-bit words on word addresses, so the byte offset within a word is ignored"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
-reason = "every writable field lies in byte 0, so only the strobe of byte 0 decides a write"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axi_wdata[2]", "s_axi_wdata[3]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
-reason = "reserved write-data bits, which no register field holds"
-
-[[allow]]
-what = "constant_output"
-names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "the slave answers OKAY or SLVERR only, whose codes differ in bit 1"
