@@ -784,10 +784,12 @@ unit's horizontal M8 straps cross its M7 straps, every 20 um along each strap. S
 the slow corner (0.63 V) with the limit of 3% per rail, 18.9 mV. The 3% is the block's own share. The drop
 in the compute unit's grid is the compute unit's.
 
-The macros draw 68 mW at SS, 16 x 4 mW for the data banks (6.35 mA each at 0.63 V) and 4 x 1 mW for the
-tags. With the plan's estimate of 40 mW of logic the block draws about 108 mW, 171 mA on each rail. The
-drop concentrates at the data banks, whose current enters through their M4 pins, so the macro grid takes
-a strap on every macro. The grid script sets the strap pitches, and signoff ir at SS on the routed
+The IR drop target assumes 68 mW in the macros at SS, 16 x 4 mW for the data banks (6.35 mA each at
+0.63 V) and 4 x 1 mW for the tags. Sign-off adds this allowance to every power figure, on top of the SRAM
+views' own clock energy, so 68 mW of each figure is a constant that no design change recovers. In release
+1.2 the views drew 63.9 mW more and the standard cells 27.5 mW, 159.4 mW in all (*power-1: where release
+1.2's power goes*). The drop concentrates at the data banks, whose current enters through their M4 pins,
+so the macro grid takes a strap on every macro. The grid script sets the strap pitches, and signoff ir at SS on the routed
 database judges them.
 
 Clock structure
@@ -893,7 +895,8 @@ Size and power, as the plan estimated them. Results measured so far are given un
    * - Vt
      - LVT for flip-flops, clock buffers and most logic. SLVT at most 32% of cells
    * - Power at SS
-     - 68 mW in macros (16 x 4 mW and 4 x 1 mW), about 40 mW of logic
+     - 68 mW of fixed macro allowance (16 x 4 mW and 4 x 1 mW), 63.9 mW in the macros' views and 27.5 mW
+       in standard cells in release 1.2 (full-16)
    * - IR drop
      - 3% of each rail, 18.9 mV at 0.63 V
 

@@ -81,3 +81,26 @@ check-macro-pin-gaps-fault: $(MACRO_GAP_DB)
 	grep -F "marker (76.374, 40.656) to (76.374, 40.68) is on no pin gap" <<< "$$log"; \
 	grep -x "check_macro_pin_gaps: FAIL, 1 problem" <<< "$$log"; \
 	echo "check-macro-pin-gaps failed on the planted marker as it should"
+
+# Sign-off's power of the final layout by part, by unit, by kind, by threshold and by macro
+POWER_SIGNOFF ?= build/signoff/tl1
+POWER_NETLIST ?= $(BUILD_DIR)/final/tl1_final.v
+POWER_BREAKDOWN ?= $(BUILD_DIR)/final/power_breakdown.txt
+POWER_BREAKDOWN_RUN = python3 scripts/power_breakdown.py $(POWER_NETLIST) $(1) $(POWER_SIGNOFF)/report.json \
+  signoff/tl1.limits.toml
+
+.PHONY: power-breakdown power-breakdown-fault
+
+# Read only what sign-off and the final stage left, since a prerequisite on the database would start the flow
+power-breakdown:
+	test -f $(POWER_NETLIST) -a -f $(POWER_SIGNOFF)/report.json
+	$(call POWER_BREAKDOWN_RUN,$(POWER_SIGNOFF)/power/instances.tsv) | tee $(POWER_BREAKDOWN)
+
+# The same breakdown with data bank 7 left out of sign-off's instance table, which must fail on the sum
+power-breakdown-fault:
+	test -f $(POWER_NETLIST) -a -f $(POWER_SIGNOFF)/report.json
+	mkdir -p $(FAULT_DIR)
+	grep -v -F 'g_bank[7].u_data_bank.u_macro' $(POWER_SIGNOFF)/power/instances.tsv > $(FAULT_DIR)/power_instances.tsv
+	! $(call POWER_BREAKDOWN_RUN,$(FAULT_DIR)/power_instances.tsv) > $(FAULT_DIR)/power_breakdown.log 2>&1
+	grep "the macro views and their allowance do not add up to macro_power_mw" $(FAULT_DIR)/power_breakdown.log
+	echo "power-breakdown failed on the table without bank 7 as it should"

@@ -48,3 +48,12 @@ full-16 started at commit 9b91373 and moved to 876fc8f before the ECO's first st
 876fc8f to the release commit change documents, records, ``runs/signoff.csv`` and ``runs/layout.png``
 only, so 084aeb3 builds both levels of full-16. This table names it in the
 commit after it, which changes this table alone.
+
+Rebuilding a release
+--------------------
+
+You rebuild a release from its commit. Check the commit out in a fresh clone beside the locked files, link
+``build/`` to an empty folder, and run ``make signoff``, which builds the flow to the GDS, signs it off and
+runs the project's scripts. At 084aeb3 that builds ``tl1`` of release 1.1 and then ``tl1_eco1`` from its
+routed database, and signs off both, in about three hours (full-16 took 3 h 4 min). The main line no
+longer builds ``tl1_eco1``, since release 2.0 changes the RTL that its start was built from.

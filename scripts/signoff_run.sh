@@ -33,6 +33,10 @@ step() {
 step final make final
 step signoff signoff run signoff/tl1.toml -D build="${BUILD_DIR:-build/tl1}" --out build/signoff/tl1 --record
 
+# Break sign-off's power down by unit, kind, threshold and macro, beside a table that must not add up
+step power-breakdown make power-breakdown
+step power-breakdown-fault make power-breakdown-fault
+
 # Run the project's own scripts on the final database, each beside its bad input.
 # check-macro-pin-gaps stands in for signoff's drc item M4.S.2, which judges pin gaps inside the kit's SRAM abstract.
 step macro-pin-gaps make check-macro-pin-gaps
