@@ -64,7 +64,8 @@ ahead reaches 32 lines, as any stride of a page or more does, never prefetches.
    * - Masks remade
      - M1 to M4 and V1 to V3. M1 changes because each new connection to a cell pin lays a ``VIA12``
    * - Hand-off views
-     - The same views as release 1.1, written by ``make eco1-handoff`` into ``build/tl1_eco1/handoff``, and
+     - The same views as release 1.1, written by ``make eco1-handoff`` at the release's commit into
+       ``build/tl1_eco1/handoff``, and
        the spare map ``tl1_spare_map.txt`` beside them (see Hand-off views)
 
 Sign-off of ``tl1_eco1`` holds the ports, pins, pin order, outline, placement, base layers and clock tree
@@ -419,7 +420,7 @@ starts the flow. It stops with a message when the final database is missing, so 
 ``make signoff``. None of the views is committed. On full-15's final database it took 3 minutes 48 seconds on
 2 threads and wrote 527 MB, most of it in the database, the GDS and the two SPEF files.
 
-For release 1.2, ``make eco1-handoff`` runs the same ``make handoff`` on ``tl1_eco1``'s final database, with
+For release 1.2, ``make eco1-handoff`` at the release's commit runs the same ``make handoff`` on ``tl1_eco1``'s final database, with
 both timing models checked, and writes the views into ``build/tl1_eco1/handoff``. It then copies the ECO's
 spare map beside them as ``tl1_spare_map.txt``. Take release 1.2's views from that folder.
 
@@ -466,7 +467,7 @@ spare map beside them as ``tl1_spare_map.txt``. Take release 1.2's views from th
    * - ``tl1_spare_map.txt``
      - Release 1.2 only. Each spare cell that the ECO uses, with its instance, group, master, the name of the
        in-page bit's gate that it makes, and its function as output net, cell type and input nets
-     - ``eco/edit.tcl``, copied by ``make eco1-handoff``
+     - ``eco/edit.tcl`` at release 1.2's commit, copied by ``make eco1-handoff``
    * - ``check/``, ``logs/``
      - The abstract's summary, the timing model check's tables and the logs
      - The scripts above

@@ -382,7 +382,7 @@ prefetch at any distance. The wide strides of 1,024 lines or more that release 1
 them. This loss is accepted, as it is for any prefetcher bounded by pages. A candidate whose sum wraps at
 33 bits has a different page number, so it always crosses.
 
-The test ``page`` of release 1.2's bench (level ``tl1_eco1``) checks the rule at both edges of a page, at
+The bench's test ``page`` checks the rule at both edges of a page, at
 each ``DISTANCE`` from both sides of an edge, for stride 8 at ``DISTANCE`` 0 and 3, for strides of a page and
 of 32,767 lines, and across the 33-bit wrap. It runs after ``stride`` in the bench run ``+test=stride,page``
 (see Bench of release 1.2).
@@ -983,10 +983,10 @@ workload's steady window.
 Bench of release 1.2
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2's bench, of level ``tl1_eco1``, is release 1.1's bench with the page rule added to the reference
-model and to the tests. The frozen sources stay as they are. ``make eco1-source`` copies them into
-``build/tl1_eco1/src`` and applies ``eco/tl1_eco1.patch`` to the copy, and it fails unless the patch applies
-exactly, with no offset or fuzz. The copy's ``design.json`` names the copy's RTL and bench.
+Release 1.2's bench is release 1.1's bench with the page rule added to the reference model and to the
+tests. Release 1.2 made the rule in metal as level ``tl1_eco1``, with the RTL, the model and the bench
+patched in a copy of release 1.1's sources. The main line holds the rule in ``rtl/tl1_stride.sv``, and
+``tb/`` holds release 1.2's bench, locked, so that the power of both releases comes from one workload.
 
 Sign-off allows a bench at most 12 runs, and release 1.1's bench already has 12. ``+test=`` therefore takes
 a comma-separated list of tests, which run in order in one simulation after one power-on, and the page cases
@@ -1045,13 +1045,9 @@ pushes 19 queue entries when it goes as the reference model says, so the queued 
 on in each round and stand in every entry. The bench does not see the queue's pointer, so that placement
 rests on the count.
 
-``make eco1-bench`` runs sign-off's lock, design and bench checks on the patched copy, and CI runs
-``make eco1-source eco1-bench eco1-source-fault``. ``eco1-source-fault`` changes one context line of the
-patch, the stride table's declaration of ``sum_offset``, and requires ``make eco1-source`` to fail on it.
-``make eco1-function`` runs lock, design, bench, coverage and mutants on the patched copy. On the sources
-of commit 0054da3 it passed, with all 12 runs passing, 802 of 802 lines and 334 of 336 branches covered,
-and 30 of 30 mutants and 19 of 20 in control logic caught (``make eco1-function``). The release run of 1.2
-judges the same checks again on ``tl1_eco1``.
+With the rule in the RTL at commit f02f74f, ``make function`` passed with all 12 runs passing, 802 of 802
+lines and 334 of 336 branches covered, and 30 of 30 mutants and 19 of 20 in control logic caught, the
+figures of release 1.2's patched copy.
 
 Model checking
 ~~~~~~~~~~~~~~
@@ -1081,10 +1077,10 @@ figures are estimates.
    * - All 12 bench runs
      - Pass on the RTL from commit d2227dd on, through sign-off's bench check
      - The 12 runs above
-   * - Bench, coverage and mutants of ``tl1_eco1``
-     - Pass on the patched copy of commit 0054da3's sources. 802 of 802 lines, 334 of 336 branches, 30 of
-       30 mutants and 19 of 20 in control logic
-     - ``make eco1-function``
+   * - Bench, coverage and mutants with the page rule in the RTL
+     - Pass on commit f02f74f's sources. 802 of 802 lines, 334 of 336 branches, 30 of 30 mutants and 19 of
+       20 in control logic
+     - ``make function``
    * - Hit latency
      - 7 cycles for a hit in every way and bank, against the limit of 8
      - ``test=latency``
