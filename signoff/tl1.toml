@@ -92,3 +92,9 @@ reason = "reserved write-data bits, which no register field holds"
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY or SLVERR only, whose codes differ in bit 1"
+
+# Release 2.0's power target, 12% below release 1.2's 159.4 mW at SS in the bench's workload (full-16).
+# 68 mW of every figure is the macros' fixed allowance under [power], which no design change recovers.
+[[goal]]
+figure = "power_mw"
+max = 140
