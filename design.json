@@ -3,6 +3,7 @@
   "files": [
     "rtl/tl1_reset_sync.sv",
     "rtl/tl1_clock_gate.sv",
+    "rtl/tl1_bank_clock_gate.sv",
     "rtl/tl1_data_sram.sv",
     "rtl/tl1_tag_sram.sv",
     "rtl/tl1_csr.sv",

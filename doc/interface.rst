@@ -297,6 +297,15 @@ Each fill beat takes the data banks for one cycle. While a beat is in the south 
 after its capture edge), no read enters the issue register, so a beat captured at edge t delays by one
 cycle the requests that would have issued at edge t+1.
 
+Bank reads
+~~~~~~~~~~
+
+From release 2.0 a hit reads only the data banks that hold the words of its active lanes, where it read all 16
+before. The ports behave as they did. Each accepted request still gives one output in order, with the same
+data, the hit latency stays 7 cycles, and a hit stream still returns 64 bytes per cycle. A request whose
+``req_lane_mask`` is 0 reads no bank and still gives its output, a cycle with ``tex_valid`` high, all of
+``tex_data`` 0, and ``tex_lane_mask``, ``tex_wave_id`` and ``tex_req_id`` copied from the request.
+
 L2 link
 -------
 

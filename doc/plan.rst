@@ -68,14 +68,15 @@ Memories and address mapping
 A request carries a 33-bit line address (the byte address divided by 128). The set is
 ``line_addr[5:0]`` and the tag is ``line_addr[32:6]``. The data bank address is ``{set[5:0],
 way[1:0]}``. The 32-bit word ``n`` of a line (bytes ``4n`` to ``4n+3``) lies in bank ``n/2``, in its low
-half for even ``n``. A hit reads all 16 banks at one address, so the whole line arrives at the
-crossbar in one cycle.
+half for even ``n``. A hit reads the banks that its active lanes need, all at one address, so every
+word that it returns arrives at the crossbar in one cycle (see Needed banks).
 
 Both macros are single-port. Read data are valid only in the cycle after a read, so a stage that holds
 reads its macro again. The kit gives one view of each macro, at the typical corner only, so every figure
 that rests on them is an estimate, and sign-off derates them by 10%. The simulation models in ``sim/``
-have the kit's pins. In any cycle that does not follow a read, their output shows the inverted word, so
-that logic which uses stale read data fails its tests.
+have the kit's pins. At any clock edge that is not a read, their output shows the inverted word, so
+that logic which uses stale read data fails its tests. A data bank whose clock is gated sees no edge and
+holds its output.
 
 Pipeline
 --------
@@ -208,16 +209,97 @@ Issue register and crossbar
 
 The issue register has four copies, one per column pair ``p`` (banks ``2p``, ``2p+1``, ``2p+8``,
 ``2p+9``). Each copy holds ``{read, write, beat, address[7:0]}``, already chosen between the read and the
-fill write, so the bank pins come straight from flip-flops. For bank ``k`` in half ``h = k/8``, chip
-enable is ``read | (write & beat == h)``, write enable is ``write & beat == h``, and the address is the
-copy's address. The copies carry ``(* keep *)`` so that synthesis does not merge them, and the flow
+fill write, and the four needed bits of its banks, so the bank pins come from flip-flops through one gate.
+For bank ``k`` in half ``h = k/8``, chip enable is ``(read & needed[k]) | (write & beat == h)``, write
+enable is ``write & beat == h``, and the address is the copy's address. The copies carry ``(* keep *)`` so that synthesis does not merge them, and the flow
 checks that it doesn't. A sideband register beside them carries ``word_sel``, ``lane_mask``, ``wave_id``,
-``req_id`` and a valid bit to the crossbar.
+``req_id``, the needed-bank mask and a valid bit to the crossbar.
 
-The crossbar captures the sideband at E4, the 16 bank outputs into the line register at E5, and the
+The crossbar captures the sideband at E4, the outputs of the banks that were read into their slices of the
+line register at E5, and the
 texels into the texel register at E6. Lane ``i`` takes word ``n = word_sel[5i+4:5i]`` from line bits
 ``[32n+31:32n]``, and an inactive lane gives 0. The texel register drives ``tex_*`` and holds its value
 while ``tex_valid`` is low.
+
+Needed banks
+~~~~~~~~~~~~
+
+From release 2.0 a read enables only the data banks that the request's active lanes use. Lane ``i`` with
+``lane_mask[i]`` set takes word ``n = word_sel[5i+4:5i]``, which bank ``n/2`` holds, so a request reads
+from none to all 16 banks. Fill writes are unchanged and still take all eight banks of their half.
+
+The request stages form a 16-bit needed-bank mask, whose bit ``k`` is set when some active lane selects
+word ``2k`` or ``2k+1``. The mask is decoded from s0's ``word_sel`` and ``lane_mask`` as the request moves
+into s1, and it then travels with the request to the crossbar.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Register
+     - Loaded at
+     - Contents
+   * - ``s1_needed``
+     - E1
+     - The mask decoded from s0's request. A prefetch entering s1 leaves it as it was, since a prefetch
+       never issues
+   * - ``s2_needed``
+     - E2
+     - s1's mask
+   * - ``stored_needed`` in each queue entry
+     - E3, at a push
+     - s2's mask, beside the entry's ``word_sel`` and ``lane_mask``
+   * - ``copy_needed`` in issue copy ``p``
+     - E3, at an issue
+     - Bits ``2p``, ``2p+1``, ``2p+8`` and ``2p+9`` of the head's mask, or of s2's on a bypass
+   * - ``read_needed`` in the sideband
+     - E3, at an issue
+     - The whole mask, from the same source as the copies
+   * - ``bank_read`` in the crossbar
+     - E4
+     - ``read_needed`` in a cycle after an issue, else 0
+
+The decode is a 4-to-16 decode for each lane, gated by its lane bit, and a 16-input OR for each bank. It
+lies on the path from the s0 register to the s1 register, away from the west pins and from the E3
+decision. The queue head's mask comes through the same AND-OR over the one-hot read pointer as the head's
+other fields. The copies and the sideband choose between the head and s2 by the queue's empty flag, as the
+sideband does for its other fields, so the issue decision reaches them only as the load enable that
+``copy_address`` already has. The decision cycle gains no logic.
+
+The mask adds 336 flip-flops, 256 of them in the queue, and 16 clock gates. Synthesis of the RTL with the
+mask gave 51,718 cells and 18,753 um², against 50,190 cells and 18,540 um² for the same RTL without it,
+macros included. Timed on that netlist at SS with ideal clocks and wires, the decode from s0 to
+``s1_needed`` is eight cells and 322 ps deep. The head's mask reaches ``copy_needed`` in 207 ps. A copy's
+needed bit reaches its bank's clock gate enable through an inverter and an AO21 in 110 ps, the same two
+cells by which ``copy_read`` took 134 ps before.
+
+For bank ``k`` in half ``h`` of copy ``p``, chip enable is ``(read & needed[k]) | (write & beat == h)``.
+Write enable and address are as before. Each bank's clock gate takes its chip enable as enable, so a bank
+that is neither read nor written sees no clock edge. A request with no active lane still issues, reads no
+bank, and returns ``tex_valid`` with all data 0, because the crossbar gives 0 for every inactive lane.
+No stage after the issue register holds, so each issue reads its banks once. A request that waits in the
+queue keeps its mask in its entry and issues with it.
+
+The line register is kept in 16 slices of 64 bits, ``u_xbar.g_slice[k].slice_words``, which hold words
+``2k`` and ``2k+1`` of ``line_words``. Slice ``k`` has its own gate, ``u_xbar.g_slice[k].u_slice_gate``
+(``tl1_clock_gate``), whose enable is ``bank_read[k]`` straight from its flip-flop. A slice loads at E5 only after its bank was read at E4, so a
+bank that was not read leaves its slice and its crossbar inputs still. The line register's sideband fields
+stay behind ``u_line_clock_gate``. An active lane selects only words of banks that were read, so a slice
+that still holds an older line never reaches the texel register.
+
+The data macro model shows the inverted word at each clock edge that is not a read. With its clock gated,
+a bank that is not read sees no edge, and the model holds its last output, the word of its last read or
+the inverted old word at the address of its last write. A lost needed bit therefore shows an older word of that bank rather
+than an inverted one, and the bench's random line data tell it from the expected word. Seven mask faults,
+each made alone in a copy of the RTL, failed all 12 bench runs. They dropped bank 5's bit where the mask is
+formed, marked word ``2k+1`` in bank ``k+1``, swapped the copies' bits of banks ``2p+1`` and ``2p+8``, gave
+the copies s2's mask on a head issue, loaded each line slice on its neighbour's read bit, dropped bank 6's bit
+at its chip enable alone, and dropped bank 0's bit in the queue entries.
+
+The four tag macros keep an ungated clock. Their chip enables come from the tag port's select, and the
+select of a held s1 is ``s1_hold``, the end of the stall chain from the E3 decision, which reaches the tag
+pins late in the cycle. A clock gate needs its enable at its own setup before a clock edge that arrives
+early, and no register holds this enable a cycle ahead.
 
 Fill path
 ---------
@@ -800,8 +882,8 @@ and its pin on the north edge above it. Port delays count from the mean clock ar
 so insertion delay does not use up the port budgets. The registers on port paths must arrive within 5% of
 the period (44 ps) of the mean, so the tree is balanced across all four edges. The clock gates are ASAP7
 ICG cells (``ICGx1_ASAP7_75t_L``) behind ``tl1_clock_gate``, on the wide enabled register groups: fill
-input and staging data, the line register, the texel register, each queue entry, the filter entries and
-the stride-table entries. The fill input register takes its enable straight from ``l2_fill_valid``, so it
+input and staging data, each of the 16 slices of the line register and its sideband, the texel register,
+each queue entry, the filter entries and the stride-table entries. The fill input register takes its enable straight from ``l2_fill_valid``, so it
 has eight gates of 64 flip-flops each. A single gate for all of it would sit near the root of its subtree,
 and its early clock would leave the enable no time within the L2 input budget.
 

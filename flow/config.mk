@@ -43,7 +43,8 @@ export TIE_HIGH := TIEHIx1_ASAP7_75t_L H
 export TIE_LOW := TIELOx1_ASAP7_75t_L L
 export BUFFER := BUFx2_ASAP7_75t_L A Y
 export SLVT_MAX_PCT := 32
-export KEEP_COPIES := *g_copy*copy_address* 32 *g_copy*copy_read* 4 *g_copy*copy_write* 4 *g_copy*copy_beat* 4
+export KEEP_COPIES := *g_copy*copy_address* 32 *g_copy*copy_read* 4 *g_copy*copy_write* 4 *g_copy*copy_beat* 4 \
+  *g_copy*copy_needed* 16
 SYNTH_SETTINGS := SYNTH_VT SYNTH_CLOCK_PS SYNTH_DRIVER SYNTH_LOAD_FF DONT_USE TIE_HIGH TIE_LOW BUFFER SLVT_MAX_PCT KEEP_COPIES RTL_FILES
 
 # Floorplan

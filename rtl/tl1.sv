@@ -75,6 +75,7 @@ module tl1 #(
   logic [15:0]          read_lane_mask;
   logic [5:0]           read_wave_id;
   logic [7:0]           read_req_id;
+  logic [15:0]          read_needed;
 
   // Tag pipeline to controller
   logic [32:0]          s1_line;
@@ -178,6 +179,7 @@ module tl1 #(
     .read_lane_mask         (read_lane_mask),
     .read_wave_id           (read_wave_id),
     .read_req_id            (read_req_id),
+    .read_needed            (read_needed),
     .s1_line                (s1_line),
     .s2_load                (s2_load),
     .s2_valid               (s2_valid),
@@ -315,6 +317,7 @@ module tl1 #(
   for (genvar k = 0; k < 16; k++) begin : g_bank
     tl1_data_sram u_data_bank (
       .clk          (clk),
+      .test_enable  (scan_en),
       .chip_enable  (bank_chip_enable[k]),
       .write_enable (bank_write_enable[k]),
       .address      (bank_address[k]),
@@ -333,6 +336,7 @@ module tl1 #(
     .read_lane_mask (read_lane_mask),
     .read_wave_id   (read_wave_id),
     .read_req_id    (read_req_id),
+    .read_needed    (read_needed),
     .bank_data      (bank_data),
     .tex_valid      (tex_valid),
     .tex_data       (tex_data),

@@ -11,6 +11,7 @@ module tl1_queue (
   input  logic [15:0]  push_lane_mask,
   input  logic [5:0]   push_wave_id,
   input  logic [7:0]   push_req_id,
+  input  logic [15:0]  push_needed,
   input  logic         pop,
   output logic         empty,
   output logic         full,
@@ -20,6 +21,7 @@ module tl1_queue (
   output logic [15:0]  head_lane_mask,
   output logic [5:0]   head_wave_id,
   output logic [7:0]   head_req_id,
+  output logic [15:0]  head_needed,
   input  logic [5:0]   query_set_first,
   output logic [3:0]   query_ways_first,
   input  logic [5:0]   query_set_second,
@@ -35,6 +37,7 @@ module tl1_queue (
   logic [Depth-1:0][15:0] entry_lane_mask;
   logic [Depth-1:0][5:0]  entry_wave_id;
   logic [Depth-1:0][7:0]  entry_req_id;
+  logic [Depth-1:0][15:0] entry_needed;
   logic [3:0]             write_pointer;
   logic [4:0]             count;
   logic [4:0]             count_next;
@@ -69,6 +72,7 @@ module tl1_queue (
     logic [15:0] stored_lane_mask;
     logic [5:0]  stored_wave_id;
     logic [7:0]  stored_req_id;
+    logic [15:0] stored_needed;
 
     always_ff @(posedge entry_clk) begin
       stored_set <= push_set;
@@ -77,6 +81,7 @@ module tl1_queue (
       stored_lane_mask <= push_lane_mask;
       stored_wave_id <= push_wave_id;
       stored_req_id <= push_req_id;
+      stored_needed <= push_needed;
     end
 
     assign entry_set[i] = stored_set;
@@ -85,6 +90,7 @@ module tl1_queue (
     assign entry_lane_mask[i] = stored_lane_mask;
     assign entry_wave_id[i] = stored_wave_id;
     assign entry_req_id[i] = stored_req_id;
+    assign entry_needed[i] = stored_needed;
 
     always_ff @(posedge clk) begin
       if (core_reset)
@@ -129,11 +135,13 @@ module tl1_queue (
     head_lane_mask = '0;
     head_wave_id = '0;
     head_req_id = '0;
+    head_needed = '0;
     for (int i = 0; i < Depth; i++) begin
       head_word_sel = head_word_sel | (entry_word_sel[i] & {80{read_select[i]}});
       head_lane_mask = head_lane_mask | (entry_lane_mask[i] & {16{read_select[i]}});
       head_wave_id = head_wave_id | (entry_wave_id[i] & {6{read_select[i]}});
       head_req_id = head_req_id | (entry_req_id[i] & {8{read_select[i]}});
+      head_needed = head_needed | (entry_needed[i] & {16{read_select[i]}});
     end
   end
 

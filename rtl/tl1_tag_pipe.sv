@@ -32,6 +32,7 @@ module tl1_tag_pipe (
   output logic [15:0]      read_lane_mask,
   output logic [5:0]       read_wave_id,
   output logic [7:0]       read_req_id,
+  output logic [15:0]      read_needed,
 
   // Prefetch and insertion controller
   output logic [32:0]      s1_line,
@@ -122,6 +123,7 @@ module tl1_tag_pipe (
   logic            s1_prefetch;
   logic            s1_read_ok;
   request_t        s1_request;
+  logic [15:0]     s1_needed;
   logic            s1_load;
   logic            s1_clk;
   logic            s1_move;
@@ -143,6 +145,7 @@ module tl1_tag_pipe (
 
   // Compare register
   request_t        s2_request;
+  logic [15:0]     s2_needed;
   logic            s2_clk;
   logic [26:0]     s2_tag;
   logic [5:0]      s1_set;
@@ -194,6 +197,7 @@ module tl1_tag_pipe (
   logic [15:0]     head_lane_mask;
   logic [5:0]      head_wave_id;
   logic [7:0]      head_req_id;
+  logic [15:0]     head_needed;
   logic            head_pending;
   logic            head_issue;
   logic            banks_free;
@@ -226,6 +230,14 @@ module tl1_tag_pipe (
       for (int w = 0; w < 4; w++)
         if (valid[m] && buffer_sets[m] == set && buffer_ways_in[m] == 2'(w))
           buffer_ways[w] = 1'b1;
+  endfunction
+
+  // Mark the banks that the active lanes read, bank k holding words 2k and 2k+1
+  function automatic logic [15:0] needed_banks(input logic [79:0] word_sel, input logic [15:0] lane_mask);
+    needed_banks = '0;
+    for (int lane = 0; lane < 16; lane++)
+      if (lane_mask[lane])
+        needed_banks[word_sel[5 * lane + 1 +: 4]] = 1'b1;
   endfunction
 
   assign port_request = '{line: req_line_addr, word_sel: req_word_sel, lane_mask: req_lane_mask,
@@ -380,11 +392,14 @@ module tl1_tag_pipe (
     .gated_clk   (s1_clk)
   );
 
+  // Form the needed-bank mask on the way into s1, so that no later stage decodes word_sel
   always_ff @(posedge s1_clk) begin
-    if (s0_move)
+    if (s0_move) begin
       s1_request <= s0_request;
-    else
+      s1_needed <= needed_banks(s0_request.word_sel, s0_request.lane_mask);
+    end else begin
       s1_request.line <= candidate_line;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -459,6 +474,7 @@ module tl1_tag_pipe (
 
   always_ff @(posedge s2_clk) begin
     s2_request <= s1_request;
+    s2_needed <= s1_needed;
     s2_tag_valid <= capture_valid;
     s2_tags <= capture_tag;
     s2_hit <= capture_hit;
@@ -579,6 +595,7 @@ module tl1_tag_pipe (
     .push_lane_mask    (s2_request.lane_mask),
     .push_wave_id      (s2_request.wave_id),
     .push_req_id       (s2_request.req_id),
+    .push_needed       (s2_needed),
     .pop               (head_issue),
     .empty             (queue_empty),
     .full              (queue_full),
@@ -588,6 +605,7 @@ module tl1_tag_pipe (
     .head_lane_mask    (head_lane_mask),
     .head_wave_id      (head_wave_id),
     .head_req_id       (head_req_id),
+    .head_needed       (head_needed),
     .query_set_first   (s1_set),
     .query_ways_first  (queue_ways_s1),
     .query_set_second  (s2_set),
@@ -613,6 +631,7 @@ module tl1_tag_pipe (
     (* keep *) logic       copy_write;
     (* keep *) logic       copy_beat;
     (* keep *) logic [7:0] copy_address;
+    (* keep *) logic [3:0] copy_needed;
 
     // Keep the flops as well as the nets, because synthesis merges equal flops whatever their nets say
     (* keep *)
@@ -636,12 +655,23 @@ module tl1_tag_pipe (
       end
     end
 
+    // Take the pair's needed banks from the source that the sideband takes, chosen by the queue's empty flag
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (issue_read) begin
+        if (!queue_empty)
+          copy_needed <= {head_needed[2 * p + 9], head_needed[2 * p + 8], head_needed[2 * p + 1], head_needed[2 * p]};
+        else
+          copy_needed <= {s2_needed[2 * p + 9], s2_needed[2 * p + 8], s2_needed[2 * p + 1], s2_needed[2 * p]};
+      end
+    end
+
     // Drive the four banks of the pair, 2p and 2p+1 in the low half of the line, 2p+8 and 2p+9 in the high half
     for (genvar b = 0; b < 4; b++) begin : g_bank_pin
       localparam int Bank = 2 * p + (b % 2) + 8 * (b / 2);
       localparam logic Half = 1'(b / 2);
 
-      assign bank_chip_enable[Bank] = copy_read || (copy_write && copy_beat == Half);
+      assign bank_chip_enable[Bank] = (copy_read && copy_needed[b]) || (copy_write && copy_beat == Half);
       assign bank_write_enable[Bank] = copy_write && copy_beat == Half;
       assign bank_address[Bank] = copy_address;
     end
@@ -673,11 +703,13 @@ module tl1_tag_pipe (
       read_lane_mask <= head_lane_mask;
       read_wave_id <= head_wave_id;
       read_req_id <= head_req_id;
+      read_needed <= head_needed;
     end else begin
       read_word_sel <= s2_request.word_sel;
       read_lane_mask <= s2_request.lane_mask;
       read_wave_id <= s2_request.wave_id;
       read_req_id <= s2_request.req_id;
+      read_needed <= s2_needed;
     end
   end
 

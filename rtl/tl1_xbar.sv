@@ -9,6 +9,7 @@ module tl1_xbar (
   input  logic [15:0]   read_lane_mask,
   input  logic [5:0]    read_wave_id,
   input  logic [7:0]    read_req_id,
+  input  logic [15:0]   read_needed,
   input  logic [1023:0] bank_data,
   output logic          tex_valid,
   output logic [511:0]  tex_data,
@@ -18,6 +19,7 @@ module tl1_xbar (
 );
 
   logic                  bank_valid;
+  logic [15:0]           bank_read;
   logic [15:0][4:0]      bank_word_sel;
   logic [15:0]           bank_lane_mask;
   logic [5:0]            bank_wave_id;
@@ -43,6 +45,10 @@ module tl1_xbar (
       bank_valid <= read_valid;
   end
 
+  // Note which banks the E4 edge reads
+  always_ff @(posedge clk)
+    bank_read <= read_needed & {16{read_valid}};
+
   // Delay the sideband by the bank read
   always_ff @(posedge clk) begin
     bank_word_sel <= read_word_sel;
@@ -67,11 +73,29 @@ module tl1_xbar (
   end
 
   always_ff @(posedge line_clk) begin
-    line_words <= bank_data;
     line_word_sel <= bank_word_sel;
     line_lane_mask <= bank_lane_mask;
     line_wave_id <= bank_wave_id;
     line_req_id <= bank_req_id;
+  end
+
+  // Load each bank's slice only after a read of that bank
+  // A bank left unread sees no clock edge and holds its last output, which no active lane selects.
+  for (genvar k = 0; k < 16; k++) begin : g_slice
+    logic             slice_clk;
+    logic [1:0][31:0] slice_words;
+
+    tl1_clock_gate u_slice_gate (
+      .clk         (clk),
+      .enable      (bank_read[k]),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk)
+      slice_words <= bank_data[64 * k +: 64];
+
+    assign line_words[2 * k +: 2] = slice_words;
   end
 
   // Select one word per lane
