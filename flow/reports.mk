@@ -104,3 +104,27 @@ power-breakdown-fault:
 	! $(call POWER_BREAKDOWN_RUN,$(FAULT_DIR)/power_instances.tsv) > $(FAULT_DIR)/power_breakdown.log 2>&1
 	grep "the macro views and their allowance do not add up to macro_power_mw" $(FAULT_DIR)/power_breakdown.log
 	echo "power-breakdown failed on the table without bank 7 as it should"
+
+# The router checker's markers against sign-off's DRC windows, by class and by place.
+# Set ROUTE_MARKERS_OPTIONS for an ECO's check: --before-database, --eco-nets, --route-summary, --earlier-report,
+# --earlier-drc and --trace. The reader opens only files, since a prerequisite on the database would start the flow.
+ROUTE_MARKERS_REPORT ?= $(BUILD_DIR)/reroute/check_1.rpt
+ROUTE_MARKERS_DB ?= $(BUILD_DIR)/final/tl1_final.odb
+ROUTE_MARKERS_DRC ?= build/signoff/tl1/drc
+ROUTE_MARKERS_OPTIONS ?= --log $(BUILD_DIR)/reroute/reroute.log
+ROUTE_MARKERS_FAULT ?= tests/cases/route_markers_fault.txt
+ROUTE_MARKERS_RUN = openroad -no_init -no_splash -exit -threads 1 -python scripts/route_markers.py $(1) \
+  --database $(ROUTE_MARKERS_DB) --drc $(ROUTE_MARKERS_DRC)
+
+.PHONY: route-markers route-markers-fault
+
+route-markers:
+	$(call ROUTE_MARKERS_RUN,$(ROUTE_MARKERS_REPORT)) $(ROUTE_MARKERS_OPTIONS)
+
+# The same reader on a report whose second marker has a bbox line without its layer, which must fail on that line
+route-markers-fault:
+	status=0; log=$$($(call ROUTE_MARKERS_RUN,$(ROUTE_MARKERS_FAULT)) 2>&1) || status=$$?; \
+	echo "$$log"; \
+	test $$status -ne 0 || { echo "route-markers read the report without a fault"; exit 1; }; \
+	grep -F "route_markers: FAIL: $(ROUTE_MARKERS_FAULT) line 6: cannot parse" <<< "$$log"; \
+	echo "route-markers failed on the line without a layer as it should"
