@@ -37,6 +37,10 @@ step signoff signoff run signoff/tl1.toml -D build="${BUILD_DIR:-build/tl1}" --o
 step power-breakdown make power-breakdown
 step power-breakdown-fault make power-breakdown-fault
 
+# Sort the reroute check's markers against sign-off's DRC windows, beside a report that must not parse
+step route-markers make route-markers
+step route-markers-fault make route-markers-fault
+
 # Run the project's own scripts on the final database, each beside its bad input.
 # check-macro-pin-gaps stands in for signoff's drc item M4.S.2, which judges pin gaps inside the kit's SRAM abstract.
 step macro-pin-gaps make check-macro-pin-gaps
