@@ -8,8 +8,9 @@ stated. A second review of the fixed plan found five more cases (R2-1 to R2-5), 
 flow after run full-4 found five in the flow (R3-1 to R3-5). Sign-off of full-8 and full-9 showed five more
 faults of the flow (R4-1 to R4-5), and a review of the closed block for release found four more
 (R5-1 to R5-4). A review of release 1.1 as released found four more (R6-1 to R6-4), and a review of the
-plan for release 1.2's ECO found four faults in that plan (E-1 to E-4). These two have sections of their
-own below. Each row names the testbench run (``test=NAME``), the flow run or the model that covers it. The
+plan for release 1.2's ECO found four faults in that plan (E-1 to E-4). A review of the plan of release 2.0
+found four (P-1 to P-4), and a review of release 1.2 four more (R7-1 to R7-4). These four have sections of
+their own below. Each row names the testbench run (``test=NAME``), the flow run or the model that covers it. The
 tag pipeline model is the Murphi model of the tag pipeline described in the model document
 (``doc/model.rst``).
 
@@ -396,3 +397,104 @@ rule's arithmetic, the placed timing, the spare groups and the router before the
        its ports, pins, outline, placement, base layers, clock tree and layers M5 to M9 and V4 to V9 kept,
        no cell added, removed or moved), on the trial database of eco-3 (18 of 18 items) and in the
        release run full-16 (18 of 18 items, 0 cells added, removed or moved)
+
+Release 2.0 plan review
+-----------------------
+
+Release 2.0 is the low-power spin of ``tl1``. It reads only the data banks that a request needs, gates each
+data bank's clock by its chip enable, and recovers leakage after routing (plan, section Needed banks). Its
+plan was worked through against the release runs' records, the flow's settings and the kit's Liberty
+before design work. The release run of 2.0 has not been made, so the rows name what covers them so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P-1
+     - Leakage recovery may bring a stride path to +15 ps. The page rule's taps cost those paths 31 to 33
+       ps in full-16 (+38.6 to +5.4 ps), so the same metal-only fix on release 2.0 would leave about -18 ps,
+       which no metal change can win back.
+     - high
+     - The guard band is 35 ps of setup slack at SS, sized from that measured cost. A path under it is not
+       touched, and a path above it stays above it.
+     - Pending: the recovery stage's list of swaps with each path's slack before and after, in the release
+       run of 2.0
+   * - P-2
+     - The guard band named no timer or stage. After routing the flow's timer reads 10 to 21 ps below
+       sign-off's (full-15: -18.5 ps against +22.6 ps), and downsizing before routing lost up to 20 ps to
+       routing (full-13).
+     - medium
+     - The guard band is on sign-off's timer, with the measured offset carried into the stage. Recovery
+       runs only after the detailed route, on extracted parasitics, by swaps that keep the footprint.
+       Nothing is downsized before routing.
+     - Pending: the recovery stage's report of the offset and the guard, and the release run's setup slack
+       at SS
+   * - P-3
+     - A swap to a higher threshold raises a driver's transition by about 20%. The hold buffers before the
+       banks' write-data pins sat at 313 ps of slew against 320 ps in full-11, and with hundreds of ps of
+       setup slack the rule would pick them first.
+     - medium
+     - A swap keeps its net's slew and capacitance within the slew stage's 10% margin. The write-data hold
+       buffers and the cells that the slew repair touched are left alone, and the power swaps run before
+       the ECO stage's repair swaps.
+     - Pending: the electrical check of the release run at every corner, and the stage's list of cells
+       refused for slew
+   * - P-4
+     - The plan put the bank clock gate at the channel mouth on a leaf, and the only wrapper names
+       ``ICGx1``. The ``BUFx12`` stands in a reserved site beside the pin behind a feed buffer, and
+       ``ICGx1`` into the 25 fF pin is about 43 ps later than ``BUFx12`` at FF, where the worst hold path
+       runs from an issue copy's address to a bank's address pin (+7.9 ps).
+     - medium
+     - The gate takes the ``BUFx12``'s reserved site behind the same feed buffer, through its own wrapper
+       ``tl1_bank_clock_gate``, which names ``ICGx4DC``. The floorplan check accepts it there and fails on a
+       gate off its site.
+     - Pending: hold at FF on the bank address pins and the SRAM clock arrival in the release run
+
+Release 1.2 review
+------------------
+
+This review worked through release 1.2's records and the plan of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R7-1
+     - The README of release 1.2 runs to about 350 lines, with both levels' history, so the release's
+       verdict and what is open are hard to find.
+     - low
+     - The README of release 2.0 is its release note, at most about 150 lines, and the history moves to
+       ``runs/``.
+     - Pending: the README of release 2.0
+   * - R7-2
+     - No record said whether any of sign-off's sampled DRC windows held the ECO's new wiring, and the 70
+       markers of the splice check's small boxes were not traced.
+     - medium
+     - ``scripts/route_markers.py`` repeats the sort of full-15's markers from files, and
+       ``make signoff`` runs it on every release run. On full-16, three windows held 21% of the new wire
+       and the deck found nothing new there. Of the 70 markers, 64 predate the ECO and 6 lie on one new
+       branch outside every window, which stay unjudged.
+     - *full-16: the ECO's wiring against sign-off's windows*, and ``make route-markers-fault``
+   * - R7-3
+     - The plan's Clock structure put each SRAM clock buffer at the channel mouth, while the flow places
+       it 2.2 to 3.2 um from the pin in a reserved site behind a feed buffer.
+     - low
+     - The plan describes the reserved site and the feed buffer, with full-16's figures.
+     - The plan, section Clock structure, against full-16's clock tree stage log
+   * - R7-4
+     - The power figures did not say that 68 mW of each is the fixed allowance per macro that the IR drop
+       target assumes, added on top of the SRAM views' own clock energy.
+     - low
+     - The plan, the power record and the README say so, and ``scripts/power_breakdown.py`` checks that
+       the views and the allowance add up to sign-off's macro part.
+     - *power-1: where release 1.2's power goes*, and ``make power-breakdown-fault``
