@@ -53,8 +53,9 @@ CHECK_FLOORPLAN = CHECK_DB=$(1) CHECK_SETTINGS=$(2) CHECK_SYNTH=$(SYNTH_OUT) \
 check-floorplan: place
 	$(call CHECK_FLOORPLAN,$(PLACE_OUT),flow/config.mk)
 
-# The same check on a database with a turned bank, a moved pin, a cell in a pin channel and a spare group
-# removed, and settings with a higher routing layer and a wider core than the frozen outline
+# The same check on a database with a turned bank, a moved pin, a cell in a pin channel, a bank clock gate off
+# its site and a spare group removed, and settings with a higher routing layer and a wider core than the frozen
+# outline
 check-floorplan-fault: place
 	openroad -no_init -no_splash -exit tests/cases/floorplan_fault.tcl
 	! $(call CHECK_FLOORPLAN,build/ci/floorplan_fault.odb,"tests/cases/floorplan_fault_settings.mk flow/config.mk") \
@@ -65,6 +66,7 @@ check-floorplan-fault: place
 	grep -q "stands in the pin channel between banks 0 and 1" build/ci/floorplan_fault.txt
 	grep -q "core width 247.32 um, the frozen outline.s is 250.00 um" build/ci/floorplan_fault.txt
 	grep -q "31 spare groups, expected 32" build/ci/floorplan_fault.txt
+	grep -q "bank 4 clock gate .* stands off its reserved site" build/ci/floorplan_fault.txt
 	echo "check-floorplan failed on the bad input as it should"
 
 # The flow's own checks on an unmatched constraint, an unconstrained output, overlapping macros and a loose supply pin

@@ -897,13 +897,94 @@ after the port registers' mean in full-13. The flow moves such a lone leaf buffe
 The 20 SRAM clock pins are kept out of the tree builder's reach, because it gives macros a tree of their
 own that clocked the banks up to 120 ps after the registers around them. Each data bank's clock pin sits at
 the macro's outer corner, about 40 um from the band, at the end of the pin channel between a pair of banks.
-The floorplan reserves a site beside each SRAM clock pin as a hard blockage. After the tree, the flow places
-a ``BUFx12`` fixed in that site, 2.2 to 3.2 um from the pin, and carves its footprint out of the blockage.
-The buffer drives the 25 fF pin without loading a register leaf. A data bank's buffer takes its input from
-a feed buffer at the band's edge, which the two banks of a pin channel share and which hangs on the
-nearest leaf of ``clk`` that passes no clock gate. A tag macro's pin faces the west column a few microns
-from its leaf, so its ``BUFx12`` hangs on the leaf directly. In full-16 all 16 data banks were fed this
-way, from leaves whose drivers stood 1.1 to 35.0 um from the feed buffer.
+The floorplan reserves a site beside each SRAM clock pin as a hard blockage, and the cell that drives the
+pin stands fixed in it. The pin's wire is then a few microns long, and no register leaf carries the 25 fF
+pin.
+
+A data bank's clock passes a clock gate of its own, ``ICGx8DC_ASAP7_75t_L`` behind ``tl1_bank_clock_gate``,
+so that the macro is clocked only in the cycles in which its chip enable is high. The gate takes the chip
+enable on ``ENA`` and ``scan_en`` on ``SE``, and it stands in the bank's reserved site. The floorplan finds
+each gate as the cell that drives the bank's clock pin and fixes it there, 2.1 to 2.2 um from the pin,
+before placement. The placer then pulls the enable's driver towards the gate, while the gate's own place
+never depends on the placer. The gate is 2.592 um wide, three times a ``BUFx12``, and needs 3.02 um with
+two sites of padding. Each reserved box is one side of a channel end, 3.83 or 4.05 um wide between the halo
+and the channel's tap, so the boxes keep the size that they had and the outline, macros and pins stay where
+they were.
+
+The clock stage takes each gate's ``CLK`` off ``clk`` while the tree is built, and afterwards hangs it on a
+feed buffer at the band's edge. The two banks of a pin channel share the feed buffer, which hangs on the
+nearest leaf of ``clk`` that passes no clock gate. The feed buffer is a ``BUFx16f``, since a gate's clock
+pin takes 5.7 fF where a ``BUFx12`` took 1.2 fF. A tag macro's pin faces the west column a few microns from
+its leaf, so the clock stage places a ``BUFx12`` fixed in its site, 2.4 to 2.5 um from the pin, and hangs it
+on the leaf directly. In run gate-1 all 16 data banks were fed this way, from leaves whose drivers stood 2.8
+to 31.0 um from the feed buffer.
+
+The gate's enable is timed by the cell's own clock gating checks, the setup and hold of ``ENA`` against
+``CLK``. The flow leaves ``scan_en`` free, so ``SE`` is never held at 1, which in OpenSTA would pass no clock
+edge and leave the bank untimed. The clock stage writes ``cts/macro_clock_pins.txt`` in the build folder with
+each SRAM pin's driver, arrival and slew at SS and FF, and the worst hold into its address pins at FF, and for
+each gate the setup and hold slack of its enable. The stage stops on a pin that no clock reaches at a corner
+and on an enable that lacks either check. The floorplan check leaves the cells in the reserved sites out of
+its spare-group reach. They lie up to 55 um from the nearest group, and a fix reaches a bank's gate through
+its enable's logic in the band.
+
+The drive and the feed were chosen by the arrival at the bank's pin against the ``BUFx12`` behind a
+``BUFx12`` feed that the gate replaced. The Liberty figures alone put the ``ICGx8DC`` 6 ps ahead of the
+``BUFx12`` and the ``ICGx4DC`` up to 9 ps behind it at SS. In the flow's timer the gate's heavier clock pin
+slows the shared feed, so the comparison below is made after the tree, on one database in one session, with
+each driver in turn in the gates' sites and the feed buffers changed where the row says so. Its figures
+come from run gate-1's clock stage, with placement estimates, against the ``BUFx12`` put back in the same
+sites behind ``BUFx12`` feeds. The ``ICGx8DC`` behind a ``BUFx16f`` feed comes closest, and its slew stays
+near the ``BUFx12``'s. The ``ICGx4DC`` arrives 6 to 12 ps late with twice the slew, and a late bank clock
+costs hold on the issue copies' address paths into the banks, which held by 7.9 ps at FF at sign-off in
+full-16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 17 21 16 16
+
+   * - Driver of the bank pin
+     - Feed buffer
+     - Liberty delay into 26 fF, SS / FF (ps)
+     - Arrival against the ``BUFx12``, SS / FF (ps)
+     - Slew at the pin, SS / FF (ps)
+     - Worst hold into a bank's address pins at FF (ps)
+   * - ``BUFx12``
+     - ``BUFx12``
+     - 41.5 / 24.8
+     - 447.1 to 490.6 / 263.4 to 297.9
+     - 28.0 / 15.9
+     - 18.4
+   * - ``ICGx8DC``, as built
+     - ``BUFx16f``
+     - 35.4 / 18.8
+     - -2.7 to -2.0 / -0.1 to +0.9
+     - 34.6 / 18.0
+     - 16.3
+   * - ``ICGx8DC``
+     - ``BUFx12``
+     - 35.4 / 18.8
+     - +2.7 to +3.3 / +2.2 to +2.8
+     - 34.7 / 18.0
+     - 14.1
+   * - ``ICGx4DC``
+     - ``BUFx16f``
+     - 50.2 / 24.9
+     - +11.6 to +12.4 / +5.8 to +6.7
+     - 62.9 / 30.5
+     - 10.2
+
+The Liberty delays are the rising output at an input slew of 30 ps. The arrivals are the rising edge,
+midway between early and late, over the 16 banks. The hold figure is the worst over all banks, and it
+falls by about 2 ps with the gate even where the midway arrival matches. The gate widens the spread between
+early and late, and on banks 2, 7 and 12 at FF its late arrival came 2.0 to 2.9 ps after the ``BUFx12``'s
+and its early one 1.4 to 2.0 ps before it. Hold takes the late one. A fresh global route of run gate-1's global-route database, in a session of
+its own, puts the same worst hold at -1.3 ps with the gate behind ``BUFx16f`` feeds, -3.9 ps behind
+``BUFx12`` feeds, -7.4 ps with the ``ICGx4DC`` and +0.6 ps with the ``BUFx12`` put back, all on bank 7's
+address from issue copy 3. The global-route stage's own route, which its hold repair used, ended at +5.4 ps
+at FF, against +7.5 ps in full-16. That path therefore stays the block's tightest, and the run to sign-off
+has to show it at the extracted route. The gates did not move the tag ways, whose ``BUFx12`` pins arrive at
+403.4 to 411.2 ps at SS and 234.5 to 240.8 ps at FF with 28 and 16 ps of slew.
 
 ``axi_clk`` has a small tree in the north-west corner. Its 81 sinks give it a shallower tree than
 ``clk``'s, so a chain of ``BUFx8`` delay stages at its root brings its mean arrival to that of ``clk``.

@@ -24,6 +24,9 @@ proc ungated_leaves {clock} {
       continue
     }
     set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
     if {![dict exists $roots $net]} {
       dict set roots $net [ungated_root $net]
       if {[dict get $roots $net] eq $clock && [llength [$net getBTerms]] == 0} {
@@ -114,12 +117,29 @@ proc carve_blockage {blockage x0 y0 x1 y1} {
   }
 }
 
+# Give the clock gate that drives a macro's clock pin, or nothing
+proc macro_clock_gate {inst} {
+  set net [[$inst findITerm $::env(MACRO_CLOCK_PIN)] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] findMTerm GCLK] eq "NULL"} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+# Give the pin that takes a macro's clock from the tree, the clock gate's clock pin where a gate drives the macro
+proc macro_clock_input {inst} {
+  set gate [macro_clock_gate $inst]
+  return [expr {$gate eq "" ? [$inst findITerm $::env(MACRO_CLOCK_PIN)] : [$gate findITerm CLK]}]
+}
+
 # Drive each SRAM clock pin from a buffer of its own on the ungated leaf of clk whose driver is nearest.
 # The buffer stands fixed in the site that the floorplan reserved beside the pin, and one that stands off the
 # band takes its input from a feed buffer at the band's edge. A database without reserved sites gets the
 # buffer off the macro edge that faces the band, where the pin's wire runs about 45 um.
 # Taking the nearest sink instead of the nearest driver hung two buffers 90 um from their leaf's driver once
-# the clock gates were split.
+# the clock gates were split. A data bank's clock gate, which the floorplan fixed in the bank's site, takes the
+# buffer's place and is hung in the same way by its clock pin.
 # Return the nets whose sinks changed, so that a routed database can route them again.
 proc buffer_macro_clocks {} {
   set block [ord::get_db_block]
@@ -144,9 +164,13 @@ proc buffer_macro_clocks {} {
   foreach inst $macros {
     set pin [$inst findITerm $::env(MACRO_CLOCK_PIN)]
 
-    # Leave a pin that already has its buffer
+    # Leave a pin that already has its buffer, or whose clock gate is already hung on the tree
+    set gate [macro_clock_gate $inst]
     set driver [expr {[$pin getNet] eq "NULL" ? "NULL" : [[$pin getNet] getFirstOutput]}]
     if {$driver ne "NULL" && [string match *_clock_buffer [[$driver getInst] getName]]} {
+      continue
+    }
+    if {$gate ne "" && [[$gate findITerm CLK] getNet] ne "NULL"} {
       continue
     }
     set box [$inst getBBox]
@@ -164,16 +188,21 @@ proc buffer_macro_clocks {} {
     }
     set edge_x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? $pin_x - $gap : $pin_x + $gap}]
 
-    # Take the reserved site beside the pin, or else the place at the band's edge
-    set site [reserved_clock_site $pin_x $pin_y [$master getWidth]]
-    if {$site ne ""} {
-      lassign $site x y orient blockage
-      carve_blockage $blockage $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]
+    # Take the gate's fixed place, or the reserved site beside the pin, or else the place at the band's edge
+    if {$gate ne ""} {
+      lassign [$gate getLocation] x y
+      set site [list $x $y [$gate getOrient] ""]
     } else {
-      lassign [list $edge_x $edge_y] x y
+      set site [reserved_clock_site $pin_x $pin_y [$master getWidth]]
+      if {$site ne ""} {
+        lassign $site x y orient blockage
+        carve_blockage $blockage $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]
+      } else {
+        lassign [list $edge_x $edge_y] x y
+      }
     }
 
-    # Feed a buffer that stands far from every leaf from a second buffer at the band's edge, shared by the
+    # Feed a buffer or gate that stands far from every leaf from a feed buffer at the band's edge, shared by the
     # two banks of a pin channel. Hanging the far buffers straight on their leaves put 35 to 74 um of wire on
     # leaves that drive clock gates, and the registers under two of those gates, the latest of the tree,
     # arrived 13 ps later still.
@@ -193,32 +222,39 @@ proc buffer_macro_clocks {} {
         }
       }
     }
-    set old [$pin getNet]
-    if {$old ne "NULL"} {
-      lappend changed $old
-      $pin disconnect
-    }
     set name [string map {. _ [ {} ] {} \\ {}} [$inst getName]]
-    set buffer [odb::dbInst_create $block $master ${name}_clock_buffer]
-    if {$site ne ""} {
-      $buffer setOrient $orient
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus FIRM
+    if {$gate ne ""} {
+      set buffer $gate
+      set buffer_input [$gate findITerm CLK]
+      set net [$pin getNet]
     } else {
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
+      set old [$pin getNet]
+      if {$old ne "NULL"} {
+        lappend changed $old
+        $pin disconnect
+      }
+      set buffer [odb::dbInst_create $block $master ${name}_clock_buffer]
+      set buffer_input [$buffer findITerm A]
+      if {$site ne ""} {
+        $buffer setOrient $orient
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus FIRM
+      } else {
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+      }
+      set net [odb::dbNet_create $block ${name}_clock]
+      [$buffer findITerm Y] connect $net
+      $pin connect $net
     }
-    set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
     assign_ndr -ndr sram_clock -net [$net getName]
     lappend changed $leaf $net
 
     # Drive the buffer from the leaf, or from a new or shared feed buffer on the leaf
     set input $leaf
     if {[llength $feed] == 2} {
-      set feeder [odb::dbInst_create $block $master ${name}_clock_feed]
+      set feeder [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_FEED_BUFFER)] ${name}_clock_feed]
       $feeder setLocation {*}$feed
       $feeder setPlacementStatus PLACED
       dict set feeds $feeder $feed
@@ -232,13 +268,75 @@ proc buffer_macro_clocks {} {
       set input [[$feed findITerm Y] getNet]
       lappend changed $input
     }
-    [$buffer findITerm A] connect $input
-    puts [format "clock: %s/%s driven by %s from %s%s, %.1f um away, buffer %s %.1f um from the pin" [$inst getName] \
-      $::env(MACRO_CLOCK_PIN) [$buffer getName] [$leaf getName] [expr {$feed eq "" ? "" : " through a feed buffer"}] \
-      [expr {$best / double($dbu)}] [expr {$site eq "" ? "placed" : "fixed"}] \
-      [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
+    $buffer_input connect $input
+    puts [format "clock: %s/%s driven by %s (%s) from %s%s, %.1f um away, %s %.1f um from the pin" [$inst getName] \
+      $::env(MACRO_CLOCK_PIN) [$buffer getName] [[$buffer getMaster] getName] [$leaf getName] \
+      [expr {$feed eq "" ? "" : " through a feed buffer"}] [expr {$best / double($dbu)}] \
+      [expr {$site eq "" ? "placed" : "fixed"}] [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
   }
   return [lsort -unique $changed]
+}
+
+# Give the worst slack in ps of the paths to some pins in a scene, or nothing when no path reaches them
+proc worst_slack_to {delay scene pins} {
+  set paths [find_timing_paths -path_delay $delay -scenes $scene -to $pins -group_path_count 1]
+  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : ""}]
+}
+
+# Tabulate each SRAM clock pin: its driver, the rise arrival and slew at SS and FF, the worst hold into its
+# address pins at FF, and for a clock gate the setup at SS and the hold at FF of its enable. Fail on a pin without
+# a clock at either corner or an enable without both checks, since a gate that the timer cannot pass leaves its
+# bank untimed.
+proc report_macro_clocks {path} {
+  sta::worst_slack_cmd max
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set pin [sta::find_pin "$name/$::env(MACRO_CLOCK_PIN)"]
+    set vertex [lindex [$pin vertices] 0]
+    set arrival [::clock_arrival::at_vertex $vertex rise]
+    set driver [[[[$inst findITerm $::env(MACRO_CLOCK_PIN)] getNet] getFirstOutput] getInst]
+    set row [list [string map {\\ {}} $name] [[$driver getMaster] getName]]
+    foreach corner {slow fast} {
+      if {![dict exists $arrival clk $corner]} {
+        error "clock: $name/$::env(MACRO_CLOCK_PIN) has no arrival of clk at the $corner corner"
+      }
+      lappend row [expr {[sta::time_sta_ui [dict get $arrival clk $corner]]}]
+    }
+    foreach corner {slow fast} {
+      lappend row [$vertex slew_scenes_string rise [list [sta::find_scene $corner]] max 0 1]
+    }
+    set hold [worst_slack_to min fast [get_pins "$name/addr_in*"]]
+    if {$hold eq ""} {
+      error "clock: no hold path reaches the address pins of $name at the fast corner"
+    }
+    lappend row $hold
+    set gate [macro_clock_gate $inst]
+    if {$gate ne ""} {
+      set enable [get_pins "[$gate getName]/ENA"]
+      foreach {delay corner} {max slow min fast} {
+        set slack [worst_slack_to $delay $corner $enable]
+        if {$slack eq ""} {
+          error "clock: the enable of [$gate getName] has no [dict get {max setup min hold} $delay] check at the $corner corner"
+        }
+        lappend row $slack
+      }
+    } else {
+      lappend row "" ""
+    }
+    lappend rows $row
+  }
+  set channel [open $path w]
+  puts $channel [format "%-34s %-20s %8s %8s %8s %8s %9s %9s %9s" macro driver SS_ps FF_ps SS_slew FF_slew addr_hold enable_su enable_ho]
+  foreach row [lsort -dictionary -index 0 $rows] {
+    lassign $row name master slow fast slow_slew fast_slew hold setup_enable hold_enable
+    puts $channel [format "%-34s %-20s %8.1f %8.1f %8.1f %8.1f %9.1f %9s %9s" $name $master $slow $fast $slow_slew $fast_slew $hold \
+      [expr {$setup_enable eq "" ? "-" : [format %.1f $setup_enable]}] [expr {$hold_enable eq "" ? "-" : [format %.1f $hold_enable]}]]
+  }
+  close $channel
 }
 
 # Give each flip-flop and clock gate that lies farther than a reach from its clock net's driver a leaf buffer of

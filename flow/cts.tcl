@@ -19,17 +19,19 @@ set block [ord::get_db_block]
 # Estimate clock wires on M5, where the trunks run, rather than at the platform's mean
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
-# Take the SRAM clock pins off clk while the tree is built, since the tree builder would give them a
-# macro tree of their own that clocked the banks up to 120 ps after the registers around them
+# Take the tag ways' clock pins and the data banks' clock gates off clk while the tree is built, since the tree
+# builder would give the SRAMs a macro tree of their own that clocked the banks up to 120 ps after the registers
+# around them. A bank's pin stays on its gate, which the floorplan fixed beside it.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm $::env(MACRO_CLOCK_PIN)]
+    set pin [macro_clock_input $inst]
     lappend macro_clock_pins $pin
     $pin disconnect
   }
 }
-puts "cts: [llength $macro_clock_pins] SRAM clock pins taken off the clock while the tree is built"
+set gated [llength [lsearch -all [lmap pin $macro_clock_pins {[$pin getMTerm] getName}] CLK]]
+puts "cts: [llength $macro_clock_pins] SRAM clock inputs, $gated of them clock gates, taken off the clock while the tree is built"
 
 # Copy each clock gate whose registers spread too far, so that the tree builder sees compact groups
 set copies [split_clock_gates $::env(CLOCK_GATE_SPAN)]
@@ -55,7 +57,8 @@ set_propagated_clock [all_clocks]
 set far_sinks [buffer_far_clock_sinks $::env(CLOCK_SINK_REACH)]
 puts "cts: $far_sinks clock sinks farther than $::env(CLOCK_SINK_REACH) um from their driver given a leaf buffer"
 
-# Give each SRAM clock pin a buffer of its own on the ungated leaf with the nearest driver
+# Give each tag way's clock pin a buffer of its own, and hang each data bank's clock gate, on the ungated leaf
+# with the nearest driver
 buffer_macro_clocks
 set_placement_padding -global -left $::env(DETAIL_PADDING) -right $::env(DETAIL_PADDING)
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
@@ -176,6 +179,10 @@ foreach inst [$block getInsts] {
         -format full_clock_expanded -digits 1 >> $out/macro_clock.txt
     }
   }
+}
+report_macro_clocks $out/macro_clock_pins.txt
+foreach line [split [string trim [exec cat $out/macro_clock_pins.txt]] \n] {
+  puts "cts: $line"
 }
 report_to $out/area.txt {report_design_area}
 report_to $out/cell_usage.txt {report_cell_usage}

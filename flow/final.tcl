@@ -12,10 +12,10 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# Fill the reserved SRAM clock buffer sites.
+# Fill the reserved SRAM clock sites around the bank clock gates and the tag ways' buffers.
 # The hard blockages that keep logic out of the pin channels kept the fill out too, and in full-8 the n-wells
-# of the 16 bank clock buffers reached no tap across the empty sites. Plain fillers carry only the rails, so
-# they go in after routing without new wires. The supply check connects them, which full-9 left out.
+# of the 16 cells beside the bank clock pins reached no tap across the empty sites. Plain fillers carry only the
+# rails, so they go in after routing without new wires. The supply check connects them, which full-9 left out.
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} {
     odb::dbBlockage_destroy $blockage
@@ -25,7 +25,7 @@ set before [llength [$block getInsts]]
 filler_placement $::env(FINAL_FILL_CELLS)
 check_placement -verbose
 check_supplies
-puts "final: [expr {[llength [$block getInsts]] - $before}] fillers in the reserved clock buffer sites"
+puts "final: [expr {[llength [$block getInsts]] - $before}] fillers in the reserved SRAM clock sites"
 
 # Write the database, DEF and netlist before extraction, which drops the router's patches
 write_stage final

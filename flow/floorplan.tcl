@@ -116,12 +116,13 @@ check_macros
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x $halo -halo_width_y $halo -row_min_width $::env(ROW_MIN_WIDTH)
 
-# Reserve a site for each SRAM clock buffer beside its clock pin, so that the pin's wire stays a few microns long.
-# The banks' clock pins sit at the outer ends of the pair channels, which hold no rows, and a buffer at the band's
-# edge drove them through 48 um of M3 at 75 to 88 ps of slew. Each channel end gets two rows between the halos
-# with a tap in the middle, and each tag way a few sites east of its pin. Hard blockages keep other cells out,
-# and the clock stage places the buffers there fixed. The blockages leave out the taps and end caps, because
-# the legalizer's check fails on a fixed cell under a blockage.
+# Reserve a site beside each SRAM clock pin for the cell that drives it, so that the pin's wire stays a few
+# microns long. The banks' clock pins sit at the outer ends of the pair channels, which hold no rows, and a buffer
+# at the band's edge drove them through 48 um of M3 at 75 to 88 ps of slew. Each channel end gets two rows between
+# the halos with a tap in the middle, and each tag way a few sites east of its pin. Hard blockages keep other cells
+# out. A data bank's clock gate is fixed in its site here, before placement, so that the placer pulls the
+# enable's driver towards it, and the clock stage puts the tag ways' buffers in theirs. The blockages leave out
+# the taps, end caps and gates, because the legalizer's check fails on a fixed cell under a blockage.
 set dbu_site [$site getWidth]
 set dbu_row [$site getHeight]
 set tap_master [[ord::get_db] findMaster $::env(TAP_CELL)]
@@ -142,13 +143,63 @@ proc clock_pin_row {inst} {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   return [expr {($y - $::core_bottom_dbu) / $::dbu_row}]
 }
+
+# Give the clock gate that drives a macro's clock pin, or nothing
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm $::env(MACRO_CLOCK_PIN)] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] findMTerm GCLK] eq "NULL"} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+# Block a box, leaving out the footprint of a fixed cell inside it
+proc block_around {x0 y0 x1 y1 inst} {
+  set block [ord::get_db_block]
+  if {$inst eq ""} {
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+    return
+  }
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] cx0 cy0 cx1 cy1
+  foreach piece [list [list $x0 $y0 $x1 $cy0] [list $x0 $cy1 $x1 $y1] [list $x0 $cy0 $cx0 $cy1] [list $cx1 $cy0 $x1 $cy1]] {
+    lassign $piece px0 py0 px1 py1
+    if {$px1 > $px0 && $py1 > $py0} {
+      odb::dbBlockage_create $block $px0 $py0 $px1 $py1
+    }
+  }
+}
+
+# Fix a bank's clock gate in its pin's row, at the end of a box nearest the pin.
+# The gate stands twice the detailed placement padding inside the box, since the legalizer's check counts the
+# padding of both the gate and a fixed neighbour.
+proc fix_clock_gate {gate bank x0 x1} {
+  set block [ord::get_db_block]
+  set width [[$gate getMaster] getWidth]
+  set pad [expr {2 * $::env(DETAIL_PADDING) * $::dbu_site}]
+  if {$x1 - $x0 < $width + $pad} {
+    error [format "the reserved box beside the clock pin of %s is %.3f um wide, too narrow for %s" [$bank getName] \
+      [expr {($x1 - $x0) / double($::dbu)}] [[$gate getMaster] getName]]
+  }
+  set pin_x [lindex [[$bank findITerm $::env(MACRO_CLOCK_PIN)] getAvgXY] 1]
+  set x [expr {abs($pin_x - $x0) < abs($pin_x - $x1) ? $x0 + $pad : $x1 - $width - $pad}]
+  set y [expr {$::core_bottom_dbu + [clock_pin_row $bank] * $::dbu_row}]
+  $gate setOrient [row_orient $block $y]
+  $gate setLocation $x $y
+  $gate setPlacementStatus FIRM
+  puts [format "floorplan: %s fixed %.2f um from the clock pin of %s" [$gate getName] \
+    [expr {max($x - $pin_x, $pin_x - $x - $width, 0) / double($::dbu)}] [$bank getName]]
+}
 set reserved 0
+set gates 0
 for {set pair 0} {$pair < 4} {incr pair} {
   set x0 [expr {int(ceil(($channel_left($pair) + $halo) * $dbu / $dbu_site)) * $dbu_site}]
   set x1 [expr {int(floor(($channel_right($pair) - $halo) * $dbu / $dbu_site)) * $dbu_site}]
   set sites [expr {($x1 - $x0) / $dbu_site}]
   set tap_x [expr {$x0 + ($sites / 2) * $dbu_site}]
-  foreach {inst outward} [list $bank([expr {2 * $pair}]) 1 $bank([expr {2 * $pair + 8}]) -1] {
+  foreach {inst outward partner} [list $bank([expr {2 * $pair}]) 1 $bank([expr {2 * $pair + 1}]) \
+      $bank([expr {2 * $pair + 8}]) -1 $bank([expr {2 * $pair + 9}])] {
     set pin_row [clock_pin_row $inst]
     set rows [lsort -integer [list $pin_row [expr {$pin_row + $outward}]]]
     foreach index $rows {
@@ -165,8 +216,19 @@ for {set pair 0} {$pair < 4} {incr pair} {
     }
     set y0 [expr {$core_bottom_dbu + [lindex $rows 0] * $dbu_row}]
     set y1 [expr {$y0 + 2 * $dbu_row}]
-    odb::dbBlockage_create $block $x0 $y0 $tap_x $y1
-    odb::dbBlockage_create $block [expr {$tap_x + $tap_width}] $y0 $x1 $y1
+
+    # Fix each bank's clock gate in the box on its side of the tap, then block the rest of both boxes
+    foreach {bank_inst box_x0 box_x1} [list $inst $x0 $tap_x $partner [expr {$tap_x + $tap_width}] $x1] {
+      set gate [clock_gate_of $bank_inst]
+      if {$gate ne ""} {
+        if {[clock_pin_row $bank_inst] ni $rows} {
+          error "the clock pin of [$bank_inst getName] lies outside the reserved rows of its channel end"
+        }
+        fix_clock_gate $gate $bank_inst $box_x0 $box_x1
+        incr gates
+      }
+      block_around $box_x0 $y0 $box_x1 $y1 $gate
+    }
     incr reserved 2
   }
 }
@@ -194,7 +256,7 @@ foreach way [lsort -integer [array names tag]] {
   odb::dbBlockage_create $block $x0 $y [expr {$x0 + $width}] [expr {$y + $dbu_row}]
   incr reserved
 }
-puts "floorplan: $reserved SRAM clock buffer sites reserved"
+puts "floorplan: $reserved SRAM clock sites reserved, $gates data bank clock gates fixed in theirs"
 
 # Place the pins by edge, in bus order
 proc bus {name} {

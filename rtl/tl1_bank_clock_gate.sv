@@ -7,9 +7,10 @@ module tl1_bank_clock_gate (
   output logic gated_clk
 );
 
-  // Use a gate of the drive of the BUFx12 that it replaces, since an ICGx1 into the bank's 25 fF clock pin
-  // arrives about 43 ps later at FF, where the issue copies' address paths into the banks hold by 8 ps.
-  ICGx4DC_ASAP7_75t_L u_cell (
+  // Use the 8x gate. Behind the flow's feed buffer it reaches the bank's 25 fF clock pin within 3 ps of the
+  // BUFx12 that it replaces at SS and 1 ps at FF, where the 4x gate arrives 6 to 12 ps later with twice the
+  // slew, and a late bank clock costs hold on the issue copies' address paths into the banks.
+  ICGx8DC_ASAP7_75t_L u_cell (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),

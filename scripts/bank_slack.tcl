@@ -28,8 +28,15 @@ if {[dict size $banks] != 16} {
   error "bank_slack: found [dict size $banks] data banks, expected 16"
 }
 
-# Propagate the clocks once a tree drives the banks, and keep them ideal on a placed database
+# Propagate the clocks once a tree drives the banks, and keep them ideal on a placed database.
+# A bank's clock gate stands between its pin and the tree, so the clock net is taken at the gate's input.
 set clock_net [[[dict get $banks 0] findITerm $::env(MACRO_CLOCK_PIN)] getNet]
+if {$clock_net ne "NULL" && [$clock_net getFirstOutput] ne "NULL"} {
+  set gate [[$clock_net getFirstOutput] getInst]
+  if {[[$gate getMaster] findMTerm GCLK] ne "NULL"} {
+    set clock_net [[$gate findITerm CLK] getNet]
+  }
+}
 if {$clock_net eq "NULL"} {
   error "bank_slack: bank 0 has no clock"
 }

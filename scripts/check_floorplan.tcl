@@ -226,17 +226,33 @@ if {$bad_rows > 0 || $bad_cells > 0} {
 }
 
 # Pair channels
-# The rows at the ends of a pair channel are reserved for the SRAM clock buffers, so that the rest of the
-# channel stays free for the banks' pin access. Only well taps and fixed SRAM clock buffers may stand there.
+# The rows at the ends of a pair channel are reserved for the cells that drive the SRAM clock pins, so that the
+# rest of the channel stays free for the banks' pin access. Only well taps, the data banks' fixed clock gates and
+# fixed SRAM clock buffers may stand there.
 set section_start $failures
 set channels {}
+set bank_channel [dict create]
 foreach {left right} {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
   if {[dict exists $banks $left] && [dict exists $banks $right]} {
     set left_box [[dict get $banks $left] getBBox]
     set right_box [[dict get $banks $right] getBBox]
-    lappend channels [list [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax] "$left and $right"]
+    set channel [list [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax] "$left and $right"]
+    lappend channels $channel
+    dict set bank_channel $left $channel
+    dict set bank_channel $right $channel
   }
 }
+
+# Find the clock gate that drives each data bank's clock pin
+set bank_gates [dict create]
+dict for {index inst} $banks {
+  set net [[$inst findITerm clk] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] findMTerm GCLK] ne "NULL"} {
+    dict set bank_gates $index [$driver getInst]
+  }
+}
+set gate_names [lmap gate [dict values $bank_gates] {$gate getName}]
 set intruders 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
@@ -247,7 +263,8 @@ foreach inst [$block getInsts] {
     lassign $channel x0 y0 x1 y1 pair
     if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
       set master [$inst getMaster]
-      if {[$master getType] ne "CORE_WELLTAP" && !([string match *_clock_buffer [$inst getName]] && [$inst isFixed])} {
+      set clock_cell [expr {[string match *_clock_buffer [$inst getName]] || [$inst getName] in $gate_names}]
+      if {[$master getType] ne "CORE_WELLTAP" && !($clock_cell && [$inst isFixed])} {
         incr intruders
         if {$intruders <= 3} {
           fail "cell [$inst getName] ([$master getName]) stands in the pin channel between banks $pair"
@@ -259,9 +276,37 @@ foreach inst [$block getInsts] {
 if {[llength $channels] != 8} {
   fail "found [llength $channels] pin channels, expected 8"
 } elseif {$intruders > 0} {
-  fail "$intruders cells other than taps and SRAM clock buffers in the pin channels"
+  fail "$intruders cells other than taps, bank clock gates and SRAM clock buffers in the pin channels"
 }
-section_pass $section_start "the 8 pin channels hold only taps and SRAM clock buffers"
+section_pass $section_start "the 8 pin channels hold only taps, bank clock gates and SRAM clock buffers"
+
+# Bank clock gates
+# Each data bank's clock gate stands fixed in the site that the floorplan reserved for it, in its clock pin's row
+# and between the pin and the middle of the pin channel, where the tap splits the two banks' boxes.
+set section_start $failures
+foreach index [lsort -integer [dict keys $banks]] {
+  if {![dict exists $bank_gates $index]} {
+    fail "bank $index clock pin is driven by no clock gate"
+    continue
+  }
+  set gate [dict get $bank_gates $index]
+  set box [$gate getBBox]
+  lassign [[[dict get $banks $index] findITerm clk] getAvgXY] found pin_x pin_y
+  set site_ok [expr {[$box yMin] <= $pin_y && [$box yMax] > $pin_y}]
+  if {[dict exists $bank_channel $index]} {
+    lassign [dict get $bank_channel $index] x0 y0 x1 y1 pair
+    set middle [expr {($x0 + $x1) / 2}]
+    set site_ok [expr {$site_ok && [$box xMin] >= min($pin_x, $middle) && [$box xMax] <= max($pin_x, $middle)}]
+  }
+  if {![$gate isFixed]} {
+    fail "bank $index clock gate [$gate getName] is not fixed"
+  }
+  if {!$site_ok} {
+    fail [format "bank %d clock gate %s stands off its reserved site beside the clock pin, at %.2f %.2f um" $index \
+      [$gate getName] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  }
+}
+section_pass $section_start "the 16 data bank clock gates stand fixed in their reserved sites beside the clock pins"
 
 # Pin sides
 set expected_side [dict create req_ W tex_ E l2_ S s_axi_ N scan_ N clk N axi_clk N rst_n N axi_rst_n N]

@@ -190,6 +190,10 @@ foreach pin [all_registers -clock_pins] {
   set record [dict create pin $pin name [string map {\\ ""} [$inst getName]] clock $clock latency $latency \
     box [lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($edge) / $dbu}}]]
   if {[[$inst getMaster] isBlock]} {
+    # Name the cell that drives the SRAM's clock pin, the data banks' clock gate or the tag ways' buffer
+    set net [[$inst findITerm $::env(MACRO_CLOCK_PIN)] getNet]
+    set driver [expr {$net eq "NULL" || [$net getFirstOutput] eq "NULL" ? "none" : [[[[$net getFirstOutput] getInst] getMaster] getName]}]
+    dict set record driver $driver
     lappend macros $record
   } else {
     dict set registers [$pin instance] $record
@@ -267,8 +271,8 @@ if {[llength $macros] != 20} {
   error "physical_report: found [llength $macros] SRAM clock pins, expected 20"
 }
 note
-note [format "SRAM clock pins against the mean of the registers within %.0f um of the macro, ps" $radius_um]
-set header [format "  %-30s %-7s %5s" instance clock near]
+note [format "SRAM clock pins against the mean of the registers within %.0f um of the macro, ps, with the cell that drives each pin" $radius_um]
+set header [format "  %-30s %-20s %-7s %5s" instance driver clock near]
 foreach label [dict values $corners] {
   append header [format " %8s %8s" "$label" "offset"]
 }
@@ -285,7 +289,7 @@ foreach macro [lsort -dictionary -index 3 $macros] {
       lappend near $record
     }
   }
-  set row [format "  %-30s %-7s %5d" [dict get $macro name] [dict get $macro clock] [llength $near]]
+  set row [format "  %-30s %-20s %-7s %5d" [dict get $macro name] [dict get $macro driver] [dict get $macro clock] [llength $near]]
   foreach corner [dict keys $corners] {
     set latency [dict get $macro latency $corner]
     if {[llength $near]} {

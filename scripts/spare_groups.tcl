@@ -138,12 +138,24 @@ proc check_spare_groups {block settings_text used reach_on} {
     lappend centres [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
   }
 
-  # Measure the farthest logic cell from its nearest spare group
+  # Measure the farthest logic cell from its nearest spare group.
+  # The cells that drive the SRAM clock pins are left out. They stand fixed in their reserved sites beside the pins,
+  # up to 55 um from the nearest group, and a fix reaches a bank's clock gate through its enable's logic in the band.
   set farthest 0.0
   set farthest_name ""
+  set clock_cells {}
+  if {$reach_on} {
+    set clock_pin [setting $joined MACRO_CLOCK_PIN]
+    foreach inst [$block getInsts] {
+      set pin [expr {[[$inst getMaster] isBlock] ? [$inst findITerm $clock_pin] : "NULL"}]
+      if {$pin ne "NULL" && [$pin getNet] ne "NULL" && [[$pin getNet] getFirstOutput] ne "NULL"} {
+        lappend clock_cells [[[[$pin getNet] getFirstOutput] getInst] getName]
+      }
+    }
+  }
   if {$reach_on && [llength $centres] > 0} {
     foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getType] ne "CORE" || [string match "spare_*" [$inst getName]]} {
+      if {[[$inst getMaster] getType] ne "CORE" || [string match "spare_*" [$inst getName]] || [$inst getName] in $clock_cells} {
         continue
       }
       set box [$inst getBBox]
@@ -166,8 +178,8 @@ proc check_spare_groups {block settings_text used reach_on} {
     fail [format "logic cell %s lies %.1f um from the nearest spare group, over %s um" $farthest_name $farthest $spare_reach]
   }
   if {$reach_on} {
-    section_pass $spare_start [format "%d spare groups, %d spare cells, farthest logic cell %.1f um from a group (limit %s um)" \
-      [dict size $groups] $spare_cells $farthest $spare_reach]
+    section_pass $spare_start [format "%d spare groups, %d spare cells, farthest logic cell %.1f um from a group (limit %s um), %d SRAM clock cells left out" \
+      [dict size $groups] $spare_cells $farthest $spare_reach [llength $clock_cells]]
   } else {
     section_pass $spare_start [format "%d spare groups, %d spare cells, %d of them used as the spare map lists, the rest tied and open" \
       [dict size $groups] $spare_cells $used_cells]

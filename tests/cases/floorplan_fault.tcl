@@ -31,6 +31,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Move bank 4's clock gate ten rows off its reserved site, still fixed
+set pin [[$block findInst {g_bank\[4\].u_data_bank.u_macro}] findITerm clk]
+set gate [[[$pin getNet] getFirstOutput] getInst]
+lassign [$gate getLocation] x y
+$gate setPlacementStatus PLACED
+$gate setLocation $x [expr {$y - 10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+$gate setPlacementStatus FIRM
+puts "floorplan_fault: moved [$gate getName] ten rows off its site"
+
 # Remove spare group 5 with its tie nets
 foreach net [$block getNets] {
   if {[string match spare_05_* [$net getName]]} {
