@@ -7,7 +7,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/tl1.toml
 
-.PHONY: help ci function bench mutants early check-floorplan check-floorplan-fault check-flow-faults signoff model
+.PHONY: help ci function bench mutants early check-floorplan check-floorplan-fault check-flow-faults check-macro-clocks-fault signoff model
 
 help:
 	@echo "make ci          the CI run: lock, design, bench, coverage, mutants, flow to placement, early sign-off,"
@@ -68,6 +68,11 @@ check-floorplan-fault: place
 	grep -q "31 spare groups, expected 32" build/ci/floorplan_fault.txt
 	grep -q "bank 4 clock gate .* stands off its reserved site" build/ci/floorplan_fault.txt
 	echo "check-floorplan failed on the bad input as it should"
+
+# The SRAM clock report of the clock tree stage on a bank gate whose test enable is held and one whose enable
+# check is disabled, each of which must fail
+check-macro-clocks-fault: cts
+	$(OPENROAD) tests/cases/macro_clocks_fault.tcl
 
 # The flow's own checks on an unmatched constraint, an unconstrained output, overlapping macros and a loose supply pin
 check-flow-faults: place

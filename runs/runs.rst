@@ -342,6 +342,16 @@ The releases, each with its commit and the run that gave its figures, are in the
      - 0 after pass 6, twice, and 0 in the ECO's scratch route
      - 21,445 um2 (56%)
      - full-16.rst
+   * - gate-1
+     - f02f74f with the data bank clock gates, 48 entries
+     - global route
+     - -6.9 ps
+     -
+     - +30.3 ps (FF +5.4 ps)
+     -
+     -
+     -
+     - gate-1.rst
 
 Slacks of the runs from cts-2 to full-3 are those at global route after repair, with propagated clocks.
 full-4's and full-5's slacks are sign-off's, on the extracted layout, and cts-3's are those after the tree's
@@ -400,3 +410,7 @@ then whole, through make, into a folder of its own. Its frozen check passed, and
 
 full-16 is the release run of 1.2. It built ``tl1`` with every figure of full-15, then ``tl1_eco1`` on its
 final database with the figures of eco-3, and signed off both (``runs/full-16.rst``).
+
+gate-1 takes the data bank clock gates of release 2.0 to global route in a build folder of its own, with the
+gates' enable still release 1.2's chip enable. Its slacks are those at global route after repair
+(``runs/gate-1.rst``).

@@ -46,6 +46,7 @@ step route-markers-fault make route-markers-fault
 step macro-pin-gaps make check-macro-pin-gaps
 step macro-pin-gaps-fault make check-macro-pin-gaps-fault
 step eco-fault make check-eco-fault
+step macro-clocks-fault make check-macro-clocks-fault
 step scan-shift make scan-shift
 step scan-shift-fault make scan-shift-fault
 step four-state make four-state
