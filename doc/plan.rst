@@ -844,7 +844,9 @@ spare's clock pin onto an ``axi_clk`` leaf in metal, and time its hold by hand.
      - 1,120, so 128 tie cells
      - physical report of full-15's final database
    * - Farthest logic cell from the centre of its nearest group
-     - 25.8 um (limit 30 um)
+     - 25.8 um (limit 30 um). From release 2.0 the check leaves out the bank clock gates and tag clock
+       buffers fixed in the reserved SRAM clock sites, which stand up to 55 um from a group, since a fix
+       reaches them through their enable's logic in the band
      - ``check_floorplan`` on full-15's placed database
    * - Area of the spare and tie cells
      - 124.1 um², 1.3% of full-15's 9,780.1 um² of standard cells
