@@ -190,8 +190,9 @@ proc finish_global_route {report} {
     puts "groute: incremental route ended without congestion"
     return
   }
+  # Route afresh without ending the incremental route again, since a second end after a failed one crashed
+  # OpenROAD in dbBlockCallBackObj::removeOwner (run spin-1's global route stage).
   puts "groute: incremental route failed ($message), every net routed afresh"
-  catch {global_route -end_incremental -allow_congestion}
   global_route -congestion_report_file $report
 }
 
