@@ -188,12 +188,13 @@ proc report_to {path command} {
 proc finish_global_route {report} {
   if {![catch {global_route -end_incremental -congestion_report_file $report} message]} {
     puts "groute: incremental route ended without congestion"
-    return
+    return incremental
   }
   # Route afresh without ending the incremental route again, since a second end after a failed one crashed
   # OpenROAD in dbBlockCallBackObj::removeOwner (run spin-1's global route stage).
   puts "groute: incremental route failed ($message), every net routed afresh"
   global_route -congestion_report_file $report
+  return fresh
 }
 
 # Extract a stage's routed database to a SPEF in a session of its own.

@@ -76,8 +76,21 @@ puts "groute: $padded registers after inputs given a delay cell for hold below $
 set_placement_padding -global -left $::env(DETAIL_PADDING) -right $::env(DETAIL_PADDING)
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 check_placement -verbose
-finish_global_route $out/congestion_incremental.rpt
+set route [finish_global_route $out/congestion_incremental.rpt]
 estimate_parasitics -global_routing
+
+# Repair hold once more after a fresh route, which gives every net new guides and so new wire estimates.
+# spin-1's fresh route took a clock leaf net of data banks 6 and 7 on a longer path, 45 ps later at FF, and left
+# their write data 28.5 ps short of hold after the repair on the incremental route had passed it.
+if {$route eq "fresh"} {
+  report_corners "groute: fresh route"
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+  detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+  check_placement -verbose
+  finish_global_route $out/congestion_hold.rpt
+  estimate_parasitics -global_routing
+}
 report_stage_timing groute
 report_corners "groute: repaired"
 foreach corner {slow fast} {
