@@ -876,6 +876,56 @@ views' own clock energy, so 68 mW of each figure is a constant that no design ch
 so the macro grid takes a strap on every macro. The grid script sets the strap pitches, and signoff ir at SS on the routed
 database judges them.
 
+Leakage recovery
+----------------
+
+From release 2.0 the flow raises the threshold voltage of cells that keep setup slack, after the route has
+been checked and before the timing ECO. The stage ``recover`` swaps a cell for its twin one threshold higher
+in the same footprint, SLVT to LVT or LVT to RVT. The twins share their pins and outline and differ only in
+the implant layers, so every routed wire stands and no stage routes again. Sign-off's power report gives
+cell leakage as a small part of the block's power (*power-1: where release 1.2's power goes*), so the stage
+is the last of the power steps, behind the bank reads by need and the gated bank clocks.
+
+The stage times the extracted route at SS and FF in both modes, with the annotation read before and after the
+constraints as sign-off reads it. It keeps every path through a swapped cell, and through the drivers of its
+inputs, at or above a guard band of 35 ps of setup slack at SS on sign-off's timer. The flow's timer and
+sign-off's differ by a small offset, which ``make recover-offset`` measures on a signed-off final database.
+The stage adds that offset to the guard, so that a figure on its own timer means the same as one on
+sign-off's. The sign-off run measures the offset again on its own final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Rule
+     - Reason
+   * - No path through a swapped cell below the guard
+     - A swap slows its own cell and, by its larger input pins, the cells that drive it. Paths already under
+       the guard are not touched
+   * - Slew and capacitance within the slew stage's 10% margin
+     - The slew stage's repair stays valid on the swapped cells
+   * - Write-data hold buffers of the data banks left alone
+     - Their delay is what holds the SRAM's write data after the clock, and the ECO still needs them as
+       they are
+   * - Cells of the slew stage left alone
+     - Their drive was chosen for a measured slew miss
+   * - Clock cells, clock gates, macros, ties and dont_touch cells left alone
+     - The clock tree's balance and the spare cells stay as built
+   * - RVT ``XOR2``, ``XNOR2`` and ``HAxp5`` never used
+     - The kit's FF view of these cells has other arcs than its SS view, so the timer warns (STA-1111) that
+       their fast-corner timing is unsure
+
+The stage swaps in rounds, the cells with most slack first, and after each batch takes back every swap that
+brought a path under the guard or an output over the slew or capacitance target. At the end it annotates the
+wires afresh and checks every swap once more, and it times hold at FF again. ``recover/swaps.tsv`` lists each
+swap with the slack through its cell before and after, on the stage's timer and as sign-off's estimate, and
+``recover/refused.tsv`` lists each cell refused, with the reason. ``make check-recover-fault`` plants a swap
+that crosses the guard and fails unless the stage's check takes it back.
+
+The ECO that follows repairs what is left with swaps of its own, after the power swaps. A hold swap now takes
+a cell one threshold higher, SLVT to LVT or LVT to RVT, and a setup or slew swap takes it to SLVT. Every
+reader of the database after the stage loads the RVT views beside the flow's own.
+
 Clock structure
 ---------------
 

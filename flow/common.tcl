@@ -1,19 +1,25 @@
 # Procedures shared by the OpenROAD stages
 
-# Read the kit's views, at the slow corner alone or at the slow and fast corners
-proc read_views {{corners slow}} {
+# Read the kit's views, at the slow corner alone or at the slow and fast corners.
+# The final set adds the RVT views, for the databases that the leakage recovery has swapped.
+proc read_views {{corners slow} {views place}} {
   suppress_message STA 1212
   # Silence global_connect's notice for each spare cell, whose supplies the placement stage connected
   suppress_message ODB 383
   read_lef $::env(TECH_LEF)
-  foreach lef [concat $::env(STD_LEFS) $::env(MACRO_LEFS)] {
+  set lefs [expr {$views eq "final" ? $::env(FINAL_LEFS) : $::env(STD_LEFS)}]
+  foreach lef [concat $lefs $::env(MACRO_LEFS)] {
     read_lef $lef
   }
   if {[llength $corners] > 1} {
     define_corners {*}$corners
   }
   foreach corner $corners {
-    set libs [expr {$corner eq "fast" ? $::env(FAST_LIBS) : $::env(PLACE_LIBS)}]
+    if {$views eq "final"} {
+      set libs [expr {$corner eq "fast" ? $::env(FINAL_FAST_LIBS) : $::env(FINAL_LIBS)}]
+    } else {
+      set libs [expr {$corner eq "fast" ? $::env(FAST_LIBS) : $::env(PLACE_LIBS)}]
+    }
     foreach lib [concat $libs $::env(MACRO_LIBS)] {
       if {[llength $corners] > 1} {
         read_liberty -corner $corner $lib
@@ -25,9 +31,12 @@ proc read_views {{corners slow}} {
   set_thread_count $::env(THREADS)
 }
 
-# Open the previous stage's database
-proc open_stage {stage {corners slow}} {
-  read_views $corners
+# Open the previous stage's database, with the final views from the leakage recovery on
+proc open_stage {stage {corners slow} {views ""}} {
+  if {$views eq ""} {
+    set views [expr {$stage in {recover eco final} ? "final" : "place"}]
+  }
+  read_views $corners $views
   read_db $::env(BUILD_DIR)/$stage/tl1_$stage.odb
 }
 

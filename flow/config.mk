@@ -164,6 +164,33 @@ export REROUTE_MARKER_TYPES := Short {Metal Spacing}
 export REROUTE_ITERATIONS := 1
 REROUTE_SETTINGS := REROUTE_ITERATIONS REROUTE_MARKER_TYPES REROUTE_TILE_UM REROUTE_ROUNDS ROUTING_ADJUSTMENT ROUTE_THREADS DETAIL_ROUTE_ITERATIONS MIN_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
+# Leakage recovery on the routed database
+# Each cell that keeps slack steps up one threshold voltage in its own footprint (SLVT to LVT, LVT to RVT), so every
+# wire stands. The stage and every reader after it take the final views, which add RVT to the flow's own.
+export FINAL_VT := $(PLACE_VT) RVT
+export FINAL_LIBS := $(foreach vt,$(FINAL_VT),$(call vt_libs,$(vt),SS))
+export FINAL_FAST_LIBS := $(foreach vt,$(FINAL_VT),$(call vt_libs,$(vt),FF))
+export FINAL_LEFS := $(foreach vt,$(FINAL_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef)
+export RECOVER_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+export RECOVER_SLOW_LIBS := $(call vt_libs,RVT,SS)
+export RECOVER_FAST_LIBS := $(call vt_libs,RVT,FF)
+# Setup slack at SS, on sign-off's timer, that every path through a swapped cell keeps
+export RECOVER_SIGNOFF_GUARD_PS := 35
+# Sign-off's setup slack at SS less the stage's own, the least over the 500 worst endpoints of full-16's final
+# database (make recover-offset). 431 of them agreed to 0.01 ps, and the port paths differed by 1.46 ps either
+# way, the inputs optimistic, so the stage's guard is the sign-off guard plus 1.5 ps.
+export RECOVER_TIMER_OFFSET_PS := -1.5
+export RECOVER_OFFSET_ENDPOINTS := 500
+# Margins above the guard, in ps, of the rounds of swaps, largest first, the parts of each round, and the
+# times that a swap may cross the guard and be reverted before it is refused
+export RECOVER_ROUND_MARGINS_PS := 200 120 80 50 30 20 12 6 0
+export RECOVER_ROUND_PARTS := 4
+export RECOVER_TRIES := 2
+# Keep the cells whose RVT twin has other arcs at FF than at SS. With both corners in one session the timer
+# warns (STA-1111) that it finds the FF arcs of these twins in no SS arc, so their fast-corner timing is unsure.
+export RECOVER_KEEP_MASTERS := XOR2*_R XNOR2*_R HAxp5*_R
+RECOVER_SETTINGS := FINAL_LIBS FINAL_FAST_LIBS FINAL_LEFS RECOVER_LEF RECOVER_SLOW_LIBS RECOVER_FAST_LIBS RECOVER_SIGNOFF_GUARD_PS RECOVER_TIMER_OFFSET_PS RECOVER_ROUND_MARGINS_PS RECOVER_ROUND_PARTS RECOVER_TRIES RECOVER_KEEP_MASTERS SLEW_LIMIT_PS SLEW_REPAIR_MARGIN DATA_MACRO TAG_MACRO THREADS RCX_RULES
+
 # Timing ECO on the routed database
 # Repair by threshold-voltage swaps alone, which keep every footprint and pin, so the routed wires stand.
 # The reroute ECO (new buffers, then the router again) cost about another detailed route on eco-1.
@@ -174,13 +201,15 @@ export ECO_HOLD_MARGIN_PS := 12
 export ECO_SETUP_GUARD_PS := 30
 # Hold slack, in ps beyond the ECO's hold margin, that a cell must keep before it is sped up for setup or slew
 export ECO_SPEED_HOLD_GUARD_PS := 15
-ECO_SETTINGS := FINAL_FILL_CELLS ECO_MOVES ECO_SETUP_GUARD_PS ECO_SPEED_HOLD_GUARD_PS MACRO_CLOCK_BUFFER MACRO_CLOCK_BUFFER_GAP MACRO_CLOCK_FEED_DISTANCE MACRO_CLOCK_FEED_BUFFER MACRO_CLOCK_PIN DETAIL_PADDING SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS MAX_DISPLACEMENT HOLD_BUFFERS DONT_USE FILL_CELLS RCX_RULES CLOCK_WIRE_LAYER MIN_CLOCK_LAYER THREADS ROUTE_THREADS ANTENNA_ROUNDS DETAIL_ROUTE_ITERATIONS DATA_MACRO TAG_MACRO
+ECO_SETTINGS := FINAL_LIBS FINAL_FAST_LIBS RECOVER_KEEP_MASTERS FINAL_FILL_CELLS ECO_MOVES ECO_SETUP_GUARD_PS ECO_SPEED_HOLD_GUARD_PS MACRO_CLOCK_BUFFER MACRO_CLOCK_BUFFER_GAP MACRO_CLOCK_FEED_DISTANCE MACRO_CLOCK_FEED_BUFFER MACRO_CLOCK_PIN DETAIL_PADDING SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS MAX_DISPLACEMENT HOLD_BUFFERS DONT_USE FILL_CELLS RCX_RULES CLOCK_WIRE_LAYER MIN_CLOCK_LAYER THREADS ROUTE_THREADS ANTENNA_ROUNDS DETAIL_ROUTE_ITERATIONS DATA_MACRO TAG_MACRO
 
 # Final views, from the routed database or from the timing ECO on it
 export FINAL_SOURCE := eco
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
-export STD_GDS := $(foreach vt,$(PLACE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+export STD_GDS := $(foreach vt,$(FINAL_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
 # Fillers placed after routing, in the reserved SRAM clock sites and around the ECO's buffers, so only those
-# with no shape but the rails, at both threshold voltages since a gap takes the implant of its neighbours
-export FINAL_FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
-FINAL_SETTINGS := FINAL_FILL_CELLS FINAL_SOURCE RCX_RULES STD_GDS FILL_CELLS TAP_CELL
+# with no shape but the rails, at every threshold voltage of the final views, since the placer gives a gap the
+# implant of its left neighbour and stops (DPL-0050) when no filler has it
+export FINAL_FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL \
+  FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+FINAL_SETTINGS := FINAL_LIBS FINAL_FAST_LIBS FINAL_LEFS FINAL_FILL_CELLS FINAL_SOURCE RCX_RULES STD_GDS FILL_CELLS TAP_CELL

@@ -7,14 +7,14 @@ set out $::env(BUILD_DIR)/eco
 file mkdir $out
 
 # Extract the routed wires
-extract_stage reroute $out/tl1_routed.spef
+extract_stage recover $out/tl1_routed.spef
 
 # Name the functional mode before the corners are made.
 # OpenSTA deletes an unnamed default mode when a second mode is made, and with it the corners' timing.
 set_mode func
 
-# Read the checked route at the slow and fast corners
-open_stage reroute {slow fast}
+# Read the recovered route at the slow and fast corners
+open_stage recover {slow fast}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
@@ -110,7 +110,7 @@ proc check_swaps_only {cells_before nets_before} {
       error "eco: $name moved, which the swap ECO may not do"
     }
     if {[lindex $state 0] ne $master} {
-      if {[regsub {_(SL|L)$} [lindex $state 0] {}] ne [regsub {_(SL|L)$} $master {}]} {
+      if {[regsub {_(SL|L|R)$} [lindex $state 0] {}] ne [regsub {_(SL|L|R)$} $master {}]} {
         error "eco: $name changed from $master to [lindex $state 0], not a threshold-voltage twin"
       }
       incr swaps

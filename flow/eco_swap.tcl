@@ -1,13 +1,26 @@
 # Timing ECO by threshold-voltage swaps
 
-# The LVT and SLVT twins of a cell share their footprint and pins and differ only in the implant layers, so
-# swapping one for the other leaves every wire as the router laid it and needs no reroute.
+# The SLVT, LVT and RVT twins of a cell share their footprint and pins and differ only in the implant layers, so
+# swapping one for another leaves every wire as the router laid it and needs no reroute.
 lassign [netlist_state] cells_before nets_before
 
-# Give a cell's twin at another threshold voltage, or nothing when the library has none
+# Give a cell's twin at another threshold voltage, or nothing when the library has none.
+# A hold swap asks for the next slower twin, SLVT to LVT or LVT to RVT, and never one that the recovery
+# stage keeps out for its fast-corner arcs.
 proc vt_twin {master flavor} {
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master match stem current] || $current eq $flavor} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master match stem current]} {
     return ""
+  }
+  if {$flavor eq "slower"} {
+    set flavor [dict get {SL L L R R ""} $current]
+  }
+  if {$flavor eq "" || $current eq $flavor} {
+    return ""
+  }
+  foreach pattern $::env(RECOVER_KEEP_MASTERS) {
+    if {[string match $pattern ${stem}${flavor}]} {
+      return ""
+    }
   }
   set twin [get_lib_cells -quiet */${stem}${flavor}]
   return [expr {[llength $twin] ? "${stem}${flavor}" : ""}]
@@ -49,7 +62,7 @@ proc slew_drivers {} {
 }
 
 # Swap the cells of a list of driver pins to their twins at a threshold voltage, in rounds until none is left.
-# A slower LVT twin must keep the setup guard, and a faster SLVT twin the hold margin and its guard. Every swap
+# A slower twin must keep the setup guard, and a faster SLVT twin the hold margin and its guard. Every swap
 # of a round is chosen before any is made, so that each guard reads the timing of one netlist. The swaps are
 # made in the database and the wires annotated again, since an in-place swap left the timer's parasitics
 # stale (a 1 ns setup miss that a fresh read of the same netlist did not show).
@@ -67,7 +80,7 @@ proc swap_rounds {label flavor passes finder} {
       if {$twin eq ""} {
         continue
       }
-      if {$flavor eq "L"} {
+      if {$flavor eq "slower"} {
         set kept [expr {[get_property [get_pins $name] slack_max] >= $::env(ECO_SETUP_GUARD_PS)}]
       } else {
         set kept [expr {[get_property [get_pins $name] slack_min] >= $::env(ECO_HOLD_MARGIN_PS) + $::env(ECO_SPEED_HOLD_GUARD_PS)}]
@@ -76,7 +89,7 @@ proc swap_rounds {label flavor passes finder} {
         lappend swaps [$inst getName] $twin
       }
     }
-    puts "eco: $label pass $pass swaps [expr {[llength $swaps] / 2}] cells to [dict get {L LVT SL SLVT} $flavor]"
+    puts "eco: $label pass $pass swaps [expr {[llength $swaps] / 2}] cells to [dict get {slower {a slower twin} SL SLVT} $flavor]"
     if {![llength $swaps]} {
       break
     }
@@ -91,7 +104,7 @@ proc swap_rounds {label flavor passes finder} {
 
 # Slow the cells of each path that misses hold by the margin at FF, in either mode.
 # repair_timing mends hold only with new buffers, which would need a reroute.
-set hold_swaps [swap_rounds hold L 4 [list path_drivers min {fast shift_fast} $::env(ECO_HOLD_MARGIN_PS)]]
+set hold_swaps [swap_rounds hold slower 4 [list path_drivers min {fast shift_fast} $::env(ECO_HOLD_MARGIN_PS)]]
 report_scenes "eco: hold swapped"
 
 # Speed up the cells of each path that misses setup at SS.

@@ -73,5 +73,5 @@ puts "final: [exec cat $out/area.txt]"
 
 # Stream out the layout with the kit's cell layouts
 exec $::env(PYTHON_EXE) flow/stream.py $out/tl1_final.def $out/tl1_final.gds \
-  $::env(TECH_LEF) {*}$::env(STD_LEFS) {*}$::env(MACRO_LEFS) -- {*}$::env(STD_GDS)
+  $::env(TECH_LEF) {*}$::env(FINAL_LEFS) {*}$::env(MACRO_LEFS) -- {*}$::env(STD_GDS)
 puts "final: wrote $out/tl1_final.gds"

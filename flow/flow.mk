@@ -16,11 +16,12 @@ GROUTE_OUT := $(BUILD_DIR)/groute/tl1_groute.odb
 ROUTE_OUT := $(BUILD_DIR)/route/tl1_route.odb
 SLEW_OUT := $(BUILD_DIR)/slew/tl1_slew.odb
 REROUTE_OUT := $(BUILD_DIR)/reroute/tl1_reroute.odb
+RECOVER_OUT := $(BUILD_DIR)/recover/tl1_recover.odb
 ECO_OUT := $(BUILD_DIR)/eco/tl1_eco.odb
 FINAL_OUT := $(BUILD_DIR)/final/tl1_final.odb
 FINAL_SOURCE_OUT := $(BUILD_DIR)/$(FINAL_SOURCE)/tl1_$(FINAL_SOURCE).odb
 
-.PHONY: synth floorplan place cts groute route slew reroute eco final flow-clean check-eco-fault FORCE
+.PHONY: synth floorplan place cts groute route slew reroute recover eco final flow-clean check-eco-fault check-recover-fault recover-offset recover-report FORCE
 
 synth: $(SYNTH_OUT)
 floorplan: $(FLOORPLAN_OUT)
@@ -30,6 +31,7 @@ groute: $(GROUTE_OUT)
 route: $(ROUTE_OUT)
 slew: $(SLEW_OUT)
 reroute: $(REROUTE_OUT)
+recover: $(RECOVER_OUT)
 eco: $(ECO_OUT)
 final: $(FINAL_OUT)
 
@@ -65,8 +67,11 @@ $(BUILD_DIR)/slew/inputs.sha256: FORCE
 $(BUILD_DIR)/reroute/inputs.sha256: FORCE
 	@$(call stamp,$@,$(SLEW_OUT) $(FLOW_TCL) flow/reroute.tcl flow/detail.tcl,$(REROUTE_SETTINGS))
 
+$(BUILD_DIR)/recover/inputs.sha256: FORCE
+	@$(call stamp,$@,$(REROUTE_OUT) $(FLOW_TCL) flow/recover.tcl $(SDC_FUNC) $(SDC_SHIFT),$(RECOVER_SETTINGS))
+
 $(BUILD_DIR)/eco/inputs.sha256: FORCE
-	@$(call stamp,$@,$(REROUTE_OUT) $(FLOW_TCL) flow/eco.tcl flow/eco_$(ECO_MOVES).tcl flow/detail.tcl flow/clock.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS))
+	@$(call stamp,$@,$(RECOVER_OUT) $(FLOW_TCL) flow/eco.tcl flow/eco_$(ECO_MOVES).tcl flow/detail.tcl flow/clock.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS))
 
 $(BUILD_DIR)/final/inputs.sha256: FORCE
 	@$(call stamp,$@,$(FINAL_SOURCE_OUT) $(FLOW_TCL) flow/final.tcl $(SDC_FUNC),$(FINAL_SETTINGS))
@@ -104,14 +109,43 @@ $(SLEW_OUT): $(ROUTE_OUT) $(BUILD_DIR)/slew/inputs.sha256
 $(REROUTE_OUT): $(SLEW_OUT) $(BUILD_DIR)/reroute/inputs.sha256
 	$(OPENROAD) -log $(BUILD_DIR)/reroute/reroute.log flow/reroute.tcl
 
-# The timing ECO on the checked route is a stage of its own, which the final stage reads when FINAL_SOURCE is eco
-$(ECO_OUT): $(REROUTE_OUT) $(BUILD_DIR)/eco/inputs.sha256
+# Threshold-voltage steps up on the cells that keep the setup guard, on the checked route
+$(RECOVER_OUT): $(REROUTE_OUT) $(BUILD_DIR)/recover/inputs.sha256
+	$(OPENROAD) -log $(BUILD_DIR)/recover/recover.log flow/recover.tcl
+
+# A signed-off run, by default this build folder's, whose final database and sign-off the recovery is measured on
+RECOVER_REFERENCE_RUN ?= $(patsubst %/,%,$(dir $(BUILD_DIR)))
+
+# The flow's setup slack against sign-off's on that run's final database, for RECOVER_TIMER_OFFSET_PS
+recover-offset:
+	mkdir -p $(BUILD_DIR)/recover_offset/final
+	ln -sfn $(abspath $(RECOVER_REFERENCE_RUN))/tl1/final/tl1_final.odb $(BUILD_DIR)/recover_offset/final/tl1_final.odb
+	BUILD_DIR=$(BUILD_DIR)/recover_offset RECOVER_SOURCE=final RECOVER_OFFSET_FACTS="slow $(RECOVER_REFERENCE_RUN)/signoff/tl1/timing/func/SS/sta.tsv shift_slow $(RECOVER_REFERENCE_RUN)/signoff/tl1/timing/shift/SS/sta.tsv" \
+	  $(OPENROAD) -log $(BUILD_DIR)/recover_offset/offset.log flow/recover.tcl
+
+# Sign-off's estimate of the recovery's leakage saving, from the SS Liberty and the power table of a sign-off run
+# on the database that the stage started from, which a build without the stage gives
+recover-report:
+	tclsh scripts/recover_report.tcl $(BUILD_DIR)/recover/swaps.tsv $(RECOVER_REFERENCE_RUN)/signoff/tl1/power/instances.tsv \
+	  $(BUILD_DIR)/recover/signoff_leakage.tsv $(foreach vt,SLVT LVT RVT,$(call vt_libs,$(vt),SS))
+
+# The recovery's check on a planted swap that crosses the guard, run on the routed database in a folder of its own
+check-recover-fault: $(REROUTE_OUT)
+	mkdir -p $(BUILD_DIR)/recover_fault/reroute
+	ln -sfn $(abspath $(REROUTE_OUT)) $(BUILD_DIR)/recover_fault/reroute/tl1_reroute.odb
+	BUILD_DIR=$(BUILD_DIR)/recover_fault RECOVER_FAULT_FILE=tests/cases/recover_fault.tcl $(OPENROAD) flow/recover.tcl \
+	  > $(BUILD_DIR)/recover_fault/recover.log 2>&1
+	grep -q "recover_fault: the check refused the planted swap" $(BUILD_DIR)/recover_fault/recover.log
+	echo "the recovery's check refused the planted swap as it should"
+
+# The timing ECO on the recovered route is a stage of its own, which the final stage reads when FINAL_SOURCE is eco
+$(ECO_OUT): $(RECOVER_OUT) $(BUILD_DIR)/eco/inputs.sha256
 	$(OPENROAD) -log $(BUILD_DIR)/eco/eco.log flow/eco.tcl
 
-# The swap ECO's check on a planted resize, run on the routed database in a folder of its own
-check-eco-fault: $(REROUTE_OUT)
-	mkdir -p $(BUILD_DIR)/eco_fault/reroute
-	ln -sfn $(abspath $(REROUTE_OUT)) $(BUILD_DIR)/eco_fault/reroute/tl1_reroute.odb
+# The swap ECO's check on a planted resize, run on the recovered database in a folder of its own
+check-eco-fault: $(RECOVER_OUT)
+	mkdir -p $(BUILD_DIR)/eco_fault/recover
+	ln -sfn $(abspath $(RECOVER_OUT)) $(BUILD_DIR)/eco_fault/recover/tl1_recover.odb
 	! BUILD_DIR=$(BUILD_DIR)/eco_fault ECO_MOVES_FILE=tests/cases/eco_fault_moves.tcl $(OPENROAD) flow/eco.tcl \
 	  > $(BUILD_DIR)/eco_fault/eco.log 2>&1
 	grep -q "not a threshold-voltage twin" $(BUILD_DIR)/eco_fault/eco.log

@@ -15,7 +15,7 @@ mkdir -p $(2)
 SCAN_DB=$(1) SCAN_NETLIST=$(2)/tl1.v SCAN_CHAINS=$(2)/scan_chains.svh timeout $(FOUR_STATE_SECONDS) \
   openroad -no_init -no_splash -exit -threads $(FOUR_STATE_THREADS) -log $(2)/scan_netlist.log scripts/scan_netlist.tcl
 timeout $(FOUR_STATE_SECONDS) python3 scripts/cell_models.py --netlist $(2)/tl1.v --output $(2)/cells.v \
-  $(foreach model,$(FOUR_STATE_MODELS),--skip $(model)) $(PLACE_LIBS) | tee $(2)/cell_models.log
+  $(foreach model,$(FOUR_STATE_MODELS),--skip $(model)) $(FINAL_LIBS) | tee $(2)/cell_models.log
 echo "four-state: compiling the bench in $(2)"
 timeout $(FOUR_STATE_SECONDS) iverilog -g2012 -o $(2)/four_state.vvp -s four_state_tb \
   $(2)/cells.v $(FOUR_STATE_MODELS) $(2)/tl1.v tests/cases/four_state_tb.sv 2>&1 | tee $(2)/build.log

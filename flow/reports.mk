@@ -44,13 +44,13 @@ bank-slack-fault: $(BANK_DB)
 # else the route stage's. A reroute stage without rounds leaves no report, and ls then fails under pipefail.
 .PHONY: pictures
 pictures: $(FINAL_OUT)
-	LEFS="$(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS)" $(PYTHON_EXE) scripts/layout_picture.py \
+	LEFS="$(TECH_LEF) $(FINAL_LEFS) $(MACRO_LEFS)" $(PYTHON_EXE) scripts/layout_picture.py \
 	  $(BUILD_DIR)/final/tl1_final.def $(BUILD_DIR)/final/layout.png
 	report=$$(ls $(BUILD_DIR)/reroute/drc_*.rpt 2>/dev/null | sort -V | tail -n 1 || true); \
 	if [ -z "$$report" ] && [ -f $(BUILD_DIR)/slew/drc.rpt ]; then report=$(BUILD_DIR)/slew/drc.rpt; fi; \
 	if [ -z "$$report" ]; then report=$(BUILD_DIR)/route/drc.rpt; fi; \
 	echo "pictures: violations of the last detailed route from $$report"; \
-	LEFS="$(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS)" $(PYTHON_EXE) scripts/layout_picture.py \
+	LEFS="$(TECH_LEF) $(FINAL_LEFS) $(MACRO_LEFS)" $(PYTHON_EXE) scripts/layout_picture.py \
 	  $(BUILD_DIR)/final/tl1_final.def $(BUILD_DIR)/final/violations.png $$report
 
 # Sign-off's supply feed points, every 20 um along each M7 strap of the floorplan's grid

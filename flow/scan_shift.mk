@@ -16,7 +16,7 @@ mkdir -p $(2)
 SCAN_DB=$(1) SCAN_NETLIST=$(2)/tl1.v SCAN_CHAINS=$(2)/scan_chains.svh \
   openroad -no_init -no_splash -exit -threads $(SCAN_THREADS) -log $(2)/scan_netlist.log scripts/scan_netlist.tcl
 python3 scripts/cell_models.py --netlist $(2)/tl1.v --output $(2)/cells.v $(foreach model,$(SCAN_MODELS),--skip $(model)) \
-  $(PLACE_LIBS) | tee $(2)/cell_models.log
+  $(FINAL_LIBS) | tee $(2)/cell_models.log
 echo "scan-shift: building the bench in $(2)"
 timeout $(SCAN_BUILD_SECONDS) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -j $(SCAN_THREADS) --build-jobs $(SCAN_THREADS) --top-module scan_shift_tb --Mdir $(2)/obj -o scan_shift \

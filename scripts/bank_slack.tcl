@@ -13,7 +13,7 @@ if {![file exists $database]} {
 if {$spef ne "" && ![file exists $spef]} {
   error "bank_slack: SPEF $spef does not exist"
 }
-read_views
+read_views slow final
 read_db $database
 set block [ord::get_db_block]
 

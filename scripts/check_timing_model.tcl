@@ -40,7 +40,7 @@ proc port_slacks {port} {
 # Block side
 if {$side eq "block"} {
   file mkdir $work
-  read_views $corner
+  read_views $corner final
   read_db $::env(CHECK_DB)
   set block [ord::get_db_block]
   set ::clock_tree_built 1

@@ -28,14 +28,14 @@ if {$spef ne "estimate" && ![file exists $spef]} {
 # The kit ships TT Liberty beside SS under the same names, and the macros have their typical view at every corner.
 suppress_message STA 1212
 read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(STD_LEFS) $::env(MACRO_LEFS)] {
+foreach lef [concat $::env(FINAL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 define_corners {*}[dict keys $corners]
 set libraries [dict create \
-  slow $::env(PLACE_LIBS) \
-  fast $::env(FAST_LIBS) \
-  typical [string map {_SS_ _TT_} $::env(PLACE_LIBS)]]
+  slow $::env(FINAL_LIBS) \
+  fast $::env(FINAL_FAST_LIBS) \
+  typical [string map {_SS_ _TT_} $::env(FINAL_LIBS)]]
 dict for {corner label} $corners {
   foreach lib [concat [dict get $libraries $corner] $::env(MACRO_LIBS)] {
     if {![file exists $lib]} {

@@ -9,7 +9,7 @@ set model $out/tl1_$label.lib
 
 # Load this corner's views alone.
 # With several corners loaded, write_timing_model gives every view the slow clock-to-output.
-read_views $corner
+read_views $corner final
 read_db $::env(HANDOFF_DB)
 puts "handoff_model: $::env(HANDOFF_DB) at [string toupper $label]"
 

@@ -41,6 +41,10 @@ step power-breakdown-fault make power-breakdown-fault
 step route-markers make route-markers
 step route-markers-fault make route-markers-fault
 
+# Measure the leakage recovery's timer against sign-off's on the final database, and plant a swap across its guard
+step recover-offset make recover-offset
+step recover-fault make check-recover-fault
+
 # Run the project's own scripts on the final database, each beside its bad input.
 # check-macro-pin-gaps stands in for signoff's drc item M4.S.2, which judges pin gaps inside the kit's SRAM abstract.
 step macro-pin-gaps make check-macro-pin-gaps
