@@ -450,9 +450,10 @@ before design work. The release run of 2.0 has not been made, so the rows name w
        ``ICGx1`` into the 25 fF pin is about 43 ps later than ``BUFx12`` at FF, where the worst hold path
        runs from an issue copy's address to a bank's address pin (+7.9 ps).
      - medium
-     - The gate takes the ``BUFx12``'s reserved site behind the same feed buffer, through its own wrapper
-       ``tl1_bank_clock_gate``, which names ``ICGx4DC``. The floorplan check accepts it there and fails on a
-       gate off its site.
+     - The gate takes the ``BUFx12``'s reserved site behind a ``BUFx16f`` feed buffer, through its own
+       wrapper ``tl1_bank_clock_gate``, which names ``ICGx8DC``, since ``ICGx4DC`` arrived 6 to 12 ps late
+       with twice the slew (*gate-1: data bank clock gates in the reserved sites*). The floorplan check
+       accepts it there and fails on a gate off its site.
      - Pending: hold at FF on the bank address pins and the SRAM clock arrival in the release run
 
 Release 1.2 review
