@@ -31,6 +31,14 @@ step() {
 # Build to GDS, then judge the layout and record its figures in runs/signoff.csv, in build/tl1 unless
 # BUILD_DIR names another folder
 step final make final
+
+# Stop when the flow stopped, since every later step would start the flow again and run beside another copy.
+# full-17's detailed route was killed for memory beside spin-1's, and each later step then restarted the route.
+if [ "$failed" -gt 0 ]; then
+  echo "signoff-run: the flow failed, so no later step ran"
+  echo "signoff-run: misses: ${misses[*]}"
+  exit 1
+fi
 step signoff signoff run signoff/tl1.toml -D build="${BUILD_DIR:-build/tl1}" --out build/signoff/tl1 --record
 
 # Break sign-off's power down by unit, kind, threshold and macro, beside a table that must not add up
