@@ -26,15 +26,17 @@ proc vt_twin {master flavor} {
   return [expr {[llength $twin] ? "${stem}${flavor}" : ""}]
 }
 
-# Give the driver pins along the worst path to each endpoint under a slack in some scenes.
-# The names are collected first, since a slack query frees the paths that the search returned.
+# Give the driver pins along the worst path to each endpoint under a slack in some scenes, the clock network's
+# left out. A path's pins include its launch clock's buffers and gates, and spin-1's hold swaps took the whole
+# axi_clk tree to RVT, which left hold at SS 6.6 ps short. The names are collected first, since a slack query
+# frees the paths that the search returned.
 proc path_drivers {delay scenes slack} {
   set drivers {}
   foreach scene $scenes {
     foreach end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 5000 -endpoint_path_count 1 \
       -slack_max $slack] {
       foreach pin [[$end path] pins] {
-        if {[get_property $pin direction] eq "output"} {
+        if {[get_property $pin direction] eq "output" && ![sta::is_clock $pin]} {
           lappend drivers [get_full_name $pin]
         }
       }
