@@ -404,7 +404,8 @@ Release 2.0 plan review
 Release 2.0 is the low-power spin of ``tl1``. It reads only the data banks that a request needs, gates each
 data bank's clock by its chip enable, and recovers leakage after routing (plan, section Needed banks). Its
 plan was worked through against the release runs' records, the flow's settings and the kit's Liberty
-before design work. The release run of 2.0 has not been made, so the rows name what covers them so far.
+before design work. The release run of 2.0 has not been made, so the rows name what covers them so far,
+which is the trial layout spin-1 (*spin-1: the first layout of release 2.0's RTL*).
 
 .. list-table::
    :header-rows: 1
@@ -422,8 +423,8 @@ before design work. The release run of 2.0 has not been made, so the rows name w
      - high
      - The guard band is 35 ps of setup slack at SS, sized from that measured cost. A path under it is not
        touched, and a path above it stays above it.
-     - Pending: the recovery stage's list of swaps with each path's slack before and after, in the release
-       run of 2.0
+     - spin-1's recovery stage: 44,165 swaps, each listed with its path's slack before and after, and no
+       swapped cell's path under 35.0 ps as sign-off's estimate. The release run is pending
    * - P-2
      - The guard band named no timer or stage. After routing the flow's timer reads 10 to 21 ps below
        sign-off's (full-15: -18.5 ps against +22.6 ps), and downsizing before routing lost up to 20 ps to
@@ -432,8 +433,9 @@ before design work. The release run of 2.0 has not been made, so the rows name w
      - The guard band is on sign-off's timer, with the measured offset carried into the stage. Recovery
        runs only after the detailed route, on extracted parasitics, by swaps that keep the footprint.
        Nothing is downsized before routing.
-     - Pending: the recovery stage's report of the offset and the guard, and the release run's setup slack
-       at SS
+     - spin-1: the stage carried -1.5 ps from full-16, and ``make recover-offset`` measured 0.00 to +0.29 ps
+       on spin-1's final database. Its setup at SS was -0.9 ps on an input path that no swap touched. The
+       release run is pending
    * - P-3
      - A swap to a higher threshold raises a driver's transition by about 20%. The hold buffers before the
        banks' write-data pins sat at 313 ps of slew against 320 ps in full-11, and with hundreds of ps of
@@ -442,8 +444,10 @@ before design work. The release run of 2.0 has not been made, so the rows name w
      - A swap keeps its net's slew and capacitance within the slew stage's 10% margin. The write-data hold
        buffers and the cells that the slew repair touched are left alone, and the power swaps run before
        the ECO stage's repair swaps.
-     - Pending: the electrical check of the release run at every corner, and the stage's list of cells
-       refused for slew
+     - spin-1's stage refused 18 cells for slew and left 1,534 write-data hold buffers and 43 slew-stage
+       cells alone. Its electrical check failed on 17 test-enable pins of the scan enable tree, whose driving
+       buffer the stage did not swap. Whether a swap further up the tree added to their slew was not
+       traced. The release run is pending
    * - P-4
      - The plan put the bank clock gate at the channel mouth on a leaf, and the only wrapper names
        ``ICGx1``. The ``BUFx12`` stands in a reserved site beside the pin behind a feed buffer, and
@@ -454,7 +458,8 @@ before design work. The release run of 2.0 has not been made, so the rows name w
        wrapper ``tl1_bank_clock_gate``, which names ``ICGx8DC``, since ``ICGx4DC`` arrived 6 to 12 ps late
        with twice the slew (*gate-1: data bank clock gates in the reserved sites*). The floorplan check
        accepts it there and fails on a gate off its site.
-     - Pending: hold at FF on the bank address pins and the SRAM clock arrival in the release run
+     - gate-1's clock tree stage, and spin-1's sign-off with hold +5.1 ps at FF and SRAM clock-pin slew up
+       to 24.0 ps at TT. The release run is pending
 
 Release 1.2 review
 ------------------
@@ -476,7 +481,8 @@ This review worked through release 1.2's records and the plan of release 2.0.
      - low
      - The README of release 2.0 is its release note, at most about 150 lines, and the history moves to
        ``runs/``.
-     - Pending: the README of release 2.0
+     - The README, now 141 lines with one targets table, and the history in ``runs/``. The release
+       note of 2.0 is pending on its release run
    * - R7-2
      - No record said whether any of sign-off's sampled DRC windows held the ECO's new wiring, and the 70
        markers of the splice check's small boxes were not traced.

@@ -352,6 +352,26 @@ The releases, each with its commit and the run that gave its figures, are in the
      -
      -
      - gate-1.rst
+   * - spin-1
+     - 7c0a6fc, release 2.0's RTL
+     - sign-off
+     - -0.9 ps
+     - -0.9 ps
+     - +17.1 ps (FF +5.1 ps)
+     - 0
+     - 58
+     - 21,779 um2
+     - spin-1.rst
+   * - full-17
+     - a29310d, release 2.0's RTL
+     - global route
+     - -15.2 ps
+     - -181.1 ps
+     - +19.3 ps (FF +6.5 ps)
+     -
+     -
+     - 21,783 um2
+     - full-17.rst
 
 Slacks of the runs from cts-2 to full-3 are those at global route after repair, with propagated clocks.
 full-4's and full-5's slacks are sign-off's, on the extracted layout, and cts-3's are those after the tree's
@@ -414,3 +434,11 @@ final database with the figures of eco-3, and signed off both (``runs/full-16.rs
 gate-1 takes the data bank clock gates of release 2.0 to global route in a build folder of its own, with the
 gates' enable still release 1.2's chip enable. Its slacks are those at global route after repair
 (``runs/gate-1.rst``).
+
+spin-1 is the first layout of release 2.0's RTL, with the needed-bank mask, the gated data bank clocks and
+the sliced line register. It went on from its reroute stage with the leakage recovery stage and the ECO of
+commit c47b40e, and its slacks are sign-off's. Its power was 134.3 mW against 159.4 mW in full-16, and its
+sign-off failed on one input path, the clocks and the test-enable slew (``runs/spin-1.rst``).
+
+full-17 was the first try at the release run of 2.0, and it stopped when its detailed route was killed for
+memory beside spin-1's. Its slacks are those at global route after repair (``runs/full-17.rst``).
