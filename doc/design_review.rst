@@ -481,7 +481,7 @@ This review worked through release 1.2's records and the plan of release 2.0.
      - low
      - The README of release 2.0 is its release note, at most about 150 lines, and the history moves to
        ``runs/``.
-     - The README, now 141 lines with one targets table, and the history in ``runs/``. The release
+     - The README, now 142 lines with one targets table, and the history in ``runs/``. The release
        note of 2.0 is pending on its release run
    * - R7-2
      - No record said whether any of sign-off's sampled DRC windows held the ECO's new wiring, and the 70
