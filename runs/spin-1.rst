@@ -134,9 +134,13 @@ Sign-off failed on four items, each to be fixed before the release run.
   cell, an ``HB4xp67`` that the hold repair put in, drives 15 fF at 290 ps of slew and takes 197 ps, and the
   slice's gated clock arrives 37 ps before the port budgets' reference. Neither cell was swapped by the
   recovery.
-- ``u_xbar.tex_valid``'s register is 80.2 ps from the mean clock arrival at SS, against 44.5 ps.
+- ``u_xbar.tex_valid``'s register is 80.2 ps from the mean clock arrival at SS, against 44.5 ps. A probe on
+  the final database at SS shows its leaf ``clkbuf_leaf_275_clk_regs`` taking 117.5 ps, against 42.5 ps for
+  a leaf near the mean, behind a parent that drives 45.7 fF at 51.1 ps of slew.
 - 30 flip-flop clock pins of fill input slice 0 reach 78.9 ps of slew at TT, against 60 ps. gate-1 had read
-  83 ps at global route with placement estimates.
+  83 ps at global route with placement estimates. The same probe shows the slice's buffer
+  ``clkbuf_3_5_0_u_fill.g_input_slice[0].slice_clk`` driving 10 pins on 19.4 fF, with 21.7 ps of wire delay
+  to ``slice_data[61]`` at 77.4 ps of slew at SS.
 - 17 test-enable pins of the scan enable tree, among them those of the crossbar's new slice gates, reach
   329.4 ps of slew at FF against 320 ps. The buffer that drives the worst of them, ``wire11056``, is SLVT and
   was not swapped, but the recovery did take other ``BUFx24`` buffers of the tree to RVT, and whether one of
