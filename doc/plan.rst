@@ -678,6 +678,12 @@ With about 9,600 flip-flops on ``clk`` (see Budgets), each ``clk`` chain holds a
 holds the roughly 100 flip-flops of the AXI domain. A load takes about 640 shift cycles, 3.2 us at
 200 MHz. The flow balances the chains and reports their lengths.
 
+``scan_en`` reaches every flip-flop and clock gate through a tree of ``BUFx24`` buffers with 55 to 87 loads
+each. Such a net's wire changes most when the block is routed again after the slew stage's splits, and in
+spin-1 the net that feeds the crossbar's slice gates went from 268.0 ps to 330.1 ps of slew at FF, over the
+kit's 320 ps. The slew stage therefore holds a net of 32 loads or more to 240 ps, a quarter under the limit,
+where other nets keep the 10% margin.
+
 Floorplan
 ---------
 
@@ -902,8 +908,9 @@ sign-off's. The sign-off run measures the offset again on its own final database
    * - No path through a swapped cell below the guard
      - A swap slows its own cell and, by its larger input pins, the cells that drive it. Paths already under
        the guard are not touched
-   * - Slew and capacitance within the slew stage's 10% margin
-     - The slew stage's repair stays valid on the swapped cells
+   * - Slew and capacitance within the slew stage's 10% margin, slew also one logic stage beyond the swap
+     - The slew stage's repair stays valid on the swapped cells. A slower edge into the next buffer slows
+       that buffer's output too
    * - Write-data hold buffers of the data banks left alone
      - Their delay is what holds the SRAM's write data after the clock, and the ECO still needs them as
        they are
@@ -944,7 +951,15 @@ It delays the clock gates whose registers come early, and moves a late gate up t
 that drives it. ``u_xbar.tex_valid`` needs the same move without a gate. It updates every cycle, so it
 hangs on the ungated tree, and it stands by the east edge among the texel register's gated leaves. The
 tree builder reaches it with a leaf buffer of its own at the end of a long branch, which put it 58.5 ps
-after the port registers' mean in full-13. The flow moves such a lone leaf buffer to the branch above.
+after the port registers' mean in full-13. The flow moves such a lone leaf buffer to the branch above. Spare
+flip-flops on the same leaf do not count against the move, and no SRAM clock feed is hung on such a leaf. In
+spin-1 two spares and the feed of banks 14 and 15 shared the leaf, the move was skipped, and the register
+arrived 80.2 ps after the mean.
+
+The tree builder's H-tree can leave a leaf buffer far from its registers. In spin-1 four leaf buffers of fill
+input slice 0 stood 52 to 73 um from their registers, and 30 clock pins saw 78.9 ps of slew at TT against
+sign-off's 60 ps. The clock stage moves every leaf buffer whose registers' centre lies more than 40 um away
+onto that centre before the SRAM clocks are hung.
 
 The 20 SRAM clock pins are kept out of the tree builder's reach, because it gives macros a tree of their
 own that clocked the banks up to 120 ps after the registers around them. Each data bank's clock pin sits at

@@ -38,15 +38,34 @@ proc ungated_leaves {clock} {
   return $leaves
 }
 
+# List a clock net's sinks, leaving out its driver, the tree builder's dummy loads and the spare flip-flops
+proc leaf_sinks {net} {
+  set sinks {}
+  set driver [$net getFirstOutput]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {$iterm eq $driver || ($output ne "NULL" && [$output getNet] eq "NULL")
+        || [string match $::env(SPARE_PREFIX)_* [$inst getName]]} {
+      continue
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
 # Give the leaf, from a list of {x y net}, whose driver lies nearest to a place, and the distance to it.
 # A leaf that drives flip-flops alone, besides the tree builder's dummy loads, is taken when its driver lies
 # within the reach, since load on a leaf that drives clock gates or delay buffers makes every register under
 # them late.
-proc nearest_leaf {leaves x y {reach 0}} {
+proc nearest_leaf {leaves x y {reach 0} {avoid {}}} {
   set best ""
   set best_registers ""
   foreach candidate $leaves {
     lassign $candidate leaf_x leaf_y net
+    if {$net in $avoid} {
+      continue
+    }
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best} {
       set best $distance
@@ -146,6 +165,18 @@ proc buffer_macro_clocks {} {
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
   set leaves [ungated_leaves clk]
+
+  # Keep the SRAM clocks off the leaves that drive a lone port register.
+  # spin-1 hung the feed buffer of banks 14 and 15 on the leaf of u_xbar.tex_valid, 115 um from its branch
+  # buffer. The leaf buffer then took 117.5 ps, and advance_port_leaves, which moves only a leaf that drives its
+  # register alone, left the register 80.2 ps after the port registers' mean at SS.
+  set port_leaves {}
+  dict for {name register} [port_registers] {
+    set leaf [[$register findITerm CLK] getNet]
+    if {$leaf ne "NULL" && [llength [leaf_sinks $leaf]] == 1} {
+      lappend port_leaves $leaf
+    }
+  }
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -207,11 +238,11 @@ proc buffer_macro_clocks {} {
     # leaves that drive clock gates, and the registers under two of those gates, the latest of the tree,
     # arrived 13 ps later still.
     set reach [expr {$::env(MACRO_CLOCK_FEED_DISTANCE) * $dbu}]
-    lassign [nearest_leaf $leaves $x $y] leaf best
+    lassign [nearest_leaf $leaves $x $y 0 $port_leaves] leaf best
     set feed ""
     if {$site ne "" && $best > $reach} {
       set feed [list $edge_x $edge_y]
-      lassign [nearest_leaf $leaves $edge_x $edge_y [expr {2 * $reach}]] leaf best
+      lassign [nearest_leaf $leaves $edge_x $edge_y [expr {2 * $reach}] $port_leaves] leaf best
       dict for {feeder place} $feeds {
         if {abs([lindex $place 0] - $edge_x) + abs([lindex $place 1] - $edge_y) <= $reach} {
           set feed $feeder
@@ -374,6 +405,63 @@ proc buffer_far_clock_sinks {reach_um} {
   return [llength $far]
 }
 
+# Move each clock buffer that drives only registers and clock gates onto the centre of its sinks when it stands
+# farther than a reach from them. The tree builder's H-tree of fill input slice 0 left four leaf buffers 52 to
+# 73 um from their registers in spin-1, and 30 clock pins at 78.9 ps of slew at TT. The SRAM clock feed buffers
+# stand at the band's edge on purpose and are left alone.
+proc centre_clock_leaves {reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [$inst isFixed]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} {
+        continue
+      }
+      set sink [$iterm getInst]
+      if {![regexp {^(SDFH|DFFH|ICG)} [[$sink getMaster] getName]]} {
+        set sink_output [$sink findITerm Y]
+        if {$sink_output ne "NULL" && [$sink_output getNet] eq "NULL"} {
+          continue
+        }
+        set leaf 0
+        break
+      }
+      lassign [$sink getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
+    if {!$leaf || !$sinks} {
+      continue
+    }
+    set centre_x [expr {$sum_x / $sinks}]
+    set centre_y [expr {$sum_y / $sinks}]
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / double($dbu)}]
+    if {$distance <= $reach_um} {
+      continue
+    }
+    $inst setLocation $centre_x $centre_y
+    $inst setPlacementStatus PLACED
+    incr moved
+    puts [format "clock: %s moved %.1f um onto the centre of its %d sinks" [$inst getName] $distance $sinks]
+  }
+  return $moved
+}
+
 # Give the clock gate above a clock net, or nothing when a port or another driver lies first
 proc clock_gate_above {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
@@ -507,12 +595,14 @@ proc advance_clock_gates {clock stage_delay} {
 # stage onto the input net of the buffer that drives the leaf buffer. u_xbar.tex_valid stands by the east edge,
 # away from the rest of the ungated tree, and its leaf buffer at the far end of a 190 um branch net put it
 # 58.5 ps after the port registers' mean at SS in full-13, over sign-off's window of 5% of the period.
+# Spare flip-flops and dummy loads on the leaf do not count, since spin-1's tex_valid leaf also clocked two
+# spares and was left where it was.
 proc advance_port_leaves {clock stage_delay} {
   set mean [mean_clock_arrival $clock slow]
   set moved 0
   dict for {name inst} [port_registers] {
     set leaf [[$inst findITerm CLK] getNet]
-    if {$leaf eq "NULL" || [clock_gate_above $leaf] ne "" || [llength [$leaf getITerms]] != 2} {
+    if {$leaf eq "NULL" || [clock_gate_above $leaf] ne "" || [llength [leaf_sinks $leaf]] != 1} {
       continue
     }
     set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin "$name/CLK"] vertices] 0] rise]

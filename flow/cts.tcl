@@ -53,6 +53,10 @@ clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_
   -repair_clock_nets -obstruction_aware
 set_propagated_clock [all_clocks]
 
+# Bring the leaf buffers that stand far from their registers onto them
+set centred [centre_clock_leaves $::env(CLOCK_LEAF_REACH)]
+puts "cts: $centred leaf buffers farther than $::env(CLOCK_LEAF_REACH) um from their sinks moved onto them"
+
 # Give each register that the tree builder left far from its driver a leaf buffer
 set far_sinks [buffer_far_clock_sinks $::env(CLOCK_SINK_REACH)]
 puts "cts: $far_sinks clock sinks farther than $::env(CLOCK_SINK_REACH) um from their driver given a leaf buffer"

@@ -196,7 +196,9 @@ proc guarded_endpoints {} {
   return $ends
 }
 
-# Give the worst slew, in ps, and the worst share of Liberty's capacitance limit on an instance's output nets
+# Give the worst slew, in ps, on the pins of an instance's output nets and of the output nets of the logic cells
+# that they drive, and the worst share of Liberty's capacitance limit on its own output nets.
+# A slower edge into a buffer makes its output slower too, so the check reaches one stage beyond the swap.
 proc output_load {name} {
   set slew 0
   set share 0
@@ -209,6 +211,21 @@ proc output_load {name} {
     set net [$pin net]
     foreach other [get_pins -of_objects $net] {
       set slew [expr {max($slew, [get_property $other slew_max])}]
+    }
+    foreach load_iterm [[$iterm getNet] getITerms] {
+      set next [$load_iterm getInst]
+      if {$next eq $inst || ![$load_iterm isInputSignal] || [[$next getMaster] isBlock]
+          || [regexp {^(SDFH|DFFH|ICG)} [[$next getMaster] getName]]} {
+        continue
+      }
+      foreach next_iterm [$next getITerms] {
+        if {[$next_iterm isOutputSignal] && [$next_iterm getNet] ne "NULL"} {
+          set next_pin [sta::find_pin [$next getName]/[[$next_iterm getMTerm] getName]]
+          foreach other [get_pins -of_objects [$next_pin net]] {
+            set slew [expr {max($slew, [get_property $other slew_max])}]
+          }
+        }
+      }
     }
     set key [[$inst getMaster] getName]/[[$iterm getMTerm] getName]
     if {![dict exists $::cap_limits $key]} {

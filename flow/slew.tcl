@@ -32,18 +32,29 @@ report_check_types -max_slew -violators > $out/slew_route.txt
 # List the input pins over the slew target at either corner.
 # The target lies a margin below the library's limit, since the nets are routed again after the split and
 # full-9's extracted wires of the same net differed from global routing's by up to three times in capacitance.
+# A net with many loads is held to a lower target, since its wire changes most when the block is routed again.
+# spin-1's 84-load scan-enable net stood at 268.0 ps at FF on the route and at 330.1 ps after the new route.
 set target [expr {$::env(SLEW_LIMIT_PS) * (100 - $::env(SLEW_REPAIR_MARGIN)) / 100.0}]
-set_max_transition $target [current_design]
+set fanout_target [expr {$::env(SLEW_LIMIT_PS) * (100 - $::env(SLEW_FANOUT_MARGIN)) / 100.0}]
+set_max_transition $fanout_target [current_design]
 report_check_types -max_slew -violators > $out/slew_target.txt
 set loads [dict create]
 set judged [dict create]
 set kept 0
+set fanout_nets [dict create]
 foreach line [split [exec cat $out/slew_target.txt] \n] {
-  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line match name]} {
+  if {![regexp {^(\S+)\s+[-\d.]+\s+([-\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line match name slew]} {
     continue
   }
   set pin [get_pins $name]
   set net [get_full_name [get_nets -of_objects $pin]]
+  if {$slew <= $target} {
+    set load_count [llength [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]]
+    if {$load_count < $::env(SLEW_FANOUT_LOADS)} {
+      continue
+    }
+    dict set fanout_nets $net $load_count
+  }
   # Take every load of a driver over the target.
   # A hold buffer that drives an SRAM input over a long wire misses at its own output, since the SRAM's pin
   # has no slew limit, and full-14's ECO left two of them over the limit, at up to 327.6 ps.
@@ -67,7 +78,10 @@ foreach line [split [exec cat $out/slew_target.txt] \n] {
     dict lappend loads $net $load
   }
 }
-puts "slew: [dict size $loads] nets with loads over $target ps, $kept loads left for their setup slack"
+dict for {net load_count} $fanout_nets {
+  puts [format "slew: %s with %d loads held to %.1f ps" $net $load_count $fanout_target]
+}
+puts "slew: [dict size $loads] nets with loads over $target ps, or over $fanout_target ps on nets of $::env(SLEW_FANOUT_LOADS) loads or more, $kept loads left for their setup slack"
 
 # Keep the route as it is when no net needs a split
 if {![dict size $loads]} {
