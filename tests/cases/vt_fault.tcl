@@ -18,7 +18,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Swap LVT cells to their SLVT twins until the share passes the target
+# Swap LVT and RVT cells to their SLVT twins until the share passes the target.
+# After the leakage recovery most cells are RVT, and full-18's database had too few LVT cells left.
 set needed [expr {int(ceil($target_pct / 100.0 * [llength $logic])) - $slvt}]
 set swapped 0
 foreach inst $logic {
@@ -26,7 +27,7 @@ foreach inst $logic {
     break
   }
   set name [[$inst getMaster] getName]
-  if {[$inst isDoNotTouch] || ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} {
+  if {[$inst isDoNotTouch] || ![regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} twin]} {
     continue
   }
   set master [[ord::get_db] findMaster $twin]
@@ -38,7 +39,7 @@ if {$swapped < $needed} {
   error "vt_fault: swapped $swapped cells, needed $needed"
 }
 set share [expr {100.0 * ($slvt + $swapped) / [llength $logic]}]
-puts [format "vt_fault: swapped %d LVT cells to SLVT, SLVT now %.1f%% of %d cells" $swapped $share [llength $logic]]
+puts [format "vt_fault: swapped %d LVT and RVT cells to SLVT, SLVT now %.1f%% of %d cells" $swapped $share [llength $logic]]
 
 write_db $::env(FAULT_OUT)
 puts "vt_fault: wrote $::env(FAULT_OUT)"
