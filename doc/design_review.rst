@@ -404,8 +404,8 @@ Release 2.0 plan review
 Release 2.0 is the low-power spin of ``tl1``. It reads only the data banks that a request needs, gates each
 data bank's clock by its chip enable, and recovers leakage after routing (plan, section Needed banks). Its
 plan was worked through against the release runs' records, the flow's settings and the kit's Liberty
-before design work. The release run of 2.0 has not been made, so the rows name what covers them so far,
-which is the trial layout spin-1 (*spin-1: the first layout of release 2.0's RTL*).
+before design work. The rows name the release run of 2.0, full-18 (*full-18: release run of 2.0*), and the
+trial layout spin-1 before it (*spin-1: the first layout of release 2.0's RTL*).
 
 .. list-table::
    :header-rows: 1
@@ -423,8 +423,9 @@ which is the trial layout spin-1 (*spin-1: the first layout of release 2.0's RTL
      - high
      - The guard band is 35 ps of setup slack at SS, sized from that measured cost. A path under it is not
        touched, and a path above it stays above it.
-     - spin-1's recovery stage: 44,165 swaps, each listed with its path's slack before and after, and no
-       swapped cell's path under 35.0 ps as sign-off's estimate. The release run is pending
+     - full-18's recovery stage: 44,055 swaps, each listed with its path's slack before and after, and no
+       swapped cell's path under 35.0 ps as sign-off's estimate. Setup at SS +16.6 ps at sign-off, on a tag
+       pipeline path
    * - P-2
      - The guard band named no timer or stage. After routing the flow's timer reads 10 to 21 ps below
        sign-off's (full-15: -18.5 ps against +22.6 ps), and downsizing before routing lost up to 20 ps to
@@ -433,9 +434,9 @@ which is the trial layout spin-1 (*spin-1: the first layout of release 2.0's RTL
      - The guard band is on sign-off's timer, with the measured offset carried into the stage. Recovery
        runs only after the detailed route, on extracted parasitics, by swaps that keep the footprint.
        Nothing is downsized before routing.
-     - spin-1: the stage carried -1.5 ps from full-16, and ``make recover-offset`` measured 0.00 to +0.29 ps
-       on spin-1's final database. Its setup at SS was -0.9 ps on an input path that no swap touched. The
-       release run is pending
+     - full-18: the stage carried -1.5 ps, and ``make recover-offset`` measured 0.00 to +1.87 ps over the
+       500 worst endpoints on full-18's final database (spin-1: 0.00 to +0.29 ps), so the guard held on
+       sign-off's timer
    * - P-3
      - A swap to a higher threshold raises a driver's transition by about 20%. The hold buffers before the
        banks' write-data pins sat at 313 ps of slew against 320 ps in full-11, and with hundreds of ps of
@@ -444,10 +445,11 @@ which is the trial layout spin-1 (*spin-1: the first layout of release 2.0's RTL
      - A swap keeps its net's slew and capacitance within the slew stage's 10% margin. The write-data hold
        buffers and the cells that the slew repair touched are left alone, and the power swaps run before
        the ECO stage's repair swaps.
-     - spin-1's stage refused 18 cells for slew and left 1,534 write-data hold buffers and 43 slew-stage
-       cells alone. Its electrical check failed on 17 test-enable pins of the scan enable tree, whose driving
-       buffer the stage did not swap. Whether a swap further up the tree added to their slew was not
-       traced. The release run is pending
+     - full-18's stage refused 16 cells for slew, judging slew one logic stage beyond each swap, and left
+       1,540 write-data hold buffers and 64 slew-stage cells alone. Sign-off's electrical check passed at
+       every corner, worst 263.5 ps at FF on a slice gate's test enable. spin-1's 17 test-enable misses came
+       from the slew stage's new route, not from a swap (*full-18: release run of 2.0*, section Cause and
+       fix)
    * - P-4
      - The plan put the bank clock gate at the channel mouth on a leaf, and the only wrapper names
        ``ICGx1``. The ``BUFx12`` stands in a reserved site beside the pin behind a feed buffer, and
@@ -458,8 +460,8 @@ which is the trial layout spin-1 (*spin-1: the first layout of release 2.0's RTL
        wrapper ``tl1_bank_clock_gate``, which names ``ICGx8DC``, since ``ICGx4DC`` arrived 6 to 12 ps late
        with twice the slew (*gate-1: data bank clock gates in the reserved sites*). The floorplan check
        accepts it there and fails on a gate off its site.
-     - gate-1's clock tree stage, and spin-1's sign-off with hold +5.1 ps at FF and SRAM clock-pin slew up
-       to 24.0 ps at TT. The release run is pending
+     - gate-1's clock tree stage, and full-18's sign-off with hold +6.8 ps at FF and SRAM clock-pin slew up
+       to 24.0 ps at TT
 
 Release 1.2 review
 ------------------
@@ -481,8 +483,8 @@ This review worked through release 1.2's records and the plan of release 2.0.
      - low
      - The README of release 2.0 is its release note, at most about 150 lines, and the history moves to
        ``runs/``.
-     - The README, now 142 lines with one targets table, and the history in ``runs/``. The release
-       note of 2.0 is pending on its release run
+     - The README, the release note of 2.0 at 147 lines with one targets table of release 1.2
+       against full-18, and the history in ``runs/``
    * - R7-2
      - No record said whether any of sign-off's sampled DRC windows held the ECO's new wiring, and the 70
        markers of the splice check's small boxes were not traced.
@@ -491,17 +493,19 @@ This review worked through release 1.2's records and the plan of release 2.0.
        ``make signoff`` runs it on every release run. On full-16, three windows held 21% of the new wire
        and the deck found nothing new there. Of the 70 markers, 64 predate the ECO and 6 lie on one new
        branch outside every window, which stay unjudged.
-     - *full-16: the ECO's wiring against sign-off's windows*, and ``make route-markers-fault``
+     - *full-16: the ECO's wiring against sign-off's windows*, ``make route-markers-fault``, and full-18's
+       sort of 1,038 markers, where the deck found only stock-rule markers on 3 places
    * - R7-3
      - The plan's Clock structure put each SRAM clock buffer at the channel mouth, while the flow places
        it 2.2 to 3.2 um from the pin in a reserved site behind a feed buffer.
      - low
      - The plan describes the reserved site and the feed buffer, with full-16's figures.
-     - The plan, section Clock structure, against full-16's clock tree stage log
+     - The plan, section Clock structure, against full-16's and full-18's clock tree stage logs
    * - R7-4
      - The power figures did not say that 68 mW of each is the fixed allowance per macro that the IR drop
        target assumes, added on top of the SRAM views' own clock energy.
      - low
      - The plan, the power record and the README say so, and ``scripts/power_breakdown.py`` checks that
        the views and the allowance add up to sign-off's macro part.
-     - *power-1: where release 1.2's power goes*, and ``make power-breakdown-fault``
+     - *power-1: where release 1.2's power goes*, full-18's power breakdown (68.0 mW of 134.1 mW), and
+       ``make power-breakdown-fault``

@@ -1384,6 +1384,11 @@ gate after the tree, and full-5 routed that tree: every port register then lies 
 mean at sign-off, against 44.5 ps, while setup came out at -38.0 ps on the same tag-queue path
 (``runs/full-5.rst``).
 
+Release 2.0's release run full-18 built this RTL with the needed-bank mask, the gated data bank clocks, the
+sliced line register and the leakage recovery. Its sign-off is ``SIGNOFF OPEN (not signed off)`` with only
+the DRC item open on its ``tool:`` row, with setup +16.6 ps at SS, hold +6.8 ps at FF and 134.1 mW at SS
+against release 1.2's 159.4 mW (``runs/full-18.rst``).
+
 RTL freeze
 ----------
 

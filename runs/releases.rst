@@ -2,7 +2,7 @@ OLONGAPO-TL1 releases
 =====================
 
 This table is the record of each release of the block: the commit that it is, the run that gave its
-figures, and that run's sign-off verdict. The git tags ``v1.0``, ``v1.1`` and ``v1.2`` are set on these commits in
+figures, and that run's sign-off verdict. The git tags ``v1.0``, ``v1.1``, ``v1.2`` and ``v2.0`` are set on these commits in
 the working repository, but tags are not carried when work lands, so you find a release by its commit here
 and not by a tag. The date is that of the release commit.
 
@@ -33,6 +33,12 @@ and not by a tag. The date is that of the release commit.
      - level ``tl1_eco1``: ``SIGNOFF OPEN (not signed off)``, 28 checks passing, frozen among them, drc alone
        open on its own ``tool:`` row. ``tl1`` in the same run: 27 passing, drc alone open, as full-15
      - 23 December 2026
+   * - 2.0
+     - d125c42
+     - full-18
+     - ``SIGNOFF OPEN (not signed off)``, 27 checks passing, drc alone open on its ``tool:`` row. Power
+       134.1 mW at SS against the goal of 140 mW
+     - 23 December 2026
 
 No release is signed off, since only ``SIGNOFF PASS`` counts. In each, the DRC item's 58 markers of
 rule M4.S.2 are gaps between pins and supply shapes inside the kit's ``fakeram_256x64`` abstract, which
@@ -49,11 +55,17 @@ full-16 started at commit 9b91373 and moved to 876fc8f before the ECO's first st
 only, so 084aeb3 builds both levels of full-16. This table names it in the
 commit after it, which changes this table alone.
 
+Release 2.0 is the low-power spin of ``tl1``, with the page rule in the RTL, bank reads by need, gated data
+bank clocks, a sliced line register and leakage recovery after routing. Its run record is *full-18: release
+run of 2.0*. full-18 ran at d125c42 from start to end, and the commit after it adds the run record, the
+figures in ``runs/signoff.csv``, the picture and the documents of the release, and this row.
+
 Rebuilding a release
 --------------------
 
 You rebuild a release from its commit. Check the commit out in a fresh clone beside the locked files, link
 ``build/`` to an empty folder, and run ``make signoff``, which builds the flow to the GDS, signs it off and
 runs the project's scripts. At 084aeb3 that builds ``tl1`` of release 1.1 and then ``tl1_eco1`` from its
-routed database, and signs off both, in about three hours (full-16 took 3 h 4 min). The main line no
-longer builds ``tl1_eco1``, since release 2.0 changes the RTL that its start was built from.
+routed database, and signs off both, in about three hours (full-16 took 3 h 4 min). At d125c42 it builds
+release 2.0's ``tl1`` in about 3 h 14 min (full-18). The main line no longer builds ``tl1_eco1``, since release 2.0
+changes the RTL that its start was built from.

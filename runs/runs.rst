@@ -372,6 +372,16 @@ The releases, each with its commit and the run that gave its figures, are in the
      -
      - 21,783 um2
      - full-17.rst
+   * - full-18
+     - d125c42, release 2.0
+     - sign-off
+     - +16.6 ps
+     - 0
+     - +15.9 ps (FF +6.8 ps)
+     - 0
+     - 58
+     - 21,752 um2
+     - full-18.rst
 
 Slacks of the runs from cts-2 to full-3 are those at global route after repair, with propagated clocks.
 full-4's and full-5's slacks are sign-off's, on the extracted layout, and cts-3's are those after the tree's
@@ -442,3 +452,8 @@ sign-off failed on one input path, the clocks and the test-enable slew (``runs/s
 
 full-17 was the first try at the release run of 2.0, and it stopped when its detailed route was killed for
 memory beside spin-1's. Its slacks are those at global route after repair (``runs/full-17.rst``).
+
+full-18 is the release run of 2.0, one ``make signoff`` from an empty build folder at commit d125c42, with
+the clock, slew and recovery fixes for spin-1's sign-off misses. Its sign-off is ``SIGNOFF OPEN`` with only
+the DRC item open on its ``tool:`` row, and its power 134.1 mW against full-16's 159.4 mW
+(``runs/full-18.rst``).

@@ -3,19 +3,19 @@ tl1,bench_hit_bytes_per_cycle,64
 tl1,bench_hit_latency_cycles,7
 tl1,bench_stream_end_ns,3316.8
 tl1,bench_stream_start_ns,640.6
-tl1,cell_area_um2,9780.12
+tl1,cell_area_um2,10086.6
 tl1,core_area_um2,38329.7
 tl1,die_area_um2,40086.3
 tl1,excepted_endpoints,10
 tl1,exceptions,10
-tl1,hold_slack_ns,0.007947
+tl1,hold_slack_ns,0.006777
 tl1,max_delays_ns,2.667
 tl1,period_ns,0.889
-tl1,power_mw,159.373
-tl1,setup_slack_ns,0.022625
-tl1,synth_cells,50082
-tl1,timed_endpoints,45598
-tl1,wire_length_um,788089
+tl1,power_mw,134.089
+tl1,setup_slack_ns,0.016641
+tl1,synth_cells,51718
+tl1,timed_endpoints,47000
+tl1,wire_length_um,776014
 tl1_eco1,bench_hit_bytes_per_cycle,64
 tl1_eco1,bench_hit_latency_cycles,7
 tl1_eco1,bench_stream_end_ns,3316.8
