@@ -483,7 +483,7 @@ This review worked through release 1.2's records and the plan of release 2.0.
      - low
      - The README of release 2.0 is its release note, at most about 150 lines, and the history moves to
        ``runs/``.
-     - The README, the release note of 2.0 at 147 lines with one targets table of release 1.2
+     - The README, the release note of 2.0 at 149 lines with one targets table of release 1.2
        against full-18, and the history in ``runs/``
    * - R7-2
      - No record said whether any of sign-off's sampled DRC windows held the ECO's new wiring, and the 70

@@ -10,94 +10,119 @@ ports and their behaviour are given in the interface document (*OLONGAPO-TL1 int
 
 .. important::
 
-   Every measured figure in this guide outside the section Releases 1.1 and 1.2 comes from run full-15,
-   the release run of 1.1, one ``make signoff`` from an empty build folder at commit 586621f, and from the
-   hand-off views that ``make handoff`` wrote from full-15's final database. The checkout moved forward to
-   commit b63cc61 during the global route stage, so the project's scripts after sign-off ran at b63cc61.
-   That commit changes only ``flow/reports.mk`` and run records, so no stage input differs from 586621f.
+   This guide is written for release 2.0, level ``tl1``. Every measured figure in it comes from run full-18,
+   the release run of 2.0, one ``make signoff`` from an empty build folder in a fresh clone at commit
+   d125c42, and from the hand-off views that ``make handoff`` wrote from full-18's final database in the same
+   run. The only exceptions are release 1.2's figures in the section Release 2.0, which name full-16.
 
-   Release 1.1 is not signed off. The verdict of full-15's sign-off is ``SIGNOFF OPEN tl1 (not signed off): 27
-   passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record``. The DRC check stays
-   open on a pending row that gives the tool as its reason, and the block is not signed off while that row
-   stands. The row's 58 markers of rule M4.S.2 lie inside the SRAM abstract. Six checks do not apply. The
-   configuration freezes nothing and lists no rebuilt view and no fault case, no macro is a hardened block
-   without a netlist, the kit has no antenna rules, and the record check writes its figures without comparing
-   them. Routing, LVS and IR drop measure clean, and setup, hold, the port window, clock slew, signal slew and
-   capacitance are met at every corner. The figures below give each of these, so plan your integration around
-   them.
+   Release 2.0 is not signed off. The verdict of full-18's sign-off is ``SIGNOFF OPEN tl1 (not signed off): 27
+   passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record``, and its report gives
+   the verdict ``OPEN`` with no failed check. The DRC check stays open on a pending row that gives the tool as
+   its reason, and the block is not signed off while that row stands. The row's 58 markers of rule M4.S.2 lie
+   inside the SRAM abstract. Six checks do not apply. The configuration freezes nothing and lists no rebuilt
+   view and no fault case, no macro is a hardened block without a netlist, the kit has no antenna rules, and
+   the record check writes its figures without comparing them. Routing, LVS and IR drop measure clean, setup,
+   hold, the port window, clock slew, signal slew and capacitance are met at every corner, and the power goal
+   of 140 mW at SS is met. The figures below give each of these, so plan your integration around them.
 
-Releases 1.1 and 1.2
---------------------
+   Of the 24 steps of the run's script, 23 passed. The fault case of the physical report's threshold check
+   could not plant its fault, because too few LVT cells were left after the leakage recovery, so that check
+   was not seen to fail on a bad input in this run. The case was fixed after the release commit, and on
+   full-18's final database it then made the check fail as it should. No figure of this guide comes from
+   that step.
 
-Release 1.2 ships level ``tl1_eco1``. It is the same block ``tl1`` as release 1.1, with the prefetch page
-rule made in the metal layers alone on release 1.1's routed database. Integrate ``tl1_eco1`` for release 1.2.
-The top module, its ports, pins and pin order, the outline, the clocks, the port budgets and the supply
-pins are those of release 1.1. A compute-unit top that integrated release 1.1 therefore takes release 1.2's
-views in place of release 1.1's and needs no other change.
+Release 2.0
+-----------
 
-The change is in function only. A stride prefetch whose candidate lies outside the 4 KB page of the demand
-line that formed it is discarded, so every prefetch request that L2 receives lies in that page
-(*OLONGAPO-TL1 texture L1 cache*, section Page rule, and *OLONGAPO-TL1 interface*, sections L2 link and Cache
-behaviour). The rule has no enable bit and no counter, so the register map is unchanged and no event
-counter counts a discarded candidate. Each stride prefetches from fewer demand lines than in release 1.1, and a stride whose offset
-ahead reaches 32 lines, as any stride of a page or more does, never prefetches.
+Release 2.0 ships level ``tl1``, cell ``tl1``, the low-power spin of the block, placed and routed afresh
+from its RTL. Integrate ``tl1`` for release 2.0. Release 1.2's level ``tl1_eco1``, its target
+``make eco1-handoff`` and its spare map are not part of release 2.0 and are not on the main line. They stay
+at release 1.2's commit, which the releases table gives (*OLONGAPO-TL1 releases*).
+
+The function at the ports is that of release 1.2. The prefetch page rule, which release 1.2 made in the
+metal layers alone, is now part of the RTL (*OLONGAPO-TL1 texture L1 cache*, section Page rule, and
+*OLONGAPO-TL1 interface*, sections L2 link and Cache behaviour). The ports, pins and pin order, the outline
+and floorplan, the clocks, the port budgets, both SDCs and the supply pins are those of release 1.2. The
+pin files written from release 1.2's floorplan, from release 2.0's floorplan and by full-18's hand-off are
+identical but for the header line that names their database, with 145, 543, 556 and 144 pins on the west,
+east, south and north edges. A compute-unit top that integrated release 1.2 therefore takes release 2.0's
+views in place of those of ``tl1_eco1``, adds the kit's RVT views, and needs no other change.
+
+The changes lie inside the block and lower its power (*OLONGAPO-TL1 texture L1 cache*, sections Needed
+banks, Leakage recovery and Clock structure, and *OLONGAPO-TL1 interface*, section Bank reads).
+
+- A read enables only the data banks that the active lanes of its request need, by a 16-bit needed-bank
+  mask that travels with the request. Fill writes still take all eight banks of their half.
+- Each data bank's clock passes a clock gate of its own, ``tl1_bank_clock_gate`` on an
+  ``ICGx8DC_ASAP7_75t_L`` cell, with the bank's chip enable as its enable and ``scan_en`` as its test
+  enable. The gate stands in the reserved site beside the bank's clock pin, behind a ``BUFx16f`` feed
+  buffer that the two banks of a pin channel share. A bank that is neither read nor written sees no clock
+  edge.
+- The line register is kept in 16 slices of 64 bits, and a slice loads only when its bank was read.
+- After routing, a leakage recovery stage swaps cells to the next higher threshold voltage in the same
+  footprint, SLVT to LVT and LVT to RVT, wherever a path keeps 35 ps of setup slack at SS. The timing ECO
+  after it may also take a cell one threshold higher for hold.
+
+The power goal of release 2.0 is at most 140 mW at SS in the bench's workload, against release 1.2's
+159.4 mW (full-16). Of each such figure, 68 mW is the fixed allowance for the SRAM macros that the IR drop
+target assumes, which sign-off adds on top of the SRAM views' own clock energy. No design change recovers
+that part. In full-18 the recovery stage swapped 44,055 cells, 3,571 from SLVT to LVT and 40,484 from LVT to
+RVT (full-18, recovery summary), and the block drew 134.1 mW (full-18, sign-off).
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
    * - Item
-     - Release 1.2 against release 1.1
+     - Release 2.0 against release 1.2
    * - Level to integrate
-     - ``tl1_eco1``, cell ``tl1``, the shipped level of release 1.2
+     - ``tl1``, cell ``tl1``, in place of release 1.2's ``tl1_eco1``
    * - Function
-     - The page rule above. Nothing else
+     - Unchanged at the ports. The page rule is in the RTL, and the banks are read by need inside the block
    * - Ports, pins, pin order, outline
-     - Unchanged
+     - Unchanged. The pin files of both floorplans and of full-18's hand-off are identical but for their
+       header line
    * - Clocks, port budgets, SDCs
      - Unchanged
    * - Supply pins
      - Unchanged, the same M7 straps
-   * - Layers
-     - Base layers, M5 to M9 and V4 to V9 unchanged. The ECO reconnects 46 spare cells of groups 8 to 11 and
-       routes 79 nets on M2 to M4
+   * - Layers and cells
+     - The same layers, M2 to M7 for signals and M1 to M7 for the grid, with M8 and M9 left to you. RVT
+       cells are now used beside LVT and SLVT cells, so a top that reads the netlist or the database needs
+       the kit's RVT LEF and Liberty views. The GDS already holds the kit's layouts of all three
    * - Masks remade
-     - M1 to M4 and V1 to V3. M1 changes because each new connection to a cell pin lays a ``VIA12``
+     - All. The block is placed and routed afresh, so release 2.0 is a full-layer spin
    * - Hand-off views
-     - The same views as release 1.1, written by ``make eco1-handoff`` at the release's commit into
-       ``build/tl1_eco1/handoff``, and
-       the spare map ``tl1_spare_map.txt`` beside them (see Hand-off views)
+     - Release 1.2's views without its spare map, written by ``make handoff`` into ``build/tl1/handoff``.
+       No ECO is made on release 2.0, so no spare map comes with them (see Hand-off views)
 
-Sign-off of ``tl1_eco1`` holds the ports, pins, pin order, outline, placement, base layers and clock tree
-against release 1.1's final database, together with the wires, vias and fill on M5 to M9 and V4 to V9. Its
-goals allow no cell added, removed or moved. Its DRC item carries the same pending row as release 1.1's,
-on the 24 nm gaps inside the SRAM abstract, which the ECO does not touch.
-
-The figures of this guide are release 1.1's, from run full-15, unless they name full-16, the release run of 1.2.
-The table gives release 1.2's own figures beside them.
+The table sets release 1.2's figures from full-16 beside release 2.0's from full-18.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Figure
-     - Release 1.1 (full-15)
      - Release 1.2 (full-16)
+     - Release 2.0 (full-18)
    * - Sign-off verdict
-     - ``SIGNOFF OPEN``, drc alone open on its ``tool:`` row
-     - ``SIGNOFF OPEN``, drc alone open on its own ``tool:`` row, frozen passing
+     - ``SIGNOFF OPEN``, drc alone open on its ``tool:`` row, frozen passing
+     - ``SIGNOFF OPEN``, 27 passed, drc alone open on its ``tool:`` row
    * - Worst setup at SS, func mode
-     - +22.6 ps
      - +5.4 ps, on the stride unit's path through ``sum_offset[1]``
+     - +16.6 ps, on the path from ``u_pfctl.use_held`` to ``u_tag_pipe.s2_tags[63]``
    * - Hold at FF, func mode
      - +7.9 ps
-     - +7.9 ps
+     - +6.8 ps
    * - Timing model check, port checks compared at SS and FF
-     - 2,053
+     - 2,053, all matching
      - 2,053, all matching
    * - Power at SS
      - 159.4 mW
-     - 159.4 mW
+     - 134.1 mW, within the goal of 140 mW
+   * - Standard cells by threshold voltage, fillers, decaps and taps aside
+     - LVT and SLVT only
+     - LVT 37.5%, SLVT 1.0%, RVT 61.4% (physical report)
 
 What you provide and what you receive
 -------------------------------------
@@ -137,7 +162,8 @@ What you provide and what you receive
    * - Abstract
      - The LEF abstract, with pins, obstructions and the M7 supply straps as pins
    * - Netlists
-     - The scan netlist with and without its physical cells, and the table of its scan chains
+     - The scan netlist with and without its physical cells, on the kit's LVT, SLVT and RVT cells, and the
+       table of its scan chains
    * - Parasitics
      - SPEF at SS and at FF
    * - Constraints
@@ -146,8 +172,8 @@ What you provide and what you receive
      - Liberty models of the block at SS and at FF, checked against the block's own timing
    * - Pin orders
      - One file for each neighbour, with each pin's layer, side and offset, in order along the edge
-   * - Spare map
-     - Release 1.2 only. The spare cells that the page rule uses, with their groups and functions
+   * - Spare table
+     - Each spare cell and tie cell with its place, group and use
 
 Clocks
 ------
@@ -190,29 +216,29 @@ pin with an ideal edge there, so your own tree's delay to the pin comes on top o
      - Port budgets count from (ps)
    * - ``clk``
      - SS
-     - 291.26
-     - 493.21
-     - 331.94 to 345.94
+     - 269.04
+     - 469.56
+     - 292.69 to 307.11
    * - ``axi_clk``
      - SS
-     - 305.12
-     - 335.36
-     - 306.09 to 311.94
+     - 274.27
+     - 297.86
+     - 274.91 to 280.53
    * - ``clk``
      - FF
-     - 180.81
-     - 324.71
-     - 203.05 to 210.75
+     - 170.09
+     - 316.10
+     - 177.66 to 185.50
    * - ``axi_clk``
      - FF
-     - 189.09
-     - 206.37
-     - 189.91 to 192.85
+     - 168.89
+     - 184.97
+     - 169.27 to 172.25
 
 The first two columns are the model's minimum and maximum clock tree paths, and the last column is the early
-and late arrival at the register nearest the mean, from which the SDC counts the port budgets (full-15,
+and late arrival at the register nearest the mean, from which the SDC counts the port budgets (full-18,
 hand-off views). Sign-off drives the pins through the SDC's ``BUFx2`` driving cell, and with it measured a mean
-arrival of 367.7 ps for ``clk`` and 359.3 ps for ``axi_clk`` at SS, and 216.8 ps and 211.2 ps at FF (full-15,
+arrival of 345.9 ps for ``clk`` and 320.8 ps for ``axi_clk`` at SS, and 204.9 ps and 189.2 ps at FF (full-18,
 sign-off).
 
 Because the budgets count from the mean arrival at the registers, the block's insertion delay does not enter
@@ -278,7 +304,7 @@ block's M7 straps every 20 um along each strap.
    * - Item
      - Value
    * - Straps
-     - 24 VDD and 24 VSS on M7 in full-15, 0.544 um wide. 23 of each lie on a 10.8 um pitch for each net, and
+     - 24 VDD and 24 VSS on M7 in full-18, 0.544 um wide. 23 of each lie on a 10.8 um pitch for each net, and
        one more pair crosses the tag column, halfway between the two pairs over it
    * - Positions
      - VSS from x = 3.888 um, VDD from x = 4.624 um on the pitch, and the tag column's pair at x = 30.888 um
@@ -290,16 +316,17 @@ block's M7 straps every 20 um along each strap.
 
 Sign-off draws the block's current from the same feed, a point every 20 um along each M7 strap
 (``signoff/tl1.sources.toml``, written by ``make power-sources``). The 3% is the block's own share, and
-full-15 meets it on both rails. Fed at these points, sign-off measured a static drop of 14.0 mV (2.22%) on
-VDD and 10.3 mV (1.64%) on VSS, both worst at tag macro 1 in the west column (full-15, sign-off). The block
-drew 159.4 mW at SS in the bench's workload, 131.9 mW of it in the SRAM macros and 6.8 mW in the clock
-(full-15, sign-off). The SRAM macros have typical views only, so both figures are estimates.
+full-18 meets it on both rails. Fed at these points, sign-off measured a static drop of 14.0 mV (2.22%) on
+VDD and 10.3 mV (1.64%) on VSS, both worst at tag macro 1 in the west column (full-18, sign-off). The block
+drew 134.1 mW at SS in the bench's workload, 110.3 mW of it in the SRAM macros with their fixed allowance
+of 68 mW, and 6.7 mW in the clock (full-18, sign-off). The SRAM macros have typical views only, so both
+figures are estimates.
 
 Routing layers and abstract
 ---------------------------
 
 The block routes its signals on M2 to M7 and uses M1 to M7 for its grid. M8 and M9 are left entirely to you,
-for the compute unit's grid and for routing over the block. The summary of the abstract (full-15, hand-off
+for the compute unit's grid and for routing over the block. The summary of the abstract (full-18, hand-off
 views) shows what the LEF abstract holds.
 
 .. list-table::
@@ -315,7 +342,8 @@ views) shows what the LEF abstract holds.
    * - Supply pins
      - VDD and VSS, 24 shapes each, all on M7
    * - Obstructions
-     - M1 to M7 over the block, and the cells' threshold-voltage implant layers (LVTN, LVTP, SLVTN, SLVTP)
+     - M1 to M7 over the block, and the cells' threshold-voltage implant layers (LVTN, LVTP, RVTN, RVTP,
+       SLVTN, SLVTP)
    * - M8, M9 and the vias V7 and V8
      - No shape
 
@@ -330,7 +358,7 @@ Each edge faces one neighbour. The floorplan places each edge's pins as one orde
 ``make handoff`` writes each edge's pins from the final database into a pin file, in order along the edge.
 Each line gives the pin's name, layer, side and the offset of its centre from the block's lower left corner
 along that edge, in um. Take the coordinates from these files, since the pin placer chooses where a group sits
-within its region. The figures below are full-15's (hand-off views).
+within its region. The figures below are full-18's (hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -417,12 +445,11 @@ Hand-off views
 
 ``make handoff`` writes every view from the final database into ``handoff`` in the build folder, and never
 starts the flow. It stops with a message when the final database is missing, so run it after ``make final`` or
-``make signoff``. None of the views is committed. On full-15's final database it took 3 minutes 48 seconds on
-2 threads and wrote 527 MB, most of it in the database, the GDS and the two SPEF files.
+``make signoff``. None of the views is committed. On full-18's final database it took 4 minutes 30 seconds on
+2 threads and wrote 565 MB, most of it in the database, the GDS and the two SPEF files.
 
-For release 1.2, ``make eco1-handoff`` at the release's commit runs the same ``make handoff`` on ``tl1_eco1``'s final database, with
-both timing models checked, and writes the views into ``build/tl1_eco1/handoff``. It then copies the ECO's
-spare map beside them as ``tl1_spare_map.txt``. Take release 1.2's views from that folder.
+Take release 2.0's views from ``build/tl1/handoff``, the folder of level ``tl1``. Release 2.0 has no ECO, so
+no spare map comes with them.
 
 .. list-table::
    :header-rows: 1
@@ -432,11 +459,12 @@ spare map beside them as ``tl1_spare_map.txt``. Take release 1.2's views from th
      - Contents
      - Written by
    * - ``tl1.odb``, ``tl1.gds``
-     - The routed database and the GDS of the final stage. The SRAM macros have no layout in the kit and stay
-       as abstracts in the GDS
+     - The routed database and the GDS of the final stage. The GDS holds the kit's layouts of the LVT, SLVT
+       and RVT cells. The SRAM macros have no layout in the kit and stay as abstracts in the GDS
      - The final stage
    * - ``tl1.v``
-     - The scan netlist without the cells that have no signal pin (fillers, decaps, taps)
+     - The scan netlist without the cells that have no signal pin (fillers, decaps, taps). It instantiates
+       LVT, SLVT and RVT cells of the kit
      - ``scripts/scan_netlist.tcl``
    * - ``tl1_physical.v``
      - The same netlist with the fillers, decaps and taps
@@ -464,10 +492,6 @@ spare map beside them as ``tl1_spare_map.txt``. Take release 1.2's views from th
      - Each spare cell and tie cell's instance, master, lower-left corner in um, orientation, group and use
        (free, used or tie)
      - ``scripts/handoff_views.tcl``
-   * - ``tl1_spare_map.txt``
-     - Release 1.2 only. Each spare cell that the ECO uses, with its instance, group, master, the name of the
-       in-page bit's gate that it makes, and its function as output net, cell type and input nets
-     - ``eco/edit.tcl`` at release 1.2's commit, copied by ``make eco1-handoff``
    * - ``check/``, ``logs/``
      - The abstract's summary, the timing model check's tables and the logs
      - The scripts above
@@ -484,13 +508,14 @@ output is open. The spare flip-flops' clock pins are on ``clk``'s ungated tree, 
 registers, so a fix that uses one wires only its data input and output. ``tl1_spares.txt`` lists every spare
 cell with its place and group.
 
-Release 1.2's page rule uses 46 spare cells of groups 8 to 11 (NAND2, NOR2, inverters, AOI and OAI gates)
-and no spare flip-flop. ``tl1_spare_map.txt`` names them with their functions, and ``tl1_spares.txt`` marks
-them used, since their outputs drive a load. The other spares stay free for a later fix.
+``tl1_spares.txt`` marks a spare as used when its output drives a load, which only a metal-only fix makes.
+Release 2.0 has no such fix, since its page rule is in the RTL, so no spare is used. full-18's table lists
+1,120 spare cells and ties, none of them used (full-18, hand-off views). The leakage recovery and the timing
+ECO leave the spares and their ties as placed, at their own threshold voltage.
 
 The spares are part of the netlists that the hand-off writes, and they are fixed in the layout. Keep them
-out of any optimization at the top, for example with ``set_dont_touch`` on ``spare_*``, so that the free
-ones stay free for a fix and the used ones keep the page rule.
+out of any optimization at the top, for example with ``set_dont_touch`` on ``spare_*``, so that they stay
+free for a later fix.
 
 Timing model
 ------------
@@ -519,20 +544,20 @@ and let your own SDC set the neighbours' delays, loads and drivers. Keep the fol
      - What to do
    * - No on-chip variation derate
      - ``write_timing_model`` sets the SDC's derates aside, and your derates reach the clock-to-output arcs but
-       not the setup and hold constraints. In full-15 the block's own derated slack on the inputs is smaller
-       by up to 46.5 ps at SS and 27.5 ps at FF (full-15, hand-off views, the port tables in
+       not the setup and hold constraints. In full-18 the block's own derated slack on the inputs is smaller
+       by up to 47.7 ps at SS and 27.5 ps at FF (full-18, hand-off views, the port tables in
        ``handoff/check/``). Keep that margin on the inputs' setup and hold, or time the compute unit flat with
        the block's netlist and SPEF
    * - Late clock-to-output only
      - The model gives each output one clock-to-output, the late one, so its output hold slack is optimistic
-       by the spread between late and early arrival. In full-15 that is 18.0 ps on average and 102.8 ps at
-       most at SS, and 8.7 ps on average and 62.8 ps at most at FF (full-15, hand-off views), the worst on
+       by the spread between late and early arrival. In full-18 that is 19.7 ps on average and 115.1 ps at
+       most at SS, and 9.6 ps on average and 63.2 ps at most at FF (full-18, hand-off views), the worst on
        ``req_ready`` and the AXI readys, whose reset gating gives them a longer path. Take output hold from
        the block's own figures below
    * - Output load
      - The output tables take the load at the pin for the whole net, so they leave out the block's wire to
-       the pin. The model's clock-to-output is then early on the scan outputs, by up to 3.18 ps at SS on
-       ``scan_out[9]`` and 4.24 ps at FF on ``scan_out[2]`` (full-15, hand-off views)
+       the pin. The model's clock-to-output is then early on the scan outputs, by up to 3.03 ps at SS on
+       ``scan_out[8]`` and 3.00 ps at FF on ``scan_out[3]`` (full-18, hand-off views)
    * - Input slew
      - Setup and hold are single values, written with ideal input slews. Your drivers' slews do not change
        them
@@ -545,10 +570,10 @@ corner, then times the model inside a wrapper with the same SDC, and compares ev
 slack against its budget. Both sides are timed without derates, as the model is written. It fails when an
 input differs by more than 1 ps or an output by more than 8 ps, or when a port has a path on one side only.
 Output hold is reported as the model's optimism and not compared. ``make check-timing-model-fault`` gives the
-check the FF model under the SS model's name and conditions. On full-15's models the check then fails on 2,046
+check the FF model under the SS model's name and conditions. On full-18's models the check then fails on 2,035
 of the 2,053 compared port checks, as it should.
 
-Slack against the port budgets, in ps, worst port of each kind (full-15, hand-off views). "Model" is the model
+Slack against the port budgets, in ps, worst port of each kind (full-18, hand-off views). "Model" is the model
 timed against the budgets, "block" the block's own port timing without derates, and "derated" the block with
 the SDC's derates and without input drivers.
 
@@ -565,62 +590,64 @@ the SDC's derates and without input drivers.
    * - Input setup
      - SS
      - 708
-     - +90.76, ``l2_fill_valid``
-     - +90.75
-     - +54.64, ``l2_fill_data[435]``
+     - +100.78, ``l2_fill_valid``
+     - +100.78
+     - +62.83, ``l2_fill_data[290]``
    * - Input hold
      - SS
      - 708
-     - +51.46, ``l2_fill_data[175]``
-     - +51.45
-     - +15.79, ``l2_fill_data[175]``
+     - +34.49, ``l2_fill_data[319]``
+     - +34.49
+     - +1.67, ``l2_fill_data[319]``
    * - Output setup
      - SS
      - 637
-     - +125.69, ``scan_out[3]``
-     - +123.39
-     - +108.65, ``scan_out[3]``
+     - +154.49, ``scan_out[4]``
+     - +152.45
+     - +139.17, ``scan_out[4]``
    * - Output hold
      - SS
      - 637
-     - +87.51, ``tex_data[337]``
-     - +70.01
-     - +64.73, ``tex_data[384]``
+     - +119.86, ``scan_out[15]``
+     - +108.77
+     - +101.00, ``tex_data[102]``
    * - Input setup
      - FF
      - 708
-     - +183.41, ``l2_fill_valid``
-     - +183.41
-     - +160.47, ``l2_fill_valid``
+     - +211.08, ``l2_fill_valid``
+     - +211.08
+     - +192.23, ``l2_fill_valid``
    * - Input hold
      - FF
      - 708
-     - +25.51, ``l2_fill_data[175]``
-     - +25.51
-     - +2.97, ``l2_fill_data[175]``
+     - +11.66, ``l2_fill_data[319]``
+     - +11.67
+     - -8.58, ``l2_fill_data[319]``
    * - Output setup
      - FF
      - 637
-     - +248.28, ``scan_out[3]``
-     - +244.74
-     - +236.07, ``scan_out[3]``
+     - +277.52, ``scan_out[4]``
+     - +275.84
+     - +268.74, ``scan_out[4]``
    * - Output hold
      - FF
      - 637
-     - +42.32, ``tex_data[119]``
-     - +34.22
-     - +31.42, ``tex_data[384]``
+     - +55.46, ``scan_out[15]``
+     - +50.41
+     - +47.49, ``scan_out[15]``
 
-The model meets every budget at both corners. The derated block, timed without input drivers, meets every
-budget too, with its smallest input hold slack of 2.97 ps at FF on ``l2_fill_data[175]`` (full-15, hand-off
-views). With the SDC's ``BUFx2`` driving cell on the inputs, sign-off meets hold at every corner, by 20.4 ps
-at SS from ``scan_in[3]`` and by 7.9 ps at FF on a path inside the tag pipeline (full-15, sign-off). The slew
-stage split 11 nets with a buffer each, among them the outputs of five hold buffers in front of data bank 8's
-write data pins (full-15, slew log). The timing ECO on the routed database then swapped 5 cells, 1 of them for
-hold, 4 for setup and none for slew (full-15, ECO log). Sign-off finds no pin over the slew limit or over its
-load limit at any corner (full-15, sign-off). The model leaves the derates out and shows 25.51 ps on
-``l2_fill_data[175]`` at FF, where the derated block has 2.97 ps. Keep that margin on the inputs' hold in your
-own timing, or time the compute unit flat.
+The model meets every budget at both corners. The derated block, timed without input drivers, misses the
+input hold budget at FF on two ports, by 8.58 ps on ``l2_fill_data[319]`` and by 1.66 ps on
+``l2_fill_data[252]``, and meets every other budget (full-18, hand-off views). With the SDC's ``BUFx2``
+driving cell on the inputs, sign-off meets hold at every corner, by 15.9 ps at SS and by 6.8 ps at FF, both
+on scan paths between registers inside the block (full-18, sign-off). The slew stage added 57 buffers on 53
+nets, each with loads over its target of 288 ps or, for 21 nets of 32 loads or more, over 240 ps (full-18,
+slew log). After the leakage recovery, the timing ECO on the routed database swapped 5 cells, 3 of them for
+hold, 2 for setup and none for slew (full-18, ECO log). Sign-off finds no pin over the slew limit or over its
+load limit at any corner (full-18, sign-off). The model leaves the derates out and shows 11.66 ps on
+``l2_fill_data[319]`` at FF, where the derated block without a driver has -8.58 ps. Keep that margin of
+20.2 ps on the inputs' hold in your own timing, or time the compute unit flat with the block's netlist and
+SPEF. Without the delay of a driver such as the SDC's ``BUFx2``, these two fill inputs miss hold at FF.
 
 Scan and test modes
 -------------------
@@ -643,10 +670,11 @@ Scan and test modes
      - ``clk`` and ``axi_clk`` both 5 ns (200 MHz). Scan shift, timed by ``tl1_shift.sdc``
 
 ``scan_mode`` bypasses both reset synchronizers, so that the tester controls the resets from the pins. The clock
-gates take ``scan_en`` as their test enable, so every scan flip-flop shifts. Every flip-flop is a scan
-flip-flop except the four of the reset synchronizers.
+gates take ``scan_en`` as their test enable, so every scan flip-flop shifts. The data banks' clock gates take
+it too, so every bank is clocked while ``scan_en`` is high. Every flip-flop is a scan flip-flop except the four
+of the reset synchronizers.
 
-The flow stitches 16 chains. The table below is full-15's (hand-off views). ``tl1_scan_chains.txt`` gives the
+The flow stitches 16 chains. The table below is full-18's (hand-off views). ``tl1_scan_chains.txt`` gives the
 same with each chain's first and last flip-flop, traced through the buffers and inverters of the final netlist.
 
 .. list-table::
@@ -657,32 +685,32 @@ same with each chain's first and last flip-flop, traced through the buffers and 
      - Clock
      - Length
      - Ports
-   * - 0, 1, 3, 5, 7, 9, 11, 13
+   * - 0, 7
      - ``clk``
-     - 685 each
+     - 707 each
      - ``scan_in[n]`` to ``scan_out[n]``
-   * - 2, 4, 6, 8, 10, 12, 14
+   * - 1 to 6, 8 to 14
      - ``clk``
-     - 686 each
+     - 708 each
      - ``scan_in[n]`` to ``scan_out[n]``
    * - 15
      - ``axi_clk``
      - 73
      - ``scan_in[15]`` to ``scan_out[15]``
 
-The chains hold 10,355 scan flip-flops, and the 32 spare scan flip-flops are on no chain (full-15, hand-off
+The chains hold 10,691 scan flip-flops, and the 32 spare scan flip-flops are on no chain (full-18, hand-off
 views). Each stage inverts, since the kit's scan flip-flop has only an inverted output, so a chain of odd
-length returns its input inverted. The seven chains of 686 return it true and the other nine inverted. A load
-takes 686 shift cycles, 3.4 us at 200 MHz. ``make scan-shift`` shifts a stream through all 16 chains of the
-final netlist without delays, and passed on full-15 (full-15, project scripts). The shift constraints time the
-reset inputs as synchronous inputs, which the flow does not repair, and in full-15 they meet hold in shift
-mode. Sign-off meets hold in shift mode at every corner, with its smallest slack of 7.9 ps at FF on the same
-path as in the functional mode (full-15, sign-off).
+length returns its input inverted. The thirteen chains of 708 return it true, and chains 0, 7 and 15 return
+it inverted. A load takes 708 shift cycles, 3.5 us at 200 MHz. ``make scan-shift`` shifts a stream through
+all 16 chains of the final netlist without delays, and passed on full-18 (full-18, project scripts). The
+shift constraints time the reset inputs as synchronous inputs, which the flow does not repair, and in full-18
+they meet hold in shift mode. Sign-off meets hold in shift mode at every corner, with its smallest slack of
+6.8 ps at FF on the same path as in the functional mode (full-18, sign-off).
 
 Figures of the final run
 ------------------------
 
-All figures below are from run full-15. Each row names where it was measured.
+All figures below are from run full-18. Each row names where it was measured.
 
 .. list-table::
    :header-rows: 1
@@ -690,54 +718,56 @@ All figures below are from run full-15. Each row names where it was measured.
 
    * - Item
      - Limit
-     - full-15
+     - full-18
      - Measured by
    * - Outline
      - 1.6:1, 48% starting utilization
-     - Die 251.64 x 159.30 um (40,086 um2), core 247.32 x 154.98 um, 56% utilization after routing
+     - Die 251.64 x 159.30 um (40,086 um2), core 247.32 x 154.98 um, 57% utilization after routing
      - Sign-off
    * - Cells
      - About 50,000
-     - 63,976 placed, fillers and taps aside, with 20 SRAM macros
+     - 65,883 placed, fillers and taps aside, with 20 SRAM macros
      - Sign-off
    * - Setup, func mode
      - 889 ps
-     - +22.6 ps at SS, +119.1 ps at TT, +158.6 ps at FF
+     - +16.6 ps at SS, +122.9 ps at TT, +172.3 ps at FF
      - Sign-off
    * - Hold, func mode
      - 8 ps uncertainty
-     - +20.4 ps at SS, +15.8 ps at TT, +7.9 ps at FF
+     - +15.9 ps at SS, +12.0 ps at TT, +6.8 ps at FF
      - Sign-off
    * - Hold, shift mode
      - 8 ps uncertainty
-     - +20.4 ps at SS, +15.8 ps at TT, +7.9 ps at FF
+     - +15.9 ps at SS, +12.0 ps at TT, +6.8 ps at FF
      - Sign-off
    * - Port registers against the mean arrival
      - Within 44.5 ps
-     - Up to 37.0 ps at SS, none of the 1,561 of ``clk`` outside. Those of ``axi_clk`` lie within 12.7 ps,
+     - Up to 24.5 ps at SS, none of the 1,563 of ``clk`` outside. Those of ``axi_clk`` lie within 9.0 ps,
        against their own limit of 88.9 ps
      - Sign-off
    * - Clock-pin slew at TT
      - 60 ps
-     - 51.1 ps on the flip-flops. The SRAM clock pins, which sign-off does not list, reach 21.2 ps at data
-       bank 12
+     - 53.2 ps on the flip-flops. The physical report, which also counts the clock gates' clock pins,
+       finds 57.5 ps at data bank 15's gate. The SRAM clock pins, which sign-off does not list, reach 24.0 ps
+       at data bank 12
      - Sign-off, physical report
    * - Signal slew
      - 320 ps
-     - None over at any corner. The worst pin is ``_62679_/A1`` at 289.7 ps at SS, and the worst at TT
-       (272.1 ps) and FF (285.6 ps) is the scan enable of a clock gate in the tag pipeline's queue
+     - None over at any corner. The worst pin is ``hold12464/Y`` at 294.4 ps at SS, and the worst at TT
+       (253.5 ps) and FF (263.5 ps) is the test enable of the clock gate of a line register slice in the
+       crossbar
      - Sign-off
    * - Load capacitance
      - Each cell's own limit
-     - None over, worst 18.27 fF at SS on ``_57604_/Y`` against its 23.04 fF
+     - None over, worst 19.61 fF at SS on ``_62439_/Y`` against its 23.04 fF
      - Sign-off
    * - Static IR drop at SS
      - 3% per rail
      - VDD 14.0 mV (2.22%), VSS 10.3 mV (1.64%)
      - Sign-off
    * - Power at SS
-     - None set
-     - 159.4 mW, 131.9 mW of it in the SRAM macros
+     - Goal of release 2.0, at most 140 mW
+     - 134.1 mW, 110.3 mW of it in the SRAM macros with their fixed allowance of 68 mW
      - Sign-off
    * - DRC and LVS
      - Clean
@@ -746,7 +776,7 @@ All figures below are from run full-15. Each row names where it was measured.
      - Sign-off
    * - Timing models
      - Match the block
-     - Within 0.01 ps on inputs and 4.24 ps on outputs, on all 2,053 compared port checks at SS and at FF
+     - Within 0.01 ps on inputs and 3.03 ps on outputs, on all 2,053 compared port checks at SS and at FF
      - Hand-off views
    * - Abstract
      - M8 and M9 free, supply on M7
@@ -754,5 +784,5 @@ All figures below are from run full-15. Each row names where it was measured.
      - Hand-off views
 
 The open DRC row is given with its figures in the sign-off report in the build folder
-(``signoff/tl1/report.json``) and in the run record of full-15 (*full-15: release run of 1.1*, section
-Sign-off).
+(``signoff/tl1/report.json``) and in the run record of full-18 (*full-18: release run of 2.0*, section
+Results).

@@ -181,7 +181,8 @@ Pins and pin orders
 
 The hand-off views of full-18 were compared with those written from release 1.2's floorplan, rebuilt from
 commit 084aeb3, since full-16's build folder did not survive the move to this machine. The four pin order
-files are identical below their first line, which names the database that they came from. The abstracts
+files are identical but for the line that names the database that they came from, with 145, 543, 556 and
+144 pins on the west, east, south and north edges. The abstracts
 ``tl1.lef`` have the same size, 251.64 by 159.30 um, and the same 1,388 signal pins, each on the same layer
 with the same shapes. Ports, pin places and pin orders are therefore those of release 1.2. ``make handoff``
 wrote every view and checked both timing models against the block at SS and FF.
@@ -252,4 +253,7 @@ These were not checked or stay open.
 - The ECO's timer read setup at SS about 15 ps below the recovery stage's and sign-off's on the same
   database. Its two setup swaps were harmless, but the cause was not traced.
 - Hold at FF is +6.8 ps, the thinnest margin of the block.
+- The hand-off's model check times the derated block without input drivers, and there two L2 fill inputs
+  miss hold at FF, ``l2_fill_data[319]`` by 8.58 ps and ``l2_fill_data[252]`` by 1.66 ps. Sign-off, with
+  the SDC's ``BUFx2`` driver on every input, meets hold. The integration guide tells the integrator so.
 - The gate-against-``BUFx12`` comparison of the plan's Clock structure was not repeated on full-18.
