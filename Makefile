@@ -4,13 +4,15 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := help
 
+# Every target builds level tl1_1250 unless LEVEL=tl1 is given, in build/LEVEL
+
 THREADS ?= 8
-SIGNOFF_CONFIG := signoff/tl1.toml
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 
 .PHONY: help ci function bench mutants early check-floorplan check-floorplan-fault check-flow-faults check-macro-clocks-fault signoff model
 
 help:
-	@echo "make ci          the CI run: lock, design, bench, coverage, mutants, flow to placement, early sign-off,"
+	@echo "make ci          the CI run: lock of both grades, design, bench, coverage, mutants, flow to placement, early sign-off,"
 	@echo "                 the floorplan check, the flow's checks on bad inputs and the placed netlist's simulations"
 	@echo "make bench       lock, design and bench checks of signoff"
 	@echo "make synth | floorplan | place | cts | groute | route | slew | reroute | recover | eco | final    flow stages, to the GDS"
@@ -27,14 +29,14 @@ help:
 
 # Function checks
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench/$(LEVEL)
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants/$(LEVEL)
 
 # The function checks that CI runs
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function/$(LEVEL)
 
 # CI
 ci:
@@ -46,7 +48,7 @@ signoff:
 
 # Constraints and taps on the placed database
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_OUT) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_OUT) --out build/signoff/early/$(LEVEL)
 
 # Floorplan and scan targets on the placed database
 CHECK_FLOORPLAN = CHECK_DB=$(1) CHECK_SETTINGS=$(2) CHECK_SYNTH=$(SYNTH_OUT) \

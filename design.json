@@ -49,7 +49,7 @@
   "model": "tb/tl1_ref_model.sv",
   "macros": ["fakeram_256x64", "fakeram7_64x28"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tl1_func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tl1_clocks.sdc", "constraints/tl1_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": ["Dynamic Prefetch Filtering Schemes to enhance Utilization of Data Cache"]}
 }

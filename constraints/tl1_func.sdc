@@ -1,8 +1,10 @@
 # tl1 functional mode
 
+# The level's clock file, read first, sets core_period and axi_period in ps
+
 # Core and AXI4-Lite clocks
-create_clock -name clk -period 889 [get_ports clk]
-create_clock -name axi_clk -period 1778 [get_ports axi_clk]
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name axi_clk -period $axi_period [get_ports axi_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -67,13 +69,14 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
 set core_scan_in [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
 set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
-set_input_delay {*}$core -max 444 $core_scan_in
+set scan_budget [expr {$core_period / 2}]
+set_input_delay {*}$core -max $scan_budget $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 444 $core_scan_out
+set_output_delay {*}$core -max $scan_budget $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$axi -max 889 [get_ports {scan_in[15]}]
+set_input_delay {*}$axi -max [expr {$axi_period / 2}] [get_ports {scan_in[15]}]
 set_input_delay {*}$axi -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$axi -max 889 [get_ports {scan_out[15]}]
+set_output_delay {*}$axi -max [expr {$axi_period / 2}] [get_ports {scan_out[15]}]
 set_output_delay {*}$axi -min 0 [get_ports {scan_out[15]}]
 
 # Resets
@@ -81,7 +84,7 @@ set_output_delay {*}$axi -min 0 [get_ports {scan_out[15]}]
 # Launch them from their own clock so the timer sees a path, bound the wire to one period, and skip the hold check.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$axi 0 [get_ports axi_rst_n]
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 1778 -ignore_clock_latency -from [get_ports axi_rst_n]
+set_max_delay $axi_period -ignore_clock_latency -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]

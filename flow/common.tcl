@@ -40,8 +40,8 @@ proc open_stage {stage {corners slow} {views ""}} {
   read_db $::env(BUILD_DIR)/$stage/tl1_$stage.odb
 }
 
-# Read an SDC and fail on any name in it that matches nothing
-proc read_constraints {path} {
+# Read SDC files in order and fail on any name in them that matches nothing
+proc read_constraints {paths} {
   rename ::sta::sta_warn ::sta::sta_warn_plain
   proc ::sta::sta_warn {id message} {
     if {[string match "*not found*" $message]} {
@@ -50,16 +50,22 @@ proc read_constraints {path} {
     ::sta::sta_warn_plain $id $message
   }
   set ::unmatched {}
-  set status [catch {read_sdc $path} result]
+  set status 0
+  foreach path $paths {
+    set status [catch {read_sdc $path} result]
+    if {$status} {
+      break
+    }
+  }
   rename ::sta::sta_warn {}
   rename ::sta::sta_warn_plain ::sta::sta_warn
   if {$status} {
     error "reading $path failed: $result"
   }
   if {[llength $::unmatched]} {
-    error "$path names objects that do not exist: [join $::unmatched {; }]"
+    error "$paths name objects that do not exist: [join $::unmatched {; }]"
   }
-  puts "constraints: $path read, every name matched"
+  puts "constraints: $paths read, every name matched"
 }
 
 # Fail on an unconstrained endpoint, an unclocked register, a loop or a clock clash

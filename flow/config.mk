@@ -8,11 +8,17 @@ export LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 # so every recorded run uses these.
 export THREADS := 8
 export ROUTE_THREADS := 12
-BUILD_DIR ?= build/tl1
+# Level: tl1_1250, the 1.25 GHz grade, or tl1, the 1.125 GHz grade of release 2.0. Both build the same RTL
+# with the same floorplan, each in a build folder of its own.
+LEVEL ?= tl1_1250
+include flow/levels/$(LEVEL).mk
+export LEVEL
+BUILD_DIR ?= build/$(LEVEL)
 export BUILD_DIR
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 export RTL_FILES
-export SDC_FUNC := constraints/tl1_func.sdc
+# The level's clock file sets the periods that the mode's constraints read
+export SDC_FUNC := $(SDC_CLOCKS) constraints/tl1_func.sdc
 export SDC_SHIFT := constraints/tl1_shift.sdc
 
 # Libraries by threshold voltage and corner (SS at 0.63 V and 100 C, FF at 0.77 V and 25 C)
@@ -31,7 +37,7 @@ export TAG_MACRO := fakeram7_64x28
 # Synthesis
 export SYNTH_VT := LVT SLVT
 export SYNTH_LIBS := $(foreach vt,$(SYNTH_VT),$(call vt_libs,$(vt),SS))
-export SYNTH_CLOCK_PS := 889
+export SYNTH_CLOCK_PS := $(CLOCK_PERIOD_PS)
 export SYNTH_DRIVER := BUFx2_ASAP7_75t_L
 export SYNTH_LOAD_FF := 4
 # Keep out the complex gates whose four or five inputs stand on adjacent columns as short M1 pins. In full-4's

@@ -1,4 +1,4 @@
-# Physical design flow for tl1
+# Physical design flow for tl1 and tl1_1250
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -120,13 +120,13 @@ RECOVER_REFERENCE_RUN ?= $(patsubst %/,%,$(dir $(BUILD_DIR)))
 recover-offset:
 	mkdir -p $(BUILD_DIR)/recover_offset/final
 	ln -sfn $(abspath $(RECOVER_REFERENCE_RUN))/tl1/final/tl1_final.odb $(BUILD_DIR)/recover_offset/final/tl1_final.odb
-	BUILD_DIR=$(BUILD_DIR)/recover_offset RECOVER_SOURCE=final RECOVER_OFFSET_FACTS="slow $(RECOVER_REFERENCE_RUN)/signoff/tl1/timing/func/SS/sta.tsv shift_slow $(RECOVER_REFERENCE_RUN)/signoff/tl1/timing/shift/SS/sta.tsv" \
+	BUILD_DIR=$(BUILD_DIR)/recover_offset RECOVER_SOURCE=final RECOVER_OFFSET_FACTS="slow $(RECOVER_REFERENCE_RUN)/signoff/$(LEVEL)/timing/func/SS/sta.tsv shift_slow $(RECOVER_REFERENCE_RUN)/signoff/$(LEVEL)/timing/shift/SS/sta.tsv" \
 	  $(OPENROAD) -log $(BUILD_DIR)/recover_offset/offset.log flow/recover.tcl
 
 # Sign-off's estimate of the recovery's leakage saving, from the SS Liberty and the power table of a sign-off run
 # on the database that the stage started from, which a build without the stage gives
 recover-report:
-	tclsh scripts/recover_report.tcl $(BUILD_DIR)/recover/swaps.tsv $(RECOVER_REFERENCE_RUN)/signoff/tl1/power/instances.tsv \
+	tclsh scripts/recover_report.tcl $(BUILD_DIR)/recover/swaps.tsv $(RECOVER_REFERENCE_RUN)/signoff/$(LEVEL)/power/instances.tsv \
 	  $(BUILD_DIR)/recover/signoff_leakage.tsv $(foreach vt,SLVT LVT RVT,$(call vt_libs,$(vt),SS))
 
 # The recovery's check on a planted swap that crosses the guard, run on the routed database in a folder of its own

@@ -1,7 +1,7 @@
 # Four-state reset simulation of the netlist
 
 FOUR_STATE_DB ?= $(FINAL_OUT)
-FOUR_STATE_DIR ?= build/fourstate
+FOUR_STATE_DIR ?= $(BUILD_DIR)/fourstate
 FOUR_STATE_THREADS ?= 4
 FOUR_STATE_SECONDS ?= 300
 FOUR_STATE_MODELS := sim/$(DATA_MACRO).sv sim/$(TAG_MACRO).sv

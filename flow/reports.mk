@@ -60,7 +60,7 @@ power-sources: $(FLOORPLAN_OUT)
 	  $(OPENROAD) scripts/power_sources.tcl
 
 # Signoff's M4.S.2 markers, each of which must lie on a pin gap inside a macro abstract
-MACRO_GAP_REPORT ?= build/signoff/tl1/drc/violations.txt
+MACRO_GAP_REPORT ?= build/signoff/$(LEVEL)/drc/violations.txt
 MACRO_GAP_SIGNOFF ?= $(dir $(MACRO_GAP_REPORT))../report.json
 MACRO_GAP_DB ?= $(FINAL_OUT)
 MACRO_GAP_LEFS ?= $(MACRO_LEFS)
@@ -83,11 +83,11 @@ check-macro-pin-gaps-fault: $(MACRO_GAP_DB)
 	echo "check-macro-pin-gaps failed on the planted marker as it should"
 
 # Sign-off's power of the final layout by part, by unit, by kind, by threshold and by macro
-POWER_SIGNOFF ?= build/signoff/tl1
+POWER_SIGNOFF ?= build/signoff/$(LEVEL)
 POWER_NETLIST ?= $(BUILD_DIR)/final/tl1_final.v
 POWER_BREAKDOWN ?= $(BUILD_DIR)/final/power_breakdown.txt
 POWER_BREAKDOWN_RUN = python3 scripts/power_breakdown.py $(POWER_NETLIST) $(1) $(POWER_SIGNOFF)/report.json \
-  signoff/tl1.limits.toml
+  signoff/$(LEVEL).limits.toml
 
 .PHONY: power-breakdown power-breakdown-fault
 
@@ -110,7 +110,7 @@ power-breakdown-fault:
 # --earlier-drc and --trace. The reader opens only files, since a prerequisite on the database would start the flow.
 ROUTE_MARKERS_REPORT ?= $(BUILD_DIR)/reroute/check_1.rpt
 ROUTE_MARKERS_DB ?= $(BUILD_DIR)/final/tl1_final.odb
-ROUTE_MARKERS_DRC ?= build/signoff/tl1/drc
+ROUTE_MARKERS_DRC ?= build/signoff/$(LEVEL)/drc
 ROUTE_MARKERS_OPTIONS ?= --log $(BUILD_DIR)/reroute/reroute.log
 ROUTE_MARKERS_FAULT ?= tests/cases/route_markers_fault.txt
 ROUTE_MARKERS_RUN = openroad -no_init -no_splash -exit -threads 1 -python scripts/route_markers.py $(1) \

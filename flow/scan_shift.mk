@@ -1,7 +1,7 @@
 # Scan shift simulation of the netlist
 
 SCAN_DB ?= $(FINAL_OUT)
-SCAN_DIR ?= build/scan
+SCAN_DIR ?= $(BUILD_DIR)/scan
 SCAN_THREADS ?= 4
 SCAN_BUILD_SECONDS ?= 1800
 SCAN_RUN_SECONDS ?= 300

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# CI run of tl1
+# CI run of tl1_1250, with the lock of both grades
 
 set -u -o pipefail
 cd "$(dirname "$0")/.."
@@ -46,6 +46,10 @@ step scan-netlist-fault make check-scan-netlist-fault
 step reroute-filter make check-reroute-filter
 wait "$function_pid"
 record function $?
+
+# Compare both grades' configurations with the locked limits and bench
+step lock-tl1_1250 signoff run signoff/tl1_1250.toml --only lock --out build/signoff/lock/tl1_1250
+step lock-tl1 signoff run signoff/tl1.toml --only lock --out build/signoff/lock/tl1
 
 step early make early
 step floorplan make check-floorplan

@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
-# Whole sign-off run of tl1
+# Whole sign-off run of one level
 
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-out=build/signoff_run
+level=${LEVEL:-tl1_1250}
+export LEVEL=$level
+out=build/signoff_run/$level
 passed=0
 failed=0
 misses=()
@@ -28,7 +30,7 @@ step() {
   tail -n 5 "$out/$name.log" | sed 's/^/    /'
 }
 
-# Build to GDS, then judge the layout and record its figures in runs/signoff.csv, in build/tl1 unless
+# Build to GDS, then judge the layout and record its figures in runs/signoff.csv, in build/LEVEL unless
 # BUILD_DIR names another folder
 step final make final
 
@@ -39,7 +41,7 @@ if [ "$failed" -gt 0 ]; then
   echo "signoff-run: misses: ${misses[*]}"
   exit 1
 fi
-step signoff signoff run signoff/tl1.toml -D build="${BUILD_DIR:-build/tl1}" --out build/signoff/tl1 --record
+step signoff signoff run "signoff/$level.toml" -D build="${BUILD_DIR:-build/$level}" --out "build/signoff/$level" --record
 
 # Break sign-off's power down by unit, kind, threshold and macro, beside a table that must not add up
 step power-breakdown make power-breakdown

@@ -1,6 +1,6 @@
 # Deliberately bad floorplan for the floorplan check
 
-read_db build/tl1/place/tl1_place.odb
+read_db $::env(BUILD_DIR)/place/tl1_place.odb
 set block [ord::get_db_block]
 
 # Turn bank 3 so that its pins face away from its channel
