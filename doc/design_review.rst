@@ -185,8 +185,8 @@ estimate. Sign-off's IR drop check on a routed database has not been run, so DR-
        writes both pictures for each routed run.
      - full-7's final database (``runs/layout.png``), full-4's (``runs/full-4-violations.png``)
    * - R3-4
-     - full-4 was routed on 10 threads by hand while the settings said 8, and its detailed pass was resumed by
-       hand, so its figures could not be made again by ``make``.
+     - full-4 was routed on 10 threads while the settings said 8, and its detailed pass was resumed outside
+       ``make``, so its figures could not be made again by ``make``.
      - medium
      - ``flow/config.mk`` pins 8 threads for each stage and 12 for the router, and every recorded figure from
        full-6 on comes from ``make``.
@@ -290,9 +290,9 @@ a placeholder.
      - Fix, or reason for none
      - Covered by
    * - R6-1
-     - Releases 1.0 and 1.1 are marked by the git tags ``v1.0`` and ``v1.1`` in the working repository, but
-       tags are not carried when work lands. In the landed history the two releases exist only in notes,
-       and a reader cannot tell which commit a release is.
+     - Releases 1.0 and 1.1 are marked by the git tags ``v1.0`` and ``v1.1`` where they were made, but
+       the tags are not carried into the main line. In the main line's history the two releases exist only in the
+       records' text, and a reader cannot tell which commit a release is.
      - medium
      - A releases table in the run records names each release's commit with its run, verdict and date, and
        the README points at it.

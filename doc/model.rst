@@ -161,7 +161,7 @@ to run with the thread schedule.
      - 61,039
      - 1 s
 
-The deadlock check was also seen to fail once by hand, on copies of the models in which the
+The deadlock check was also seen to fail once on copies of the models in which the
 queue head never issues (L2 link model) and the prefetch tag write never gets the port (tag
 pipeline model). Those copies are not part of ``make model``. The ``liveness`` property of rumur
 2025.02.02 was tried first and dropped, because its verifier reported no error while liveness

@@ -5,7 +5,7 @@ full-13 was to be the release run of 1.1. It took the RTL of commit 725f631 thro
 empty build folder at commit 1e60d5c, in a fresh clone beside the project's lock, on 8 threads and 12 for
 the router. It is full-12's flow with 32 groups of spare cells placed after global placement, one
 extraction procedure shared by the slew stage and the ECO, and a fresh global route after each incremental
-one. It did not complete in this session, so release 1.1 has no release run yet.
+one. It did not complete as a release run, so release 1.1 has no release run yet.
 
 Spare cells
 -----------
@@ -131,7 +131,7 @@ Sign-off
 
 ``signoff run`` on full-13's final database gave ``SIGNOFF FAIL`` with 25 checks passing, so full-13 is not
 a release run. It failed the clock and electrical items, and the DRC item stayed open on its ``tool:`` row
-with the same 58 M4.S.2 markers, which is this session's retry of that row.
+with the same 58 M4.S.2 markers, which is the retry of that row in this run.
 
 .. code-block:: text
 
@@ -223,7 +223,7 @@ The first try at 9843d8f reached global route in 22 minutes before it stopped.
 Traced after the run
 --------------------
 
-The next session read full-13's kept databases and found both causes. The fixes are in commit a0a8146, and
+full-13's kept databases, read after the run, gave both causes. The fixes are in commit a0a8146, and
 full-14 is the run that carries them.
 
 The slew misses come from the slew stage's route. Its fresh global route (``finish_global_route`` as of
@@ -287,6 +287,6 @@ database.
 Not checked
 -----------
 
-In the session of the run, no hand-off view of a layout with spare cells was made and the cause of the
-36 slew misses was not traced. Both were done in the next session (above). The
+During the run, no hand-off view of a layout with spare cells was made and the cause of the
+36 slew misses was not traced. Both were done after the run (above). The
 signoff figures of full-13 were not recorded in ``runs/signoff.csv``, which keeps full-12's.

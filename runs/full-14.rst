@@ -154,7 +154,7 @@ place a macro's load at its pin rather than at the macro's origin. It was not ru
    * - DRC
      - M4.S.2 58
      - M4.S.2 58
-     - M4.S.2 58, this session's retry of the ``tool:`` row
+     - M4.S.2 58, the retry of the ``tool:`` row in this run
 
 Wall time
 ---------

@@ -139,7 +139,7 @@ Wall time
      - 02:56:28
      - 3 h 4 min 14 s
 
-Helpers' probe runs, the ECO's trial on full-15's database and a CI rehearsal shared the machine during the
+Other probe runs, the ECO's trial on full-15's database and a CI rehearsal shared the machine during the
 run, so the flow to the GDS took 7 minutes more than full-15's.
 
 What failed or went unchecked

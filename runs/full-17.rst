@@ -28,7 +28,7 @@ Fix
 
 ``make signoff`` now stops when the flow fails, and names every later step as not run (commit d48804a,
 seen failing on a ``make`` that always fails). Only one detailed route runs on the machine at a time. The
-release run of 2.0 is left to a later session, since a whole run takes about three hours.
+release run of 2.0 is left to a later run, since a whole run takes about three hours.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@ full-18: release run of 2.0
 ===========================
 
 full-18 is one ``make signoff`` from an empty build folder, in a fresh clone of commit d125c42, on 8 threads
-for the flow and 12 for its router, alone on the machine but for light document work. It built ``tl1`` from
+for the flow and 12 for its router, alone on the machine but for a light load. It built ``tl1`` from
 release 2.0's RTL with the needed-bank mask, the gated data bank clocks, the sliced line register and the
 leakage recovery, signed it off with ``--record``, and ran the project's scripts, the hand-off and the
 pictures on its final database.

@@ -12,7 +12,7 @@ Detailed routing was first started with 20 passes. Its first pass took 43 minute
 violations, 37% fewer than full-3's 38,732. The second pass had done 20% after 13 minutes, a third of the
 first pass's pace, so the run was stopped and the router capped at its first pass
 (``DETAIL_ROUTE_ITERATIONS = 0``, commit 8e3aa04). To save the 13 minutes of global route and repair, the
-capped pass was resumed by hand from the stage's own checkpoint ``route/tl1_global_route.odb``, with
+capped pass was resumed outside ``make`` from the stage's own checkpoint ``route/tl1_global_route.odb``, with
 route.tcl's settings and its steps from the fill on. It gave the same 24,476 violations, so the router
 repeats exactly at 10 threads. A clean ``make final`` runs global route and repair again first.
 

@@ -116,7 +116,7 @@ four-state reset simulation passed, and the hand-off views were written. Each ti
 block on all 2,053 port checks, inputs within 1.0 ps and outputs within 8.0 ps at FF. The model drops the
 SDC's derates, so at FF it shows ``l2_fill_data[171]`` with +12.2 ps of input hold where the derated block
 has -8.6 ps, as ``doc/integration.rst`` warns. ``make check-macro-pin-gaps`` and its fault case came after
-commit 9248d06 and were run by hand on this run's database and report.
+commit 9248d06 and ran apart from ``make signoff`` on this run's database and report.
 
 Before and after
 ----------------
@@ -167,7 +167,7 @@ Wall time
 
 The clean rebuild took 1 hour 53 minutes of stage time from an empty build folder to the GDS, 2 hours
 9 minutes to the end of sign-off, and 2 hours 36 minutes with the project's scripts and the hand-off views
-that ``make signoff`` runs after it. The make commands were started by hand one after another, and the
+that ``make signoff`` runs after it. The make commands ran one after another as separate commands, and the
 minutes between them are not counted.
 
 .. list-table::

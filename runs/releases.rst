@@ -3,8 +3,8 @@ OLONGAPO-TL1 releases
 
 This table is the record of each release of the block: the commit that it is, the run that gave its
 figures, and that run's sign-off verdict. The git tags ``v1.0``, ``v1.1``, ``v1.2`` and ``v2.0`` are set on these commits in
-the working repository, but tags are not carried when work lands, so you find a release by its commit here
-and not by a tag. The date is that of the release commit.
+the repository where each release was made, but tags are not carried into the main line, so you find a
+release by its commit here and not by a tag. The date is that of the release commit.
 
 .. list-table::
    :header-rows: 1

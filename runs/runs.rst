@@ -398,8 +398,8 @@ build folder of its own that started empty, each stage made again as its inputs 
 +19.0 ps and TNS 0, and the tree 61,540 with -2.3 ps setup at SS and +11.0 ps hold at FF. Its slacks in the
 table are those at global route after repair. Its detailed route ran its first pass on 12 threads and left
 18,379 violations, against full-4's 24,476 and route-1's 23,942 on the older netlist. Its second pass
-had brought them to 12,940 at half way, after 25 minutes, when the route was stopped at the end of the
-session, so full-6 has no routed database yet.
+had brought them to 12,940 at half way, after 25 minutes, when the route was stopped,
+so full-6 has no routed database yet.
 
 full-7 is the closing run of release 1.0. It repeated full-6 from an empty build folder by ``make``, and
 gave the same figures up to the first routing pass (18,379 violations). Its detailed route then converged
@@ -408,7 +408,7 @@ table are sign-off's, and ``runs/full-7.rst`` gives its sign-off items, its caus
 
 sram-1 and full-8 carry the flow on ``main`` after release 1.0, with a reserved site beside each SRAM clock
 pin and slew repair at global route. sram-1's slacks are those at global route after repair. full-8 was
-made by ``make`` from an empty build folder, its detailed route in a later session from its saved global
+made by ``make`` from an empty build folder, its detailed route later from its saved global
 route, and its slacks are sign-off's (``runs/full-8.rst``). full-9's slacks are sign-off's (``runs/full-9.rst``). full-10 took full-9's placement through a tree
 that moved the clock gates of late port registers up to two levels, and its global route stage stopped on
 congestion (GRT-0116) after placing 329 input hold cells. A copy of the stage that allowed the congestion
