@@ -6,33 +6,56 @@ source flow/detail.tcl
 set out $::env(BUILD_DIR)/eco
 file mkdir $out
 
+set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "recover"}]
+
 # Extract the routed wires
-extract_stage recover $out/tl1_routed.spef
+extract_stage $source $out/tl1_routed.spef
 
 # Name the functional mode before the corners are made.
 # OpenSTA deletes an unnamed default mode when a second mode is made, and with it the corners' timing.
 set_mode func
 
 # Read the recovered route at the slow and fast corners
-open_stage recover {slow fast}
+open_stage $source {slow fast}
+
+# Time shift mode at the fast corner too, where its hold is shortest.
+# The scene comes before the wire settings: made after them, it stopped hold repair on an assertion in the
+# parasitics estimator.
+set_mode shift
+define_scene shift_fast -mode shift -liberty [concat [lmap lib [get_libs *_FF_*] {get_name $lib}] $::env(DATA_MACRO) $::env(TAG_MACRO)]
+
+# Annotate the extracted wires in every scene, again after any edit of the netlist
+proc annotate_wires {} {
+  foreach scene {slow fast shift_fast} {
+    read_spef -corner $scene $::out/tl1_routed.spef
+  }
+}
+
+# Annotate the wires ahead of the constraints and again after them, as sign-off and the recovery stage do.
+# The port budgets count from the mean clock arrival that the SDC asks for as it is read, and with the SDC read
+# first full-18's recovered database read -4.0 ps of setup at SS here, where the recovery stage read +10.6 ps.
+annotate_wires
+
+# Read the functional constraints, with scan_en freed.
+# Constraints go to the mode of the command scene, which set_mode alone does not move back.
+set_mode func
+sta::set_cmd_scene [sta::find_scene slow]
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-
 free_scan_enable
 
-# Time shift mode at the fast corner too, where its hold is shortest.
-# scan_en is freed there as well, since a clock gate whose test enable is held at 1 passes no edge in OpenSTA.
-# The SDC helper counts the shift mode's input delays as second ones on the same ports and refuses them,
-# so its record starts afresh for this mode. The scene comes before the wire settings: made after them, it
-# stopped hold repair on an assertion in the parasitics estimator.
+# Read the shift constraints, with scan_en freed as well, since a clock gate whose test enable is held at 1
+# passes no edge in OpenSTA. The SDC helper counts the shift mode's input delays as second ones on the same
+# ports and refuses them, so its record starts afresh for this mode.
 set_mode shift
-define_scene shift_fast -mode shift -liberty [concat [lmap lib [get_libs *_FF_*] {get_name $lib}] $::env(DATA_MACRO) $::env(TAG_MACRO)]
+sta::set_cmd_scene [sta::find_scene shift_fast]
 set ::clock_arrival::referenced {}
 read_constraints $::env(SDC_SHIFT)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 sta::set_cmd_scene [sta::find_scene slow]
+annotate_wires
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
@@ -42,13 +65,32 @@ foreach pattern $::env(DONT_USE) {
 }
 set block [ord::get_db_block]
 
-# Annotate the extracted wires in every scene, again after any edit of the netlist
-proc annotate_wires {} {
-  foreach scene {slow fast shift_fast} {
-    read_spef -corner $scene $::out/tl1_routed.spef
+# Compare the timer with sign-off's on a signed-off database, and stop
+source flow/offset.tcl
+if {[info exists ::env(ECO_OFFSET_FACTS)]} {
+  lassign [compare_endpoint_slacks "eco offset" slow $::env(ECO_OFFSET_FACTS) $::env(RECOVER_OFFSET_ENDPOINTS) $out/offset_slow.tsv] least median most reference timer
+  set worst [expr {max(abs($least), abs($most))}]
+  if {$worst > $::env(ECO_TIMER_AGREEMENT_PS)} {
+    error [format "eco offset: the stage's timer differs from sign-off's by up to %.2f ps at SS, more than %.1f ps" $worst $::env(ECO_TIMER_AGREEMENT_PS)]
+  }
+  puts [format "eco offset: the stage's timer agrees with sign-off's within %.2f ps at SS (at most %.1f ps)" $worst $::env(ECO_TIMER_AGREEMENT_PS)]
+  exit
+}
+
+# Stop unless the timer reads the recovery stage's setup slack on the same database, since repair swaps chosen
+# on another reading would go to the wrong paths. The recovery stage's own offset to sign-off is measured by
+# make recover-offset.
+set recovered $::env(BUILD_DIR)/recover/endpoints_slow.tsv
+if {$source eq "recover"} {
+  if {![file exists $recovered]} {
+    error "eco: $recovered does not exist, so the timer cannot be compared with the recovery stage's"
+  }
+  lassign [compare_endpoint_slacks "eco: timer against the recovery stage" slow $recovered $::env(RECOVER_OFFSET_ENDPOINTS) $out/agreement_slow.tsv] least median most
+  set worst [expr {max(abs($least), abs($most))}]
+  if {$worst > $::env(ECO_TIMER_AGREEMENT_PS)} {
+    error [format "eco: the stage's timer differs from the recovery stage's by up to %.2f ps at SS, more than %.1f ps" $worst $::env(ECO_TIMER_AGREEMENT_PS)]
   }
 }
-annotate_wires
 
 # Print setup and hold in each scene, and the electrical misses
 proc report_scenes {label} {

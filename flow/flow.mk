@@ -21,7 +21,7 @@ ECO_OUT := $(BUILD_DIR)/eco/tl1_eco.odb
 FINAL_OUT := $(BUILD_DIR)/final/tl1_final.odb
 FINAL_SOURCE_OUT := $(BUILD_DIR)/$(FINAL_SOURCE)/tl1_$(FINAL_SOURCE).odb
 
-.PHONY: synth floorplan place cts groute route slew reroute recover eco final flow-clean check-eco-fault check-recover-fault recover-offset recover-report FORCE
+.PHONY: synth floorplan place cts groute route slew reroute recover eco final flow-clean check-eco-fault check-eco-agreement-fault check-recover-fault recover-offset recover-report eco-offset FORCE
 
 synth: $(SYNTH_OUT)
 floorplan: $(FLOORPLAN_OUT)
@@ -68,10 +68,10 @@ $(BUILD_DIR)/reroute/inputs.sha256: FORCE
 	@$(call stamp,$@,$(SLEW_OUT) $(FLOW_TCL) flow/reroute.tcl flow/detail.tcl,$(REROUTE_SETTINGS))
 
 $(BUILD_DIR)/recover/inputs.sha256: FORCE
-	@$(call stamp,$@,$(REROUTE_OUT) $(FLOW_TCL) flow/recover.tcl $(SDC_FUNC) $(SDC_SHIFT),$(RECOVER_SETTINGS))
+	@$(call stamp,$@,$(REROUTE_OUT) $(FLOW_TCL) flow/recover.tcl flow/offset.tcl $(SDC_FUNC) $(SDC_SHIFT),$(RECOVER_SETTINGS))
 
 $(BUILD_DIR)/eco/inputs.sha256: FORCE
-	@$(call stamp,$@,$(RECOVER_OUT) $(FLOW_TCL) flow/eco.tcl flow/eco_$(ECO_MOVES).tcl flow/detail.tcl flow/clock.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS))
+	@$(call stamp,$@,$(RECOVER_OUT) $(FLOW_TCL) flow/eco.tcl flow/offset.tcl flow/eco_$(ECO_MOVES).tcl flow/detail.tcl flow/clock.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS))
 
 $(BUILD_DIR)/final/inputs.sha256: FORCE
 	@$(call stamp,$@,$(FINAL_SOURCE_OUT) $(FLOW_TCL) flow/final.tcl $(SDC_FUNC),$(FINAL_SETTINGS))
@@ -119,7 +119,7 @@ RECOVER_REFERENCE_RUN ?= $(patsubst %/,%,$(dir $(BUILD_DIR)))
 # The flow's setup slack against sign-off's on that run's final database, for RECOVER_TIMER_OFFSET_PS
 recover-offset:
 	mkdir -p $(BUILD_DIR)/recover_offset/final
-	ln -sfn $(abspath $(RECOVER_REFERENCE_RUN))/tl1/final/tl1_final.odb $(BUILD_DIR)/recover_offset/final/tl1_final.odb
+	ln -sfn $(abspath $(RECOVER_REFERENCE_RUN))/$(LEVEL)/final/tl1_final.odb $(BUILD_DIR)/recover_offset/final/tl1_final.odb
 	BUILD_DIR=$(BUILD_DIR)/recover_offset RECOVER_SOURCE=final RECOVER_OFFSET_FACTS="slow $(RECOVER_REFERENCE_RUN)/signoff/$(LEVEL)/timing/func/SS/sta.tsv shift_slow $(RECOVER_REFERENCE_RUN)/signoff/$(LEVEL)/timing/shift/SS/sta.tsv" \
 	  $(OPENROAD) -log $(BUILD_DIR)/recover_offset/offset.log flow/recover.tcl
 
@@ -146,10 +146,28 @@ $(ECO_OUT): $(RECOVER_OUT) $(BUILD_DIR)/eco/inputs.sha256
 check-eco-fault: $(RECOVER_OUT)
 	mkdir -p $(BUILD_DIR)/eco_fault/recover
 	ln -sfn $(abspath $(RECOVER_OUT)) $(BUILD_DIR)/eco_fault/recover/tl1_recover.odb
+	ln -sfn $(abspath $(BUILD_DIR)/recover/endpoints_slow.tsv) $(BUILD_DIR)/eco_fault/recover/endpoints_slow.tsv
 	! BUILD_DIR=$(BUILD_DIR)/eco_fault ECO_MOVES_FILE=tests/cases/eco_fault_moves.tcl $(OPENROAD) flow/eco.tcl \
 	  > $(BUILD_DIR)/eco_fault/eco.log 2>&1
 	grep -q "not a threshold-voltage twin" $(BUILD_DIR)/eco_fault/eco.log
 	echo "the swap ECO's check failed on the planted resize as it should"
+
+# The ECO stage's timer against sign-off's on this build's final database, within ECO_TIMER_AGREEMENT_PS at SS
+eco-offset:
+	mkdir -p $(BUILD_DIR)/eco_offset/final
+	ln -sfn $(abspath $(FINAL_OUT)) $(BUILD_DIR)/eco_offset/final/tl1_final.odb
+	BUILD_DIR=$(BUILD_DIR)/eco_offset ECO_SOURCE=final ECO_OFFSET_FACTS=$(RECOVER_REFERENCE_RUN)/signoff/$(LEVEL)/timing/func/SS/sta.tsv \
+	  $(OPENROAD) -log $(BUILD_DIR)/eco_offset/offset.log flow/eco.tcl
+
+# The ECO stage's agreement check on the recovery's endpoints with 5 ps added to each, which must stop the stage
+check-eco-agreement-fault: $(RECOVER_OUT)
+	mkdir -p $(BUILD_DIR)/eco_agreement_fault/recover
+	ln -sfn $(abspath $(RECOVER_OUT)) $(BUILD_DIR)/eco_agreement_fault/recover/tl1_recover.odb
+	awk -F '\t' -v OFS='\t' 'NR > 1 {$$2 += 5} {print}' $(BUILD_DIR)/recover/endpoints_slow.tsv \
+	  > $(BUILD_DIR)/eco_agreement_fault/recover/endpoints_slow.tsv
+	! BUILD_DIR=$(BUILD_DIR)/eco_agreement_fault $(OPENROAD) flow/eco.tcl > $(BUILD_DIR)/eco_agreement_fault/eco.log 2>&1
+	grep "differs from the recovery stage's by up to" $(BUILD_DIR)/eco_agreement_fault/eco.log
+	echo "the ECO stage stopped on the shifted endpoints as it should"
 
 $(FINAL_OUT): $(FINAL_SOURCE_OUT) $(BUILD_DIR)/final/inputs.sha256
 	$(OPENROAD) -log $(BUILD_DIR)/final/final.log flow/final.tcl

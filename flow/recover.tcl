@@ -56,47 +56,12 @@ puts [format "recover: %s timed in %s, %d s" $source [join $scenes {, }] [expr {
 
 # Compare the worst endpoints with sign-off's setup slack at SS, and stop
 if {[info exists ::env(RECOVER_OFFSET_FACTS)]} {
+  source flow/offset.tcl
   set summary [open $out/offset.txt w]
   foreach {scene path} $::env(RECOVER_OFFSET_FACTS) {
-    set signoff [dict create]
-    set facts [open $path]
-    while {[gets $facts line] >= 0} {
-      set fields [split $line \t]
-      if {[lindex $fields 0] eq "slack" && [lindex $fields 1] eq "max"} {
-        dict set signoff [lindex $fields 5] [expr {[lindex $fields 4] * 1000.0}]
-      }
-    }
-    close $facts
-    if {![dict size $signoff]} {
-      error "recover: $path holds no setup slack"
-    }
-    set flow [dict create]
-    foreach end [find_timing_paths -path_delay max -scenes $scene -group_path_count 1000000 -endpoint_path_count 1 -slack_max 5000] {
-      set name [string map {\\ {}} [get_full_name [$end pin]]]
-      set slack [expr {[$end slack] * 1e12}]
-      if {![dict exists $flow $name] || $slack < [dict get $flow $name]} {
-        dict set flow $name $slack
-      }
-    }
-    set compared [lrange [lsort -real -stride 2 -index 1 $signoff] 0 [expr {2 * $::env(RECOVER_OFFSET_ENDPOINTS) - 1}]]
-    set table [open $out/offset_$scene.tsv w]
-    puts $table "endpoint\tsignoff_ps\tflow_ps\toffset_ps"
-    set offsets {}
-    foreach {name slack} $compared {
-      if {![dict exists $flow $name]} {
-        error "recover: sign-off endpoint $name has no path under 5000 ps in $scene on the flow's timer"
-      }
-      set offset [expr {$slack - [dict get $flow $name]}]
-      lappend offsets $offset
-      puts $table [format "%s\t%.2f\t%.2f\t%.2f" $name $slack [dict get $flow $name] $offset]
-    }
-    close $table
-    set sorted [lsort -real $offsets]
-    set line [format "recover offset in %s: %d worst sign-off endpoints of %d (%s), sign-off %.1f to %.1f ps, offset least %.2f ps, median %.2f ps, most %.2f ps; worst setup sign-off %.1f ps, flow %.1f ps" \
-      $scene [llength $offsets] [dict size $signoff] $path [lindex $compared 1] [lindex $compared end] [lindex $sorted 0] \
-      [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted end] [lindex $compared 1] [expr {[sta::worst_slack_scene [sta::find_scene $scene] max] * 1e12}]]
-    puts $line
-    puts $summary $line
+    lassign [compare_endpoint_slacks "recover offset" $scene $path $::env(RECOVER_OFFSET_ENDPOINTS) $out/offset_$scene.tsv] least median most reference timer
+    puts $summary [format "recover offset in %s: sign-off less the stage, least %.2f ps, median %.2f ps, most %.2f ps; worst setup sign-off %.1f ps, flow %.1f ps" \
+      $scene $least $median $most $reference $timer]
   }
   close $summary
   exit
@@ -602,6 +567,10 @@ puts $summary [format "worst setup slack through a swapped cell %.1f ps on the s
 puts $summary "run time [expr {[clock seconds] - $started}] s"
 close $summary
 puts [string trim [exec cat $out/summary.txt]]
+
+# Keep the worst endpoints at SS, with which the ECO stage compares its own timer
+source flow/offset.tcl
+write_endpoint_slacks slow $::env(RECOVER_OFFSET_ENDPOINTS) $out/endpoints_slow.tsv
 
 report_vt_mix recover
 write_stage recover

@@ -55,6 +55,10 @@ step route-markers-fault make route-markers-fault
 step recover-offset make recover-offset
 step recover-fault make check-recover-fault
 
+# Measure the ECO stage's timer against sign-off's on the final database, and stop it on shifted endpoints
+step eco-offset make eco-offset
+step eco-agreement-fault make check-eco-agreement-fault
+
 # Run the project's own scripts on the final database, each beside its bad input.
 # check-macro-pin-gaps stands in for signoff's drc item M4.S.2, which judges pin gaps inside the kit's SRAM abstract.
 step macro-pin-gaps make check-macro-pin-gaps
