@@ -128,3 +128,26 @@ route-markers-fault:
 	test $$status -ne 0 || { echo "route-markers read the report without a fault"; exit 1; }; \
 	grep -F "route_markers: FAIL: $(ROUTE_MARKERS_FAULT) line 6: cannot parse" <<< "$$log"; \
 	echo "route-markers failed on the line without a layer as it should"
+
+# Failing setup endpoints at SS of a stage by path class and by start and end unit, timed on a new global route
+PATHS_STAGE ?= groute
+PATHS_DIR ?= $(BUILD_DIR)/path_classes
+PATHS_FAULT ?= tests/cases/path_classes_fault.tsv
+
+.PHONY: path-classes path-classes-fault
+
+path-classes:
+	mkdir -p $(PATHS_DIR)
+	test -f $(BUILD_DIR)/$(PATHS_STAGE)/tl1_$(PATHS_STAGE).odb
+	PATHS_STAGE=$(PATHS_STAGE) PATHS_TABLE=$(PATHS_DIR)/$(PATHS_STAGE).tsv $(OPENROAD) scripts/path_classes.tcl \
+	  | tee $(PATHS_DIR)/$(PATHS_STAGE).log | grep path_classes
+	python3 scripts/path_classes.py $(PATHS_DIR)/$(PATHS_STAGE).tsv --label "$(LEVEL) $(PATHS_STAGE)" \
+	  --out $(PATHS_DIR)/$(PATHS_STAGE).rst
+
+# The same tables from a list whose third endpoint has no slack, which must fail on that line
+path-classes-fault:
+	status=0; log=$$(python3 scripts/path_classes.py $(PATHS_FAULT) 2>&1) || status=$$?; \
+	echo "$$log"; \
+	test $$status -ne 0 || { echo "path_classes read the list without a fault"; exit 1; }; \
+	grep -F "path_classes: FAIL $(PATHS_FAULT) line 4: 6 fields, expected 7" <<< "$$log"; \
+	echo "path_classes failed on the endpoint without a slack as it should"

@@ -38,12 +38,13 @@ make function >build/ci/function.log 2>&1 &
 function_pid=$!
 step place make place
 
-# Simulate the placed netlist and check the netlist writer and the reroute stage's marker filter, each beside its
-# bad input, while the function checks may still run. None of them needs a routed database.
+# Simulate the placed netlist and check the netlist writer, the reroute stage's marker filter and the path class
+# tables, each beside its bad input, while the function checks may still run. None of them needs a routed database.
 step scan-shift make ci-scan-shift
 step four-state make ci-four-state
 step scan-netlist-fault make check-scan-netlist-fault
 step reroute-filter make check-reroute-filter
+step path-classes-fault make path-classes-fault
 wait "$function_pid"
 record function $?
 
