@@ -22,7 +22,7 @@ help:
 	@echo "make scan-shift  shift a stream through all 16 scan chains of the final netlist"
 	@echo "make four-state  the four-state reset simulation of the final netlist in Icarus"
 	@echo "make check-floorplan    outline, macros, pins, scan chains and spare groups on the placed database"
-	@echo "make physical-report | bank-slack    utilization, clocks and Vt mix, and the banks' read-path slack"
+	@echo "make physical-report | bank-slack    utilization, clocks and Vt mix, and each bank's slack and clock arrivals"
 	@echo "make handoff     the hand-off views of the final database, with the timing models checked"
 	@echo "make pictures    the layout picture with the spare groups, and the last route's violations over it"
 	@echo "make model       the Murphi models (outside CI)"

@@ -25,8 +25,10 @@ physical-report-fault: $(REPORT_DB)
 	grep "SLVT is .* of cells, above $(SLVT_MAX_PCT)%" $(FAULT_DIR)/physical_report.log
 	echo "physical-report failed on the SLVT fault as it should"
 
-# Worst address and read setup slack of each data bank at SS, as reStructuredText.
-# Set BANK_SPEF empty for placement estimates.
+# Worst address and read setup slack of each data bank at SS, and the clock arrivals at its pin and at the
+# registers of those two paths at SS and FF, each corner in a session of its own, as reStructuredText.
+# Set BANK_SPEF empty for placement estimates. On an earlier stage's database, add make -o with that database,
+# since the prerequisite would otherwise check every stage before it.
 bank-slack: $(BANK_DB)
 	BANK_DB=$(BANK_DB) BANK_SPEF=$(BANK_SPEF) BANK_REPORT=$(BANK_REPORT) $(OPENROAD) scripts/bank_slack.tcl
 
