@@ -11,17 +11,17 @@ SIDES = {"req_": "west ports", "tex_": "east ports", "l2_": "south ports", "s_ax
 # Path classes, first match wins
 CLASSES = [
     ("clk to axi_clk", lambda p: p["start_clock"] != p["end_clock"] and "none" not in (p["start_clock"], p["end_clock"])),
-    ("input ports", lambda p: p["start_unit"].endswith("ports")),
-    ("output ports", lambda p: p["end_unit"].endswith("ports")),
+    ("port inputs", lambda p: p["start_unit"].endswith("ports")),
+    ("port outputs", lambda p: p["end_unit"].endswith("ports")),
     ("SRAM address", lambda p: p["end_unit"] in ("data bank", "tag way")),
     ("SRAM read", lambda p: p["start_unit"] == "data bank"),
     ("tag compare", lambda p: p["start_unit"] == "tag way"),
-    ("clock gate enables", lambda p: re.search(r"(gate|clock_gate)[^/]*/(ENA|EN|D)$", p["endpoint"]) is not None
-     or p["end_pin"] in ("ENA",)),
-    ("E3 stall chain", lambda p: "u_pfctl.use_held" in p["startpoint"]),
-    ("stride and page rule", lambda p: re.search(r"u_stride\.(sum_offset|sum_line|delta_line|offset_line|update_)", p["startpoint"]) is not None
-     or "u_stride.candidate_line" in p["endpoint"]),
-    ("queue issue", lambda p: "u_tag_pipe.u_queue" in p["startpoint"] or "u_tag_pipe.u_queue" in p["endpoint"]),
+    ("clock gate enables", lambda p: p["end_pin"] == "ENA"),
+    ("E3 stall chain", lambda p: "u_pfctl.use_held" in p["startpoint"] or p["startpoint"].startswith("u_tag_pipe.s2_")),
+    ("stride and page rule", lambda p: p["start_unit"] == "u_pfctl.u_stride" or p["end_unit"] == "u_pfctl.u_stride"),
+    ("queue issue", lambda p: p["start_unit"] == "u_tag_pipe.u_queue" or p["end_unit"] == "u_tag_pipe.u_queue"),
+    ("replacement row read", lambda p: re.search(r"u_pfctl\.(loaded_|s2_filter_match)", p["endpoint"]) is not None),
+    ("crossbar lane select", lambda p: p["start_unit"] == "u_xbar" and p["end_unit"] == "u_xbar"),
 ]
 
 
@@ -67,6 +67,10 @@ def read(path):
             row["end_unit"] = unit(row["endpoint"])
             row["end_pin"] = row["endpoint"].rsplit("/", 1)[-1]
             row["class"] = next((name for name, test in CLASSES if test(row)), "other")
+            if row["class"] == "port inputs":
+                row["class"] = row["start_unit"].replace("ports", "inputs")
+            elif row["class"] == "port outputs":
+                row["class"] = row["end_unit"].replace("ports", "outputs")
             paths.append(row)
     return paths
 

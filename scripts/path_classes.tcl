@@ -28,6 +28,14 @@ if {$::clock_tree_built} {
   estimate_parasitics -placement
   set wires "placement estimates"
 }
+
+# Read the constraints again over the wires, as sign-off does, since the port budgets count from the register
+# nearest the mean clock arrival that the SDC finds as it is read
+set ::clock_arrival::referenced {}
+read_constraints $::env(SDC_FUNC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 puts [format "path_classes: %s at SS, %s, setup WNS %.1f ps, TNS %.1f ps" $stage $wires \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 
