@@ -511,10 +511,22 @@ proc balance_clock_gates {clock stage_delay} {
   set dbu [$block getDbUnitsPerMicron]
   set step [expr {[[[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)] getWidth] + 2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
   set mean [mean_clock_arrival $clock slow]
+  set fast_mean [mean_clock_arrival $clock fast]
+  set fast_arrivals [clock_gate_arrivals $clock fast]
+  set ports [port_register_gates]
   set added 0
   dict for {gate arrival} [clock_gate_arrivals $clock slow] {
     set stages [expr {int(round(($mean - $arrival) / $stage_delay))}]
     if {$stages < 1} {
+      continue
+    }
+
+    # Leave a gate above port registers that is not early at FF. Its leaf nets are long and slow down little
+    # from FF to SS, so in the trial at 800 ps fill input slice 0 was 14.3 ps early at SS and, with a delay stage,
+    # 57 ps late at FF, where its inputs then took two HB4xp67 hold cells, 176 ps of setup at SS.
+    if {$gate in $ports && [dict exists $fast_arrivals $gate] && [dict get $fast_arrivals $gate] >= $fast_mean} {
+      puts [format "clock: %s registers %.1f ps before the mean at SS and %.1f ps after it at FF, not delayed" [$gate getName] \
+        [expr {$mean - $arrival}] [expr {[dict get $fast_arrivals $gate] - $fast_mean}]]
       continue
     }
     lassign [$gate getLocation] x y

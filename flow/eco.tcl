@@ -1,6 +1,7 @@
 # Timing ECO on the routed tl1
 
 source flow/common.tcl
+source flow/hold.tcl
 source flow/clock.tcl
 source flow/detail.tcl
 set out $::env(BUILD_DIR)/eco
@@ -24,9 +25,13 @@ open_stage $source {slow fast}
 set_mode shift
 define_scene shift_fast -mode shift -liberty [concat [lmap lib [get_libs *_FF_*] {get_name $lib}] $::env(DATA_MACRO) $::env(TAG_MACRO)]
 
+# Time hold at FF without input drivers too, as the global route stage does
+set_mode func
+set ideal_sdc [define_ideal_driver_scene $out]
+
 # Annotate the extracted wires in every scene, again after any edit of the netlist
 proc annotate_wires {} {
-  foreach scene {slow fast shift_fast} {
+  foreach scene {slow fast shift_fast fast_ideal} {
     read_spef -corner $scene $::out/tl1_routed.spef
   }
 }
@@ -54,6 +59,7 @@ set ::clock_arrival::referenced {}
 read_constraints $::env(SDC_SHIFT)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
+read_ideal_driver_constraints $ideal_sdc
 sta::set_cmd_scene [sta::find_scene slow]
 annotate_wires
 

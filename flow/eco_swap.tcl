@@ -106,7 +106,7 @@ proc swap_rounds {label flavor passes finder} {
 
 # Slow the cells of each path that misses hold by the margin at FF, in either mode.
 # repair_timing mends hold only with new buffers, which would need a reroute.
-set hold_swaps [swap_rounds hold slower 4 [list path_drivers min {fast shift_fast} $::env(ECO_HOLD_MARGIN_PS)]]
+set hold_swaps [swap_rounds hold slower 4 [list path_drivers min {fast fast_ideal shift_fast} $::env(ECO_HOLD_MARGIN_PS)]]
 report_scenes "eco: hold swapped"
 
 # Speed up the cells of each path that misses setup at SS.

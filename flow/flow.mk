@@ -56,7 +56,7 @@ $(BUILD_DIR)/cts/inputs.sha256: FORCE
 	@$(call stamp,$@,$(PLACE_OUT) $(FLOW_TCL) flow/cts.tcl flow/clock.tcl $(SDC_FUNC),$(CTS_SETTINGS))
 
 $(BUILD_DIR)/groute/inputs.sha256: FORCE
-	@$(call stamp,$@,$(CTS_OUT) $(FLOW_TCL) flow/groute.tcl $(SDC_FUNC),$(GROUTE_SETTINGS))
+	@$(call stamp,$@,$(CTS_OUT) $(FLOW_TCL) flow/groute.tcl flow/hold.tcl $(SDC_FUNC),$(GROUTE_SETTINGS))
 
 $(BUILD_DIR)/route/inputs.sha256: FORCE
 	@$(call stamp,$@,$(GROUTE_OUT) $(FLOW_TCL) flow/route.tcl,$(ROUTE_SETTINGS))
@@ -71,7 +71,7 @@ $(BUILD_DIR)/recover/inputs.sha256: FORCE
 	@$(call stamp,$@,$(REROUTE_OUT) $(FLOW_TCL) flow/recover.tcl flow/offset.tcl $(SDC_FUNC) $(SDC_SHIFT),$(RECOVER_SETTINGS))
 
 $(BUILD_DIR)/eco/inputs.sha256: FORCE
-	@$(call stamp,$@,$(RECOVER_OUT) $(FLOW_TCL) flow/eco.tcl flow/offset.tcl flow/eco_$(ECO_MOVES).tcl flow/detail.tcl flow/clock.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS))
+	@$(call stamp,$@,$(RECOVER_OUT) $(FLOW_TCL) flow/eco.tcl flow/offset.tcl flow/hold.tcl flow/eco_$(ECO_MOVES).tcl flow/detail.tcl flow/clock.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_SETTINGS))
 
 $(BUILD_DIR)/final/inputs.sha256: FORCE
 	@$(call stamp,$@,$(FINAL_SOURCE_OUT) $(FLOW_TCL) flow/final.tcl $(SDC_FUNC),$(FINAL_SETTINGS))
