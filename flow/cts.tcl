@@ -1,6 +1,7 @@
 # Clock tree of tl1
 
 source flow/common.tcl
+source flow/hold.tcl
 source flow/clock.tcl
 set out $::env(BUILD_DIR)/cts
 file mkdir $out
@@ -157,7 +158,9 @@ foreach inst [$block getInsts] {
 # Repair setup, then hold at both corners with the delay cells that the placement stage leaves out
 unset_dont_use [get_lib_cells -quiet [lmap cell $::env(HOLD_BUFFERS) {string cat */ $cell}]]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+puts "cts: [hold_input_nets 0] nets after the data inputs kept out of hold repair, which the global route stage pads"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+hold_input_nets 1
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 check_placement -verbose
 check_supplies

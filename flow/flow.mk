@@ -53,7 +53,7 @@ $(BUILD_DIR)/place/inputs.sha256: FORCE
 	@$(call stamp,$@,$(FLOORPLAN_OUT) $(FLOW_TCL) flow/place.tcl flow/scan.tcl flow/spares.tcl $(SDC_FUNC),$(PLACE_SETTINGS))
 
 $(BUILD_DIR)/cts/inputs.sha256: FORCE
-	@$(call stamp,$@,$(PLACE_OUT) $(FLOW_TCL) flow/cts.tcl flow/clock.tcl $(SDC_FUNC),$(CTS_SETTINGS))
+	@$(call stamp,$@,$(PLACE_OUT) $(FLOW_TCL) flow/cts.tcl flow/clock.tcl flow/hold.tcl $(SDC_FUNC),$(CTS_SETTINGS))
 
 $(BUILD_DIR)/groute/inputs.sha256: FORCE
 	@$(call stamp,$@,$(CTS_OUT) $(FLOW_TCL) flow/groute.tcl flow/hold.tcl $(SDC_FUNC),$(GROUTE_SETTINGS))

@@ -70,7 +70,9 @@ global_route -start_incremental
 repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN) -cap_margin $::env(GROUTE_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_buffer_removal
 unset_dont_use [get_lib_cells -quiet [lmap cell $::env(HOLD_BUFFERS) {string cat */ $cell}]]
+puts "groute: [hold_input_nets 0] nets after the data inputs kept out of hold repair"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+hold_input_nets 1
 report_corners "groute: hold repaired"
 
 # Put a delay cell in front of each register that an input reaches with little hold slack at FF, with or
@@ -91,7 +93,9 @@ estimate_parasitics -global_routing
 if {$route eq "fresh"} {
   report_corners "groute: fresh route"
   global_route -start_incremental
+  hold_input_nets 0
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+  hold_input_nets 1
   detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
   check_placement -verbose
   finish_global_route $out/congestion_hold.rpt

@@ -87,3 +87,36 @@ proc pad_input_hold {margin} {
   puts [format "pad_input_hold: %d registers after inputs padded for hold below %.0f ps at FF (%s), %d of them still short, %d left alone under the setup guard" \
     $padded $margin [join [lmap {cell count} $used {string cat $cell " " $count}] {, }] $short $skipped]
 }
+
+# Keep hold repair off the nets from the data inputs to their first cells, or let it on them again.
+# repair_timing -hold puts its cell at the driver, so on an input it drove the whole wire from the pin:
+# l2_fill_data[491]'s HB3xp67 took 175 ps at SS. pad_input_hold pads those registers beside them instead.
+proc hold_input_nets {touch} {
+  set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+  set nets {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in $clock_ports} {
+      continue
+    }
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [get_nets [[$bterm getNet] getName]]
+    lappend nets $net
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[string match BUF* [get_property [get_property $cell liberty_cell] name]]} {
+        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+          lappend nets [get_nets -of_objects $output]
+        }
+      }
+    }
+  }
+  if {$touch} {
+    unset_dont_touch $nets
+  } else {
+    set_dont_touch $nets
+  }
+  return [llength $nets]
+}
