@@ -90,3 +90,29 @@ include flow/ci_netlist.mk
 include flow/reports.mk
 include flow/handoff.mk
 include model/model.mk
+
+# Equivalence of the RTL with that of a base commit, for a change that moves no register
+EQUIV_BASE ?= HEAD
+EQUIV_DIR := $(BUILD_DIR)/equiv
+EQUIV_RUN = EQUIV_BASE_DIR=$(EQUIV_DIR)/base EQUIV_GATE_DIR=$(1) yosys -q -l $(2) -c scripts/equiv.tcl
+
+.PHONY: equiv equiv-fault
+
+equiv:
+	rm -rf $(EQUIV_DIR)/base
+	mkdir -p $(EQUIV_DIR)/base
+	git archive $(EQUIV_BASE) rtl | tar -x -C $(EQUIV_DIR)/base
+	$(call EQUIV_RUN,.,$(EQUIV_DIR)/equiv.log)
+	grep "^Found .* \$$equiv cells\|proven and" $(EQUIV_DIR)/equiv.log | tail -2
+
+# The same check on a copy whose prefetch victim takes the loaded row's pinned flag for the held row's, which must fail
+equiv-fault: equiv
+	rm -rf $(EQUIV_DIR)/fault
+	mkdir -p $(EQUIV_DIR)/fault
+	cp -r rtl $(EQUIV_DIR)/fault/
+	sed -i 's/(use_held ? prefetch_pinned_held : prefetch_pinned_loaded)/(use_held ? prefetch_pinned_loaded : prefetch_pinned_held)/' \
+	  $(EQUIV_DIR)/fault/rtl/tl1_pfctl.sv
+	! cmp -s rtl/tl1_pfctl.sv $(EQUIV_DIR)/fault/rtl/tl1_pfctl.sv
+	! $(call EQUIV_RUN,$(EQUIV_DIR)/fault,$(EQUIV_DIR)/fault.log) > $(EQUIV_DIR)/fault_run.log 2>&1
+	grep "unproven" $(EQUIV_DIR)/fault.log | tail -1
+	echo "equiv failed on the swapped pinned flag as it should"

@@ -252,6 +252,8 @@ module tl1 #(
     .demand_hit            (demand_hit),
     .demand_miss           (demand_miss),
     .prefetch_commit       (prefetch_commit),
+    .buffer_available      (buffer_available),
+    .credit_available      (credit_available),
     .candidate_take        (candidate_take),
     .demand_victim         (demand_victim),
     .demand_victim_found   (demand_victim_found),

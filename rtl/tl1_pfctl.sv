@@ -27,6 +27,8 @@ module tl1_pfctl #(
   input  logic             demand_hit,
   input  logic             demand_miss,
   input  logic             prefetch_commit,
+  input  logic             buffer_available,
+  input  logic             credit_available,
   input  logic             candidate_take,
   output logic [3:0]       demand_victim,
   output logic             demand_victim_found,
@@ -63,8 +65,14 @@ module tl1_pfctl #(
   logic [3:0]                  lowest_invalid;
   logic [3:0]                  demand_eligible;
   logic [3:0]                  demand_oldest;
+  logic [3:0]                  demand_oldest_held;
+  logic [3:0]                  demand_oldest_loaded;
   logic [3:0]                  prefetch_eligible;
   logic [3:0]                  prefetch_oldest;
+  logic [3:0]                  prefetch_oldest_held;
+  logic [3:0]                  prefetch_oldest_loaded;
+  logic                        prefetch_pinned_held;
+  logic                        prefetch_pinned_loaded;
   logic [1:0]                  victim_rrpv;
   logic [1:0]                  age_step;
   logic                        prefetch_victim_found;
@@ -100,6 +108,7 @@ module tl1_pfctl #(
   logic [Candidates-1:0][32:0] buffer_line;
   logic                        buffer_duplicate;
   logic                        buffer_insert;
+  logic                        pop_early;
   logic                        buffer_pop;
   logic                        in_flight;
 
@@ -121,18 +130,27 @@ module tl1_pfctl #(
   endfunction
 
   // Find victims
+  // Search the held row and the loaded row side by side and let use_held choose between the results, so that
+  // the select, which fans out to every way of both searches, comes last in the E3 decision and not first.
   assign invalid_ways = ~s2_tag_valid;
   assign lowest_invalid = invalid_ways & ~(invalid_ways - 4'd1);
   assign demand_eligible = ~s2_pinned & ~s2_pending & ~s2_reserved;
-  assign demand_oldest = oldest_way(demand_eligible, row_rrpv);
+  assign demand_oldest_held = oldest_way(demand_eligible, held_rrpv);
+  assign demand_oldest_loaded = oldest_way(demand_eligible, loaded_rrpv);
+  assign demand_oldest = use_held ? demand_oldest_held : demand_oldest_loaded;
   assign demand_victim = (invalid_ways != '0) ? lowest_invalid : demand_oldest;
   assign demand_victim_found = (invalid_ways != '0) || (demand_eligible != '0);
 
   assign prefetch_eligible = ~s2_pending;
-  assign prefetch_oldest = oldest_way(prefetch_eligible, row_rrpv);
+  assign prefetch_oldest_held = oldest_way(prefetch_eligible, held_rrpv);
+  assign prefetch_oldest_loaded = oldest_way(prefetch_eligible, loaded_rrpv);
+  assign prefetch_oldest = use_held ? prefetch_oldest_held : prefetch_oldest_loaded;
   assign prefetch_victim = (invalid_ways != '0) ? lowest_invalid : prefetch_oldest;
   assign prefetch_victim_found = (invalid_ways != '0) || (prefetch_eligible != '0);
-  assign prefetch_victim_pinned = (prefetch_victim & s2_pinned) != '0;
+  assign prefetch_pinned_held = (prefetch_oldest_held & s2_pinned) != '0;
+  assign prefetch_pinned_loaded = (prefetch_oldest_loaded & s2_pinned) != '0;
+  assign prefetch_victim_pinned = (invalid_ways != '0) ? ((lowest_invalid & s2_pinned) != '0)
+                                : (use_held ? prefetch_pinned_held : prefetch_pinned_loaded);
 
   // Decide the prefetch drop in order of reason
   assign drop_present = s2_hit != '0;
@@ -316,7 +334,11 @@ module tl1_pfctl #(
   end
 
   assign buffer_insert = stride_valid && !buffer_duplicate && !buffer_valid[Candidates-1] && !invalidate_pending;
-  assign buffer_pop = in_flight && s2_valid && s2_prefetch && (prefetch_drop || prefetch_commit);
+  // Pop when the prefetch in s2 resolves. A prefetch that is not dropped commits exactly when a miss buffer and
+  // a credit are free, so the drop's one late term, the pinned victim, can come last.
+  assign pop_early = (s2_hit != '0) || !prefetch_victim_found || (filter_enable && s2_filter_match) ||
+                     (buffer_available && credit_available);
+  assign buffer_pop = in_flight && s2_valid && s2_prefetch && (pop_early || prefetch_victim_pinned);
 
   always_ff @(posedge clk) begin
     if (core_reset || invalidate_pending) begin
