@@ -509,3 +509,72 @@ This review worked through release 1.2's records and the plan of release 2.0.
        the views and the allowance add up to sign-off's macro part.
      - *power-1: where release 1.2's power goes*, full-18's power breakdown (68.0 mW of 134.1 mW), and
        ``make power-breakdown-fault``
+
+Release 2.0 review and the 1.25 GHz plan
+----------------------------------------
+
+This review worked through release 2.0's records and the plan of the 1.25 GHz grade, level ``tl1_1250``.
+Rows whose covering run is still to come say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S-1
+     - The draft limits of ``tl1_1250`` scaled the port budgets with the period, where the specification
+       keeps 355, 400, 485 and 890 ps. The south inputs then keep about 263 ps at SS inside the block, and
+       in spin-1 ``l2_fill_data[430]`` missed setup by 0.9 ps at 889 ps through one 197 ps ``HB4xp67``.
+     - high
+     - The limits keep the specification's budgets. Each register after an input takes the smallest of
+       ``BUFx2``, ``HB1xp67``, ``HB2xp67`` and ``HB3xp67`` that brings its hold to the margin at FF, and
+       ``HB4xp67`` is out of the hold cells. The clock stage no longer delays the gate of port registers
+       that are not early at FF.
+     - trial-1's table by path class (south inputs 22 endpoints, -253.2 ps before repair); the release
+       run's setup at SS and hold at FF on the ``l2_*`` inputs is still to come
+   * - R8-1
+     - The ECO stage read setup at SS -4.0 ps on full-18's recovered database, where the recovery stage read
+       +10.6 ps and sign-off +16.6 ps. It read the constraints before the extracted wires, so the port
+       budgets' reference register was chosen without them.
+     - medium
+     - The ECO stage reads the wires before and after the constraints, as the recovery stage and sign-off
+       do, and stops when its timer differs from the recovery stage's 500 worst endpoints at SS by more than
+       2 ps. ``make eco-offset`` measures it against sign-off's on the final database with the same limit.
+       The global route stage and ``make path-classes`` read the constraints again over their wires too.
+     - ``make check-eco-agreement-fault`` (shifted endpoints must stop the stage); the release run's
+       ``make eco-offset`` is still to come
+   * - R8-2
+     - The hand-off's model check, timing the block without input drivers, found ``l2_fill_data[319]``
+       8.58 ps and ``l2_fill_data[252]`` 1.66 ps short of hold at FF in full-18.
+     - medium
+     - A scene at FF without input drivers, in a mode of its own, joins the global route stage's hold
+       repair, the input hold padding and the ECO's hold swaps.
+     - The release run's hand-off model check is still to come
+   * - R8-3
+     - Banks 14 and 15 arrived within 5 ps of their registers in full-18, the other banks 61 to 157 ps
+       after theirs, and the gate against ``BUFx12`` comparison (P-4) was not repeated.
+     - low
+     - ``make bank-slack`` lists each bank's clock-pin arrival at SS and FF against the launch register of
+       its worst address path and the capture register of its worst read path, with both slacks, each
+       corner in a session of its own. Banks 14 and 15 share a feed buffer whose only register leaf within
+       40 um clocks ``tex_valid`` alone, which the port-leaf rule refuses, so they hang on a leaf of the clock
+       gate tree, four buffers from the port.
+     - ``make bank-slack`` on trial-1's clock tree (banks 14 and 15 2 to 45 ps before their registers at
+       SS, the others 53 to 136 ps after) and ``make bank-slack-fault``; the release run's table is still
+       to come
+   * - R8-4
+     - ``runs/full-16.rst`` named helpers' probe runs, and other records spoke of working sessions and work
+       done by hand.
+     - low
+     - The records speak of the project's runs alone.
+     - The run records, the releases table, this review and the README
+   * - R8-5
+     - One of the 24 steps of full-18's ``make signoff`` failed (the SLVT fault case), fixed after the
+       release commit.
+     - medium
+     - The release of ``tl1_1250`` is made only from a run whose every step passes.
+     - The release run of 3.0, still to come

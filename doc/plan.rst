@@ -1137,6 +1137,60 @@ place-5), which leaves room within the plan's 50,000 cells after scan, clock tre
 therefore has 48 entries (1,632 flip-flops), the top of the accepted range of 16 to 48. That is 16 entries
 more than the 32 on which the flip-flop estimate above rests.
 
+Speed grades
+------------
+
+The block is built at two speed grades from one RTL, floorplan and flow. Level ``tl1`` is the 1.125 GHz
+grade of release 2.0. Level ``tl1_1250`` is the 1.25 GHz grade for a faster part of the GPU, which takes
+the block as a drop-in with the same pins, pin orders, outline, macro places, modes, scan and spare groups.
+Each level has its own sign-off configuration and build folder, and ``make`` builds ``tl1_1250`` unless you
+give ``LEVEL=tl1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``tl1``
+     - ``tl1_1250``
+   * - ``clk`` period
+     - 889 ps
+     - 800 ps
+   * - ``axi_clk`` period, ``clk`` divided by two
+     - 1,778 ps
+     - 1,600 ps
+   * - Uncertainty, setup and hold
+     - 27 ps and 8 ps
+     - 27 ps and 8 ps
+   * - Port budgets, west, east, south and AXI4-Lite
+     - 355, 400, 485 and 890 ps
+     - 355, 400, 485 and 890 ps
+   * - Scan ports in functional mode
+     - 444 ps
+     - 400 ps
+   * - Port registers from the mean arrival
+     - 44.5 ps
+     - 40 ps
+   * - Power goal at SS, bench workload
+     - 140 mW
+     - 150 mW
+   * - SLVT share of logic cells
+     - at most 32%
+     - at most 32%, 24% planned
+
+The port budgets stay the same in ps at 1.25 GHz, since much of each is wire across the compute unit. Inside
+the block that leaves 445, 400, 315 and 710 ps at 800 ps. The south inputs are the tightest class, about
+263 ps at SS from the pin to the register after uncertainty and setup, and that path also carries the hold
+delay that FF needs. Their hold delay is the smallest that meets hold at FF, with or without an input
+driver, and no ``HB4xp67`` stands on them. The level's clock file, ``constraints/tl1_clocks.sdc`` or
+``constraints/tl1_1250_clocks.sdc``, sets the periods that the shared functional constraints read.
+
+Closing 800 ps goes by cause, in the order that the trial's table of failing endpoints by path class gave
+(``runs/trial-1.rst``). The threshold comes first, SLVT on the paths that need it and LVT elsewhere, and
+then RTL restructuring of the classes that the threshold cannot close, with the same cycle behaviour at every
+port and every register that the bench reads. No stage is added on the hit path. Each such change passes the
+locked bench on the RTL and the netlist, and ``make equiv`` where it moves no register.
+
 Verification
 ------------
 

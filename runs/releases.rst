@@ -69,3 +69,8 @@ runs the project's scripts. At 084aeb3 that builds ``tl1`` of release 1.1 and th
 routed database, and signs off both, in about three hours (full-16 took 3 h 4 min). At d125c42 it builds
 release 2.0's ``tl1`` in about 3 h 14 min (full-18). The main line no longer builds ``tl1_eco1``, since release 2.0
 changes the RTL that its start was built from.
+
+From commit 11ee380 the main line has two levels, and ``make`` builds the 1.25 GHz grade ``tl1_1250``
+unless you give ``LEVEL=tl1``. ``make signoff LEVEL=tl1`` on the main line builds the 1.125 GHz grade from
+the same RTL and flow as ``tl1_1250``, whose flow has changed since release 2.0. Release 2.0 itself is rebuilt
+only from its commit d125c42, where ``make signoff`` builds ``tl1`` alone.

@@ -382,6 +382,46 @@ The releases, each with its commit and the run that gave its figures, are in the
      - 58
      - 21,752 um2
      - full-18.rst
+   * - trial-1
+     - 11ee380, ``tl1_1250`` at 800 ps
+     - global route, stopped in repair
+     - -52.2 ps
+     - -7.9 ns
+     - -24.6 ps (FF)
+     -
+     -
+     -
+     - trial-1.rst
+   * - speed-1
+     - 848b7da, trial-1's RTL
+     - global route
+     - -68.2 ps
+     - -1.2 ns
+     - +8.7 ps (FF)
+     - 0
+     -
+     - 21,828 um2
+     - speed-1.rst
+   * - speed-2
+     - 5833e70, E3 decision
+     - global route
+     - -135.1 ps
+     - -2.5 ns
+     - +4.0 ps (FF)
+     - 0
+     -
+     - 21,808 um2
+     - speed-1.rst
+   * - speed-3
+     - 23b7191, E3 decision
+     - global route
+     - -45.5 ps
+     - -1.8 ns
+     - -10.3 ps (FF)
+     - 0
+     -
+     - 21,776 um2
+     - speed-1.rst
 
 Slacks of the runs from cts-2 to full-3 are those at global route after repair, with propagated clocks.
 full-4's and full-5's slacks are sign-off's, on the extracted layout, and cts-3's are those after the tree's
@@ -457,3 +497,9 @@ full-18 is the release run of 2.0, one ``make signoff`` from an empty build fold
 the clock, slew and recovery fixes for spin-1's sign-off misses. Its sign-off is ``SIGNOFF OPEN`` with only
 the DRC item open on its ``tool:`` row, and its power 134.1 mW against full-16's 159.4 mW
 (``runs/full-18.rst``).
+
+trial-1 is the first build of ``tl1_1250`` at 800 ps, release 2.0's RTL and flow at the level's commit. Its
+global route stage stopped in setup repair on GRT-0229, so its slacks are the clock tree database's on a new
+global route before repair, with the constraints read over the wires (``runs/trial-1.rst``). speed-1 to
+speed-3 take ``tl1_1250`` to global route with the flow's fixes for 800 ps and the E3 decision's
+restructuring, and their slacks are those at global route after repair (``runs/speed-1.rst``).
