@@ -48,9 +48,10 @@ step path-classes-fault make path-classes-fault
 wait "$function_pid"
 record function $?
 
-# Compare both grades' configurations with the locked limits and bench
-step lock-tl1_1250 signoff run signoff/tl1_1250.toml --only lock --out build/signoff/lock/tl1_1250
-step lock-tl1 signoff run signoff/tl1.toml --only lock --out build/signoff/lock/tl1
+# Compare both grades' configurations with the locked limits and bench, each with its design check, since
+# signoff counts a run that judges nothing as failed and the lock has nothing to compare where no lock is laid
+step lock-tl1_1250 signoff run signoff/tl1_1250.toml --only lock,design --out build/signoff/lock/tl1_1250
+step lock-tl1 signoff run signoff/tl1.toml --only lock,design --out build/signoff/lock/tl1
 
 step early make early
 step floorplan make check-floorplan
