@@ -31,9 +31,9 @@ proc read_ideal_driver_constraints {sdc} {
 }
 
 # Pad each register that an input reaches with less hold slack than the margin at FF, with or without drivers.
-# Each takes the first of INPUT_HOLD_CELLS, smallest delay first, that brings it to the margin, and no cell that
-# would leave its setup slack at SS under INPUT_HOLD_SETUP_GUARD_PS, so that no large cell eats the setup time of
-# a south input.
+# Each takes the first of INPUT_HOLD_CELLS, smallest delay first, that brings it to the margin, up to
+# INPUT_HOLD_MAX_CELLS in a chain beside the register, and no cell that would leave its setup slack at SS under
+# INPUT_HOLD_SETUP_GUARD_PS, so that no large cell eats the setup time of a south input.
 proc pad_input_hold {margin} {
   # Collect the endpoints first, since a later query or edit frees the paths that the search returned
   set endpoints {}
@@ -58,30 +58,37 @@ proc pad_input_hold {margin} {
       continue
     }
     lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
-    insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name input_hold_$padded -net_name input_hold_net_$padded
 
-    # Find the new cell by the register's input, since insert_buffer may add a number to the name given
-    set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
-    set chosen [lindex $cells 0]
-
-    # Step up to the next delay cell while hold is short and setup keeps its guard
-    foreach cell [lrange $cells 1 end] {
-      if {[get_property $pin slack_min] >= $margin} {
+    # Add cells in a chain before the register, each stepped up from the smallest, until hold reaches the margin
+    for {set stage 0} {$stage < $::env(INPUT_HOLD_MAX_CELLS)} {incr stage} {
+      if {[get_property $pin slack_min] >= $margin || [get_property $pin slack_max] < $guard} {
         break
       }
-      replace_cell $buffer $cell
-      if {[get_property $pin slack_max] < $guard} {
-        replace_cell $buffer $chosen
-        break
+      insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name input_hold_${padded}_$stage -net_name input_hold_net_${padded}_$stage
+
+      # Find the new cell by the register's input, since insert_buffer may add a number to the name given
+      set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+      set chosen [lindex $cells 0]
+
+      # Step up to the next delay cell while hold is short and setup keeps its guard
+      foreach cell [lrange $cells 1 end] {
+        if {[get_property $pin slack_min] >= $margin} {
+          break
+        }
+        replace_cell $buffer $cell
+        if {[get_property $pin slack_max] < $guard} {
+          replace_cell $buffer $chosen
+          break
+        }
+        set chosen $cell
       }
-      set chosen $cell
+      dict incr used $chosen
     }
     if {[get_property $pin slack_min] < $margin} {
       incr short
     }
-    dict incr used $chosen
     incr padded
   }
   puts [format "pad_input_hold: %d registers after inputs padded for hold below %.0f ps at FF (%s), %d of them still short, %d left alone under the setup guard" \

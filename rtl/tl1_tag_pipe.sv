@@ -275,8 +275,10 @@ module tl1_tag_pipe (
     .gated_clk   (skid_second_clk)
   );
 
+  // Select by the count alone. The first entry loads from the second only with two held, when no request
+  // can be pushed, so a load at a count of two is always the shift, and the late s0_open stays off the select.
   always_ff @(posedge skid_first_clk) begin
-    if (skid_to_s0 && skid_count == 2'd2)
+    if (skid_count == 2'd2)
       skid_first <= skid_second;
     else
       skid_first <= port_request;
@@ -306,8 +308,10 @@ module tl1_tag_pipe (
     .gated_clk   (s0_clk)
   );
 
+  // Select by the count alone. s0 takes the port only with the skid buffer empty, so a load with an entry held
+  // is always from the skid buffer, and the stall chain ends at the gate's enable and not at 130 selects.
   always_ff @(posedge s0_clk) begin
-    if (skid_to_s0)
+    if (skid_count != 2'd0)
       s0_request <= skid_first;
     else
       s0_request <= port_request;
@@ -393,8 +397,10 @@ module tl1_tag_pipe (
   );
 
   // Form the needed-bank mask on the way into s1, so that no later stage decodes word_sel
+  // Select by s0_valid. s1 loads a prefetch only when the port is idle, which needs s0 empty or moving, so a
+  // load with s0 valid is always s0's move.
   always_ff @(posedge s1_clk) begin
-    if (s0_move) begin
+    if (s0_valid) begin
       s1_request <= s0_request;
       s1_needed <= needed_banks(s0_request.word_sel, s0_request.lane_mask);
     end else begin
