@@ -1,11 +1,11 @@
-speed-1 to speed-3: closing tl1_1250 at global route
+speed-1 to speed-4: closing tl1_1250 at global route
 ====================================================
 
 These runs take ``tl1_1250`` to global route after trial-1, each with one set of fixes judged on the
 repaired global route at SS. Every slack below is the global route stage's own, with its constraints read
 again over the wires, and each table of classes comes from ``make path-classes`` on the stage's database.
-speed-1 and speed-3 ran on 8 threads in ``build/tl1_1250``, speed-2 on 6 threads in a build folder of its
-own.
+speed-1 and speed-3 ran on 8 threads in ``build/tl1_1250``, speed-2 on 6 threads and speed-4 on 8 threads in
+a build folder of their own.
 
 Cause and fix
 -------------
@@ -46,36 +46,43 @@ Results
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Figure at global route
      - speed-1
      - speed-2
      - speed-3
+     - speed-4
    * - Setup at SS before repair
      - -55.7 ps, TNS -8.06 ns
      - -53.1 ps, TNS -7.01 ns
      - -63.9 ps, TNS -7.79 ns
+     - -95.7 ps, TNS -7.05 ns
    * - Setup at SS after setup repair
      - -20.2 ps
      - not printed
      - -40.1 ps, TNS -450.8 ps
+     - -50.2 ps, TNS -543.0 ps
    * - Setup at SS at the end of the stage
      - -68.2 ps, TNS -1,236.7 ps
      - -135.1 ps, TNS -2,521.5 ps
      - -45.5 ps, TNS -1,752.6 ps
+     - -377.4 ps, TNS -13,921.7 ps
    * - Hold at FF, with and without input drivers
      - +8.7 and +5.9 ps
      - +4.0 and +4.0 ps
      - -10.3 and -10.6 ps
+     - -39.5 and -39.5 ps
    * - SLVT share of logic cells
      - 6.4%
      - 6.3%
      - 6.4%
+     - 6.3%
    * - Failing endpoints at SS, by ``make path-classes``
      - 118, -1,406.6 ps, 109 south inputs
      - not run
      - 226, -2,380.6 ps, 202 E3 stall chain
+     - not run
 
 The classes of speed-3 after repair:
 
@@ -109,9 +116,26 @@ The classes of speed-3 after repair:
      - -5.8
      - 11 cells, 460 ps
 
+speed-4 (commit f622bd8) selects the request stages' load sources by registered state in the RTL, the skid
+count for ``s0_request`` and ``skid_first`` and ``s0_valid`` for ``s1_request``, which equal the old selects
+whenever the stage's gated clock loads. Placement went from -25.8 ps and -70.1 ps of TNS to -5.0 ps and
+-5.0 ps. It also let the input padding chain up to three cells before a register. Setup repair reached
+-50.2 ps and TNS -543.0 ps, and the padding put 1,673 cells before 842 registers and left 119 short. After
+them the stage's detailed placement moved cells up to 47.1 um, and its end read -377.4 ps at SS through an
+``OA22x2`` of 654.5 ps in the crossbar, from ``u_xbar.g_slice[9].slice_words[22]`` to
+``u_xbar.tex_data[374]``. That cause was not traced further. The chain goes back to one cell in the commit
+that adds this record, and the RTL change stays.
+
+.. code-block:: text
+
+   speed-4  place: setup WNS -5.0 ps, TNS -5.0 ps, hold WNS 21.4 ps at SS
+   speed-4  groute: hold repaired at slow: setup WNS -50.2 ps, TNS -543.0 ps, hold WNS -46.3 ps, TNS -7106.6 ps
+   speed-4  groute: repaired at slow: setup WNS -377.4 ps, TNS -13921.7 ps, hold WNS -31.6 ps, TNS -31.6 ps
+
 The repair took almost no SLVT in any run: the share stays near the 6.5% that synthesis and placement gave,
-against the plan's 24%. The failing paths are structural, and the next fixes are the request stages' selects
-in the RTL and a chain of small cells for the input hold (commit f622bd8, run speed-4).
+against the plan's 24%. The failing paths are structural. What limits ``tl1_1250`` now is the input
+registers' hold at FF: their clock leaves arrive late at FF against the mean and early at SS, so any hold
+delay before them costs setup at SS, and the next fix is their clock arrival at FF.
 
 What failed or went unchecked
 -----------------------------
@@ -119,4 +143,5 @@ What failed or went unchecked
 No run went past global route, so none has an extracted or signed-off figure, and the stage's slacks
 differ from sign-off's by an amount not yet measured at 800 ps. speed-2 ran on 6 threads beside speed-1 and
 a CI rehearsal, so it does not repeat at the flow's 8 threads, and its classes were not listed. speed-3's
-hold misses at FF stand unrepaired at the end of its stage.
+and speed-4's hold misses at FF stand unrepaired at the end of their stage. speed-4's classes were not listed
+and its regression after the padding was not traced.
