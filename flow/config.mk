@@ -155,9 +155,9 @@ export INPUT_HOLD_ALLOWANCE_PS := 15
 export INPUT_HOLD_CELLS := BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
 export INPUT_HOLD_SETUP_GUARD_PS := 10
 # Cells in a chain before one register. With the input nets kept out of hold repair, one HB3xp67 left 747 of
-# 898 padded registers short of the margin at FF in speed-3. Chains of three in speed-4 left 119 short but took
-# 1,673 cells into the band, and the stage ended at -377.4 ps at SS, so the chain stays at one cell until the
-# input registers' clock arrival at FF is mended.
+# 898 padded registers short of the margin at FF in speed-3. Chains of three in speed-4 left 119 short with
+# 1,673 cells and the stage ended at -377.4 ps at SS, one cell in speed-5 left 619 short and ended at
+# -235.1 ps, both through the same crossbar path, so the chain stays at one cell, the better of the two.
 export INPUT_HOLD_MAX_CELLS := 1
 GROUTE_SETTINGS := INPUT_HOLD_ALLOWANCE_PS INPUT_HOLD_CELLS INPUT_HOLD_SETUP_GUARD_PS INPUT_HOLD_MAX_CELLS DETAIL_PADDING MAX_DISPLACEMENT MIN_CLOCK_LAYER ROUTING_ADJUSTMENT FILL_CELLS DONT_USE HOLD_BUFFERS SETUP_MARGIN_PS HOLD_MARGIN_PS GROUTE_SLEW_MARGIN GROUTE_CAP_MARGIN
 ROUTE_SETTINGS := ROUTE_THREADS ANTENNA_ROUNDS DETAIL_ROUTE_ITERATIONS MIN_CLOCK_LAYER

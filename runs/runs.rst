@@ -432,6 +432,16 @@ The releases, each with its commit and the run that gave its figures, are in the
      -
      - 21,918 um2
      - speed-1.rst
+   * - speed-5
+     - f622bd8, one padding cell
+     - global route
+     - -235.1 ps
+     - -7.4 ns
+     - -38.7 ps (FF)
+     - 0
+     -
+     - 21,851 um2
+     - speed-1.rst
 
 Slacks of the runs from cts-2 to full-3 are those at global route after repair, with propagated clocks.
 full-4's and full-5's slacks are sign-off's, on the extracted layout, and cts-3's are those after the tree's
@@ -511,4 +521,4 @@ the DRC item open on its ``tool:`` row, and its power 134.1 mW against full-16's
 trial-1 is the first build of ``tl1_1250`` at 800 ps, release 2.0's RTL and flow at the level's commit. Its
 global route stage stopped in setup repair on GRT-0229, so its slacks are the clock tree database's on a new
 global route before repair, with the constraints read over the wires (``runs/trial-1.rst``). speed-1 to
-speed-4 take ``tl1_1250`` to global route with the flow's fixes for 800 ps and the RTL's restructuring, and their slacks are those at global route after repair (``runs/speed-1.rst``).
+speed-5 take ``tl1_1250`` to global route with the flow's fixes for 800 ps and the RTL's restructuring, and their slacks are those at global route after repair (``runs/speed-1.rst``).

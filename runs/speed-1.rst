@@ -1,11 +1,11 @@
-speed-1 to speed-4: closing tl1_1250 at global route
+speed-1 to speed-5: closing tl1_1250 at global route
 ====================================================
 
 These runs take ``tl1_1250`` to global route after trial-1, each with one set of fixes judged on the
 repaired global route at SS. Every slack below is the global route stage's own, with its constraints read
 again over the wires, and each table of classes comes from ``make path-classes`` on the stage's database.
-speed-1 and speed-3 ran on 8 threads in ``build/tl1_1250``, speed-2 on 6 threads and speed-4 on 8 threads in
-a build folder of their own.
+speed-1 and speed-3 ran on 8 threads in ``build/tl1_1250``, speed-2 on 6 threads, and speed-4 and speed-5 on
+8 threads in a build folder of their own.
 
 Cause and fix
 -------------
@@ -123,14 +123,19 @@ whenever the stage's gated clock loads. Placement went from -25.8 ps and -70.1 p
 -50.2 ps and TNS -543.0 ps, and the padding put 1,673 cells before 842 registers and left 119 short. After
 them the stage's detailed placement moved cells up to 47.1 um, and its end read -377.4 ps at SS through an
 ``OA22x2`` of 654.5 ps in the crossbar, from ``u_xbar.g_slice[9].slice_words[22]`` to
-``u_xbar.tex_data[374]``. That cause was not traced further. The chain goes back to one cell in the commit
-that adds this record, and the RTL change stays.
+``u_xbar.tex_data[374]``. speed-5 repeated speed-4 from its clock tree database with one padding cell a
+register (commit 60a89fe). It padded 842 registers with 842 cells, left 619 short, and ended at -235.1 ps
+through the same crossbar path, with its ``OA22x2`` at 493.3 ps. The regression therefore does not come from
+the chain's length, and its cause was not traced. The chain stays at one cell, the better of the two, and the
+RTL change stays, since it gained at placement and in setup repair's reach on the core paths.
 
 .. code-block:: text
 
    speed-4  place: setup WNS -5.0 ps, TNS -5.0 ps, hold WNS 21.4 ps at SS
    speed-4  groute: hold repaired at slow: setup WNS -50.2 ps, TNS -543.0 ps, hold WNS -46.3 ps, TNS -7106.6 ps
    speed-4  groute: repaired at slow: setup WNS -377.4 ps, TNS -13921.7 ps, hold WNS -31.6 ps, TNS -31.6 ps
+   speed-5  groute: repaired at slow: setup WNS -235.1 ps, TNS -7366.9 ps, hold WNS -30.3 ps, TNS -30.3 ps
+   speed-5  groute: repaired at fast: setup WNS 61.0 ps, TNS 0.0 ps, hold WNS -38.7 ps, TNS -666.4 ps
 
 The repair took almost no SLVT in any run: the share stays near the 6.5% that synthesis and placement gave,
 against the plan's 24%. The failing paths are structural. What limits ``tl1_1250`` now is the input
@@ -143,5 +148,6 @@ What failed or went unchecked
 No run went past global route, so none has an extracted or signed-off figure, and the stage's slacks
 differ from sign-off's by an amount not yet measured at 800 ps. speed-2 ran on 6 threads beside speed-1 and
 a CI rehearsal, so it does not repeat at the flow's 8 threads, and its classes were not listed. speed-3's
-and speed-4's hold misses at FF stand unrepaired at the end of their stage. speed-4's classes were not listed
-and its regression after the padding was not traced.
+and speed-4's hold misses at FF stand unrepaired at the end of their stage. speed-4's and speed-5's classes were not
+listed, and their common regression after the padding, a crossbar path of 493 to 655 ps in one ``OA22x2``,
+was not traced. It decides whether the request stages' RTL change gains at the end of global route.
