@@ -476,6 +476,10 @@ no spare map comes with them.
      - Parasitics, extracted in each corner's own session with the kit's extraction rules. The kit has one set
        of rules, so both files hold the same values
      - ``scripts/handoff_model.tcl``
+   * - ``tl1_clocks.sdc`` or ``tl1_1250_clocks.sdc``
+     - The level's clock periods ``core_period`` and ``axi_period``, as committed. Read it before
+       ``tl1_func.sdc``, which uses them
+     - Copied
    * - ``tl1_func.sdc``, ``tl1_shift.sdc``
      - The constraints of the functional and the shift mode, as committed
      - Copied

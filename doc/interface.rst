@@ -334,7 +334,8 @@ A beat with ``l2_fill_beat = b`` for miss buffer ``l2_fill_id`` writes bytes ``6
 line. The line can be read once both beats are written. ``STATUS.CREDITS`` shows the credits in hand and
 ``STATUS.MISS_BUFFERS_BUSY`` the miss buffers in use. A credit is taken when the request is allocated, one
 edge before ``l2_req_valid`` rises, and a returned credit can be used at the second edge after its
-capture.
+capture. ``STATUS.CREDITS`` counts it from the edge after its capture, and counts a request's credit off at
+its allocation edge.
 
 While the core is in reset, the block ignores ``l2_fill_*`` and ``l2_req_credit``. The compute unit holds
 ``rst_n`` low until L2 has returned every fill beat and credit that the block is owed.
@@ -451,8 +452,9 @@ contention), and a prefetch at the edge after its decision. A read returns the c
 taken and not yet completed. It rises at the same edge as ``req_ready``. It does not look at the invalidate
 request in the AXI domain. In the one cycle between the end of a sweep and the edge at which the core takes a
 request that was set during a core reset or its sweep, ``READY`` is 1 while ``INVALIDATE_BUSY`` is 1.
-``STATUS.CREDITS`` and ``STATUS.MISS_BUFFERS_BUSY`` are exact at every edge. During a core reset ``STATUS``
-reads ``READY`` 0, ``CREDITS`` 8 and ``MISS_BUFFERS_BUSY`` 0, and the counters read 0.
+``STATUS.CREDITS`` and ``STATUS.MISS_BUFFERS_BUSY`` are exact at every edge. In a core reset ``STATUS`` reads
+``READY`` 0, ``CREDITS`` 8 and ``MISS_BUFFERS_BUSY`` 0, and the counters read 0, from the edge that Resets
+gives.
 
 For traffic that starts after a clear or a core reset and has stopped, the counters obey these
 identities: ``HIT_COUNT + MISS_COUNT`` equals the number of requests returned, ``MISS_COUNT`` the number of
@@ -520,7 +522,9 @@ prefetch changes no RRPV.
 
 Filter. While ``FILTER_ENABLE`` is 1, a line evicted with its prefetched-unused mark set enters the 48-entry
 filter as the most recent entry, and the least recent entry is dropped when the filter is full. A prefetch
-that matches an entry is dropped and makes the entry the most recent. A demand miss that matches an entry
+that matches an entry is dropped and makes the entry the most recent. If the decision just ahead has dropped
+that entry from a full filter, the line enters again as the most recent entry and the least recent entry is
+dropped. A demand miss that matches an entry
 removes it. When the same miss also inserts its victim, the victim still enters as the most recent entry, and
 no other entry is dropped. A decision made while ``FILTER_ENABLE`` is 0 neither uses nor changes the filter.
 
@@ -599,6 +603,8 @@ Core reset (``rst_n``, ``clk`` edges):
   are lost.
 * Fill beats and credits sampled at A+2 to R+1 are ignored. Those sampled at A or A+1 may be used and are
   then discarded with the rest of the state.
+* ``STATUS`` and the counters read their reset values from edge A+2. A read whose data are loaded at A+2 or
+  earlier shows the state after A+1, which may include an allocation made at A+1 that is never sent.
 * From R+2 the block clears every line, one set per edge, at edges R+2 to R+65. ``req_ready`` is high from
   just after R+65, so edge R+66 is the first at which a request can be accepted.
 * The first request after the reset misses, whatever its line. It is sent to L2 with ``l2_req_id`` = 0 and

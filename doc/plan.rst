@@ -576,7 +576,9 @@ addresses ordered by recency, each with a valid bit, and it is used only while `
 * When an allocation, demand or prefetch, replaces a valid line whose prefetched-unused mark is set, the
   line's address ``{old tag, set}`` enters as the most recent entry. The entries before the first free
   one move back by one place. With no free entry, the least recent entry is dropped.
-* A prefetch that matches an entry is dropped and makes the entry the most recent.
+* A prefetch that matches an entry is dropped and makes the entry the most recent. If the decision just
+  ahead has dropped that entry from a full filter, the line enters again as the most recent entry and the
+  least recent entry is dropped.
 * A demand miss whose line matches an entry removes that entry at its allocation. When one allocation both
   removes its own line and inserts its victim, the victim enters as the most recent entry and the
   entries ahead of the removed one move back into its place, so no other entry is dropped.

@@ -21,7 +21,7 @@ export RTL_FILES
 export SDC_FUNC := $(SDC_CLOCKS) constraints/tl1_func.sdc
 export SDC_SHIFT := constraints/tl1_shift.sdc
 
-# Libraries by threshold voltage and corner (SS at 0.63 V and 100 C, FF at 0.77 V and 25 C)
+# Libraries by threshold voltage and corner (SS at 0.63 V and 100 C, FF at 0.77 V and 0 C)
 vt_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
           $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
           $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
