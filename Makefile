@@ -9,10 +9,10 @@ SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 
-.PHONY: help ci function bench mutants early check-floorplan check-floorplan-fault check-flow-faults check-macro-clocks-fault signoff model
+.PHONY: help ci function bench mutants early early-synth check-floorplan check-floorplan-fault check-flow-faults check-macro-clocks-fault signoff model
 
 help:
-	@echo "make ci          the CI run: lock of both grades, design, bench, coverage, mutants, flow to placement, early sign-off,"
+	@echo "make ci          the CI run: lock of both grades, design, bench, coverage, mutants, flow to placement, early sign-off of both grades,"
 	@echo "                 the floorplan check, the flow's checks on bad inputs and the placed netlist's simulations"
 	@echo "make bench       lock, design and bench checks of signoff"
 	@echo "make synth | floorplan | place | cts | groute | route | slew | reroute | recover | eco | final    flow stages, to the GDS"
@@ -21,6 +21,7 @@ help:
 	@echo "make signoff     the flow to GDS, a whole signoff run and the project's own scripts on the final database"
 	@echo "make scan-shift  shift a stream through all 16 scan chains of the final netlist"
 	@echo "make four-state  the four-state reset simulation of the final netlist in Icarus"
+	@echo "make early | early-synth    early sign-off of the placed database or of the synthesized netlist"
 	@echo "make check-floorplan    outline, macros, pins, scan chains and spare groups on the placed database"
 	@echo "make physical-report | bank-slack    utilization, clocks and Vt mix, and each bank's slack and clock arrivals"
 	@echo "make handoff     the hand-off views of the final database, with the timing models checked"
@@ -49,6 +50,10 @@ signoff:
 # Constraints and taps on the placed database
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_OUT) --out build/signoff/early/$(LEVEL)
+
+# Constraints on the synthesized netlist, for a level that CI does not place
+early-synth: synth
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_OUT) --out build/signoff/early-synth/$(LEVEL)
 
 # Floorplan and scan targets on the placed database
 CHECK_FLOORPLAN = CHECK_DB=$(1) CHECK_SETTINGS=$(2) CHECK_SYNTH=$(SYNTH_OUT) \

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# CI run of tl1_1250, with the lock of both grades
+# CI run of tl1_1250, with the lock of both grades and tl1's early sign-off
 
 set -u -o pipefail
 cd "$(dirname "$0")/.."
@@ -54,6 +54,7 @@ step lock-tl1_1250 signoff run signoff/tl1_1250.toml --only lock,design --out bu
 step lock-tl1 signoff run signoff/tl1.toml --only lock,design --out build/signoff/lock/tl1
 
 step early make early
+step early-tl1 make early-synth LEVEL=tl1
 step floorplan make check-floorplan
 step floorplan-fault make check-floorplan-fault
 step flow-faults make check-flow-faults
