@@ -13,7 +13,7 @@ export ROUTE_THREADS := 12
 LEVEL ?= tl1_1250
 include flow/levels/$(LEVEL).mk
 export LEVEL
-BUILD_DIR ?= build/$(LEVEL)
+BUILD_DIR := build/$(LEVEL)
 export BUILD_DIR
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 export RTL_FILES
