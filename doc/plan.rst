@@ -988,6 +988,13 @@ its leaf, so the clock stage places a ``BUFx12`` fixed in its site, 2.4 to 2.5 u
 on the leaf directly. In run gate-1 all 16 data banks were fed this way, from leaves whose drivers stood 2.8
 to 31.0 um from the feed buffer.
 
+Banks 14 and 15 are fed differently. The only register leaf within 40 um of their feed buffer clocks
+``u_xbar.tex_valid`` alone, and the clock stage hangs no SRAM feed on such a port leaf. Their feed hangs on a
+leaf of the clock gate tree instead, four buffers from the port, so their clock pins arrive close to their
+registers' clock, where the other banks arrive well after theirs. ``make bank-slack`` lists each bank's
+arrival at SS and FF against its address and read registers, with both slacks. On trial-1's clock tree banks
+14 and 15 arrived 2 to 45 ps before their registers at SS and the other banks 53 to 136 ps after.
+
 The gate's enable is timed by the cell's own clock gating checks, the setup and hold of ``ENA`` against
 ``CLK``. The flow leaves ``scan_en`` free, so ``SE`` is never held at 1, which in OpenSTA would pass no clock
 edge and leave the bank untimed. The clock stage writes ``cts/macro_clock_pins.txt`` in the build folder with
