@@ -84,6 +84,26 @@ pad_input_hold $input_margin
 set_placement_padding -global -left $::env(DETAIL_PADDING) -right $::env(DETAIL_PADDING)
 detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
 check_placement -verbose
+finish_global_route $out/congestion_padded.rpt
+estimate_parasitics -global_routing
+report_corners "groute: padded"
+
+# Repair setup and slew again on the padded placement, then hold away from the inputs.
+# Legalizing the padding cells moved cells up to 47.1 um in speed-5, and with no repair after it the stage
+# ended 185 ps below its setup repair, through a crossbar register driving 21.6 fF and a hold cell on an SRAM
+# write data net driving 22.2 fF with a 429 ps slew.
+set hold_cells [get_lib_cells -quiet [lmap cell $::env(HOLD_BUFFERS) {string cat */ $cell}]]
+set_dont_use $hold_cells
+global_route -start_incremental
+repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN) -cap_margin $::env(GROUTE_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_buffer_removal
+unset_dont_use $hold_cells
+hold_input_nets 0
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+hold_input_nets 1
+report_corners "groute: repaired after the padding"
+detailed_placement -max_displacement $::env(MAX_DISPLACEMENT)
+check_placement -verbose
 set route [finish_global_route $out/congestion_incremental.rpt]
 estimate_parasitics -global_routing
 
