@@ -564,8 +564,8 @@ Rows whose covering run is still to come say so.
        40 um clocks ``tex_valid`` alone, which the port-leaf rule refuses, so they hang on a leaf of the clock
        gate tree, four buffers from the port.
      - ``make bank-slack`` on trial-1's clock tree (banks 14 and 15 2 to 45 ps before their registers at
-       SS, the others 53 to 136 ps after) and ``make bank-slack-fault``; the release run's table is still
-       to come
+       SS, the others 53 to 136 ps after), ``make bank-slack-fault`` and the plan's section Clock
+       structure. The release run's table is still to come
    * - R8-4
      - ``runs/full-16.rst`` named helpers' probe runs, and other records spoke of working sessions and work
        done by hand.

@@ -442,6 +442,16 @@ The releases, each with its commit and the run that gave its figures, are in the
      -
      - 21,851 um2
      - speed-1.rst
+   * - speed-6
+     - 668f53e, repair after the padding
+     - global route
+     - -138.9 ps
+     - -2.5 ns
+     - -16.4 ps (FF)
+     - 0
+     -
+     - 21,943 um2
+     - speed-6.rst
 
 Slacks of the runs from cts-2 to full-3 are those at global route after repair, with propagated clocks.
 full-4's and full-5's slacks are sign-off's, on the extracted layout, and cts-3's are those after the tree's
