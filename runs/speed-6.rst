@@ -118,6 +118,15 @@ The SRAM class runs from ``u_fill`` into the data banks through the hold cells t
 driver. The next fix pads the SRAM inputs beside their pins, as the data inputs are padded beside their
 registers, so that a strong cell drives the long wire.
 
+The request stages' RTL change (commit f622bd8) had passed the locked bench on the RTL only. At commit
+145f8c8, ``signoff run signoff/tl1_1250.toml --only gatesim`` passed 12 of its 13 items on the synthesized
+netlist. The thirteenth, the final netlist, could not run, since no final database exists.
+
+.. code-block:: text
+
+   ERROR gatesim      12 of 13 items passed, 389 s
+           error final/build: files.odb: there is no file build/tl1_1250/final/tl1_final.odb
+
 What failed or went unchecked
 -----------------------------
 
