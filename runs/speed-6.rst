@@ -37,6 +37,14 @@ cost 87.5 ps, and the stage ended at -138.9 ps. No repair follows that last rout
 Results
 -------
 
+.. image:: speed-6.png
+
+The picture is speed-6's global route database, drawn by ``scripts/layout_picture.py`` from a DEF written
+out of it. The floorplan is release 2.0's, with the 16 data banks in two rows, the four tag ways in the west
+column, the logic in the band between them and the 32 spare groups in yellow. Every global route of the
+stage ended without congestion.
+
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
