@@ -21,7 +21,9 @@ The crossbar register ``u_xbar.line_lane_mask[3]`` drove 21.6 fF from its ``SDFH
 The stage now repairs slew, capacitance and setup again on the padded placement, with the delay cells out of
 reach, and then hold away from the inputs. That round took setup at SS from -235.1 ps to -51.4 ps and hold
 at FF from -38.7 ps to -18.7 ps. The legalization and the end of the incremental route that follow it then
-cost 87.5 ps, and the stage ended at -138.9 ps. No repair follows that last route.
+cost 87.5 ps, and the stage ended at -138.9 ps. That legalization moved cells up to 48.1 um, as the one after
+the padding had moved them 47.1 um, and no repair follows it. Why the legalizer moves a cell that far in a
+band at 57% utilization was not traced, and it is the next thing to find.
 
 .. code-block:: text
 
@@ -41,8 +43,9 @@ Results
 
 The picture is speed-6's global route database, drawn by ``scripts/layout_picture.py`` from a DEF written
 out of it. The floorplan is release 2.0's, with the 16 data banks in two rows, the four tag ways in the west
-column, the logic in the band between them and the 32 spare groups in yellow. Every global route of the
-stage ended without congestion.
+column, the logic in the band between them and the 32 spare groups in yellow. The stage's first global route reported 10 gcells over capacity by one
+track, all on one row at y = 110.6 to 111.7 um between x = 172.7 and 183.0 um, among crossbar slice 5's clock
+nets. Both incremental routes ended without congestion.
 
 
 .. list-table::
@@ -139,7 +142,8 @@ What failed or went unchecked
 -----------------------------
 
 800 ps is still not met at global route. The last 87.5 ps come after the second repair, in the detailed
-placement and the end of the incremental route, and which of the two costs them was not measured. The SRAM
+placement and the end of the incremental route, and which of the two costs them was not measured. The
+cells that moved 47.1 and 48.1 um were not named. The SRAM
 write data's hold cells still stand at their drivers. speed-6 was not routed in detail, so its figures have no
 extracted or signed-off counterpart. The routed speed-5 was timed by a script outside the flow that read the
 slew stage's SPEF at both corners, and its recovery, ECO and sign-off were not run. ``make path-classes``
