@@ -62,7 +62,7 @@ $(BUILD_DIR)/route/inputs.sha256: FORCE
 	@$(call stamp,$@,$(GROUTE_OUT) $(FLOW_TCL) flow/route.tcl,$(ROUTE_SETTINGS))
 
 $(BUILD_DIR)/slew/inputs.sha256: FORCE
-	@$(call stamp,$@,$(ROUTE_OUT) $(FLOW_TCL) flow/slew.tcl flow/clock.tcl flow/detail.tcl $(SDC_FUNC),$(SLEW_SETTINGS))
+	@$(call stamp,$@,$(ROUTE_OUT) $(FLOW_TCL) flow/slew.tcl flow/hold.tcl flow/clock.tcl flow/clock_repair.tcl flow/detail.tcl $(SDC_FUNC),$(SLEW_SETTINGS))
 
 $(BUILD_DIR)/reroute/inputs.sha256: FORCE
 	@$(call stamp,$@,$(SLEW_OUT) $(FLOW_TCL) flow/reroute.tcl flow/detail.tcl,$(REROUTE_SETTINGS))

@@ -1,7 +1,9 @@
-# Slew repair on the extracted route of tl1
+# Repairs on the extracted route of tl1
 
 source flow/common.tcl
+source flow/hold.tcl
 source flow/clock.tcl
+source flow/clock_repair.tcl
 source flow/detail.tcl
 set out $::env(BUILD_DIR)/slew
 file mkdir $out
@@ -9,9 +11,13 @@ file mkdir $out
 # Extract the route
 extract_stage route $out/tl1_route.spef
 
-# Read the route at the slow and fast corners with its extracted wires
+# Read the route at the slow and fast corners with its extracted wires, ahead of the constraints and again
+# after them, since the port budgets count from the mean clock arrival that the SDC asks for as it is read
 open_stage route {slow fast}
 set ::clock_tree_built 1
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/tl1_route.spef
+}
 read_constraints $::env(SDC_FUNC)
 free_scan_enable
 set_propagated_clock [all_clocks]
@@ -26,6 +32,18 @@ foreach corner {slow fast} {
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Print setup and hold at each corner
+proc report_corners {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s at %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+}
+report_corners "slew: route"
+report_clock_sinks "slew: route"
 puts "slew: route has [sta::max_slew_violation_count] slew misses"
 report_check_types -max_slew -violators > $out/slew_route.txt
 
@@ -70,7 +88,12 @@ foreach line [split [exec cat $out/slew_target.txt] \n] {
       continue
     }
     dict set judged $load 1
-    if {[get_property $candidate slack_max] < $::env(ECO_SETUP_GUARD_PS)} {
+    # Leave a load between the target and the limit when a buffer would cost its setup slack. A load over the
+    # limit gets its buffer all the same, since a buffer on a long wire gives back more than its delay. Left for
+    # their slack, 59 loads of speed-7's route stood at up to 839 ps, and sign-off of 2d3ec9b's final database
+    # read 20 pins over the limit at SS.
+    if {[get_property $candidate slack_max] < $::env(ECO_SETUP_GUARD_PS)
+        && [get_property $candidate slew_max] <= $::env(SLEW_LIMIT_PS)} {
       puts "slew: $load left over the target, since a buffer would cost its setup slack"
       incr kept
       continue
@@ -82,13 +105,6 @@ dict for {net load_count} $fanout_nets {
   puts [format "slew: %s with %d loads held to %.1f ps" $net $load_count $fanout_target]
 }
 puts "slew: [dict size $loads] nets with loads over $target ps, or over $fanout_target ps on nets of $::env(SLEW_FANOUT_LOADS) loads or more, $kept loads left for their setup slack"
-
-# Keep the route as it is when no net needs a split
-if {![dict size $loads]} {
-  exec echo "slew buffers 0" > $out/buffer_count.txt
-  write_stage slew
-  exit
-}
 
 # Give the place of a net's driving cell in um, or nothing when a port drives it
 proc driver_place {net} {
@@ -157,6 +173,24 @@ dict for {net names} $loads {
   }
 }
 
+# Split the clock leaves whose far registers are over the clock slew target, and move the gates of late port
+# registers up the tree
+set clock_splits [split_slow_clock_leaves $::env(CLOCK_SLEW_TARGET_PS)]
+set window [expr {[get_property [get_clocks clk] period] * $::env(PORT_SKEW_WINDOW_PCT) / 100.0}]
+set advanced [advance_late_port_gates clk $window]
+puts "slew: $clock_splits clock leaves split, $advanced clock gates of late port registers moved up the tree"
+
+# Repair hold on the extracted wires, away from the inputs, so that its delay cells are routed with the rest.
+# The global route stage repairs hold on estimated wires, and speed-7's route read a scan path into crossbar
+# slice 5 at -15.5 ps at FF, which the ECO's swaps cannot mend when the launching register has little setup slack.
+set hold_cells [get_lib_cells -quiet [lmap cell $::env(HOLD_BUFFERS) {string cat */ $cell}]]
+unset_dont_use $hold_cells
+hold_input_nets 0
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+hold_input_nets 1
+set_dont_use $hold_cells
+report_corners "slew: hold repaired"
+
 # Legalize the new buffers with every other cell locked, and fill the rows again
 set locked {}
 foreach inst [$block getInsts] {
@@ -197,3 +231,20 @@ exec echo "slew buffers $added" > $out/buffer_count.txt
 
 report_vt_mix slew
 write_stage slew
+
+# Extract the new route and report what the repairs left, with the constraints read again over the wires
+extract_stage slew $out/tl1_slew.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/tl1_slew.spef
+}
+set ::clock_arrival::referenced {}
+read_constraints $::env(SDC_FUNC)
+free_scan_enable
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/tl1_slew.spef
+}
+report_corners "slew: new route"
+report_check_types -max_slew -max_capacitance -violators > $out/electrical_rerouted.txt
+puts "slew: new route has [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+report_clock_sinks "slew: new route"
