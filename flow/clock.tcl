@@ -543,9 +543,9 @@ proc balance_clock_gates {clock stage_delay} {
 }
 
 # Map the name of each flip-flop that is the first register after a data input or the last before an output
-# to its instance
-proc port_registers {} {
-  set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+# to its instance, leaving out the clock ports and any inputs named
+proc port_registers {{skipped {}}} {
+  set clock_ports [concat [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}] $skipped]
   set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
   set pins [concat [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] \
     [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled]]

@@ -14,22 +14,11 @@ proc clock_sink_slews {} {
   return [lsort -real -decreasing -index 1 $slews]
 }
 
-# Map the name of each flip-flop that is the first register after a data input or the last before an output to
-# its instance, as sign-off's functional mode sees them. The flow frees scan_en, whose fanout reaches every scan
-# flip-flop, so it and scan_mode, which the mode holds at 0 as well, are left out.
+# Map the name of each port register to its instance, as sign-off's functional mode sees them. The flow frees
+# scan_en, whose fanout reaches every scan flip-flop, so it and scan_mode, which the mode holds at 0 as well,
+# are left out.
 proc functional_port_registers {} {
-  set skipped [concat [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}] scan_en scan_mode]
-  set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $skipped ? [continue] : $port}}]
-  set pins [concat [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] \
-    [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled]]
-  set registers [dict create]
-  foreach pin $pins {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {$inst ne "NULL" && [regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} {
-      dict set registers [$inst getName] $inst
-    }
-  }
-  return $registers
+  return [port_registers {scan_en scan_mode}]
 }
 
 # Give each port register's clock arrival at the slow corner less the mean of clk's registers, in the session's
@@ -101,41 +90,4 @@ proc split_slow_clock_leaves {target_ps} {
       $leaf $target_ps [[$split getInst] getName] $x $y [$parent getName]]
   }
   return $added
-}
-
-# Move each clock gate above a port register that arrives later than the window after the mean at SS onto the
-# input net of the buffer that drives its clock pin, as the clock tree stage does on estimated wires. On speed-7's
-# routed wires crossbar slice 6 arrived 44.0 ps after the mean behind a delay buffer that the tree builder had put
-# in front of its gate. Only gates outside the window move, since a fill input slice taken a stage earlier loses
-# that stage from the setup time of its south inputs.
-proc advance_late_port_gates {clock window_ps} {
-  set latest [dict create]
-  foreach item [port_register_offsets] {
-    lassign $item name offset
-    set gate [clock_gate_above [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]]
-    if {$gate ne "" && (![dict exists $latest $gate] || $offset > [dict get $latest $gate])} {
-      dict set latest $gate $offset
-    }
-  }
-  set moved 0
-  dict for {gate offset} $latest {
-    if {$offset <= $window_ps} {
-      continue
-    }
-    set pin [$gate findITerm CLK]
-    set driver [[$pin getNet] getFirstOutput]
-    set buffer [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
-    if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]] || [[$buffer findITerm A] getNet] eq "NULL"} {
-      puts [format "clock: %s has a port register %.1f ps after the mean, left, since no buffer drives its clock pin" \
-        [$gate getName] $offset]
-      continue
-    }
-    set input [[$buffer findITerm A] getNet]
-    $pin disconnect
-    $pin connect $input
-    incr moved
-    puts [format "clock: %s has a port register %.1f ps after the mean, clock pin moved from %s to %s" [$gate getName] \
-      $offset [[$driver getNet] getName] [$input getName]]
-  }
-  return $moved
 }

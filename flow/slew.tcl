@@ -173,12 +173,9 @@ dict for {net names} $loads {
   }
 }
 
-# Split the clock leaves whose far registers are over the clock slew target, and move the gates of late port
-# registers up the tree
+# Split the clock leaves whose far sinks are over the clock slew target
 set clock_splits [split_slow_clock_leaves $::env(CLOCK_SLEW_TARGET_PS)]
-set window [expr {[get_property [get_clocks clk] period] * $::env(PORT_SKEW_WINDOW_PCT) / 100.0}]
-set advanced [advance_late_port_gates clk $window]
-puts "slew: $clock_splits clock leaves split, $advanced clock gates of late port registers moved up the tree"
+puts "slew: $clock_splits clock leaves split"
 
 # Repair hold on the extracted wires, away from the inputs, so that its delay cells are routed with the rest.
 # The global route stage repairs hold on estimated wires, and speed-7's route read a scan path into crossbar
@@ -245,6 +242,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $out/tl1_slew.spef
 }
 report_corners "slew: new route"
+set_max_transition $::env(SLEW_LIMIT_PS) [current_design]
 report_check_types -max_slew -max_capacitance -violators > $out/electrical_rerouted.txt
 puts "slew: new route has [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 report_clock_sinks "slew: new route"
