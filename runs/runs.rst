@@ -452,6 +452,16 @@ The releases, each with its commit and the run that gave its figures, are in the
      -
      - 21,943 um2
      - speed-6.rst
+   * - speed-7
+     - 2d3ec9b to the route, slew stage of 127118a
+     - slew stage
+     - -263.4 ps
+     - -19.5 ns
+     - -37.6 ps (FF)
+     - 0
+     - 0
+     -
+     - speed-7.rst
 
 Slacks of the runs from cts-2 to full-3 are those at global route after repair, with propagated clocks.
 full-4's and full-5's slacks are sign-off's, on the extracted layout, and cts-3's are those after the tree's
