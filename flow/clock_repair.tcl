@@ -47,10 +47,12 @@ proc report_clock_sinks {label} {
   }
 }
 
-# Give the clock pins over a slew target at SS a leaf buffer of their own, placed at their centre and driven from
-# the net above their leaf's driver, so that they keep their depth in the tree. Legalization moved two registers
-# of crossbar slice 15 about 20 um from their leaf buffer after the tree was built, and on speed-7's routed wires
-# their clock pins stood at 93.3 ps at SS. A leaf whose every sink is over the target is left and reported.
+# Give the register clock pins over a slew target at SS a leaf buffer of their own, placed at their centre and
+# driven from the net above their leaf's driver, so that they keep their depth in the tree. Legalization moved
+# two registers of crossbar slice 15 about 20 um from their leaf buffer after the tree was built, and on
+# speed-7's routed wires their clock pins stood at 93.3 ps at SS. A leaf whose every sink is over the target is
+# left and reported. Clock gates are left too: in speed-7 the buffer for the gates of crossbar slice 15 and a fill
+# staging cluster hung on a trunk net above many leaves and doubled its wire, from 30.3 fF to 59.7 fF.
 proc split_slow_clock_leaves {target_ps} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -59,6 +61,10 @@ proc split_slow_clock_leaves {target_ps} {
     lassign $item name slew
     if {$slew <= $target_ps} {
       break
+    }
+    set inst [sta::sta_to_db_inst [[get_pins $name] instance]]
+    if {![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} {
+      continue
     }
     dict lappend groups [get_full_name [get_nets -of_objects [get_pins $name]]] $name
   }
