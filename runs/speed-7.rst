@@ -29,8 +29,10 @@ The two register clock pins that sign-off read over 60 ps at TT, ``u_xbar.g_slic
 and ``[37]``, stood at 93.3 and 92.7 ps at SS on the route. Their leaf buffer stands at x = 217 um, with its
 other five sinks at 219 to 225 um and these two at 191 and 199 um. The stage now gives the clock pins over
 54 ps at SS a buffer of their own at their centre, driven from the net above their leaf buffer, so that they
-keep their depth in the tree. It split four leaves, and after the new route no register clock pin of slice
-15 stood over 54 ps.
+keep their depth in the tree. It split four leaves, two for slice 15's registers and two for three clock
+gates, and after the new route no register clock pin of slice 15 stood over 54 ps. The splits for the gates
+cost the trees below them, as the last section says, and the committed stage splits leaves for registers
+only.
 
 The scan path into ``u_xbar.g_slice[5].slice_words[9]`` read -15.5 ps of hold at FF on the route, where
 sign-off read -9.5 ps on 2d3ec9b's final database. Only the global route stage repairs hold with cells, on
@@ -82,11 +84,14 @@ violations after pass 6.
 What failed or was not checked
 ------------------------------
 
-- After the new route, setup at SS and hold at FF read far below the route. The run moved fill input slice
-  6's gate a stage earlier, which takes that stage from the hold of its fill inputs, and no repair covers
-  the inputs there. The committed stage does not move gates, and it has not been run. 2d3ec9b's own slew
-  stage was stopped before its new route, so there is no figure to compare with, and whether the new route
-  as such costs that much was not found.
+- After the new route, setup at SS and hold at FF read far below the route. The two SPEF files, compared
+  net by net, show that the new wires were not longer as a whole: the 68,919 nets that both hold carried
+  165.6 pF against 167.1 pF. The nets that grew most were two clock trunks, ``delaynet_11_clk`` from 30.3
+  to 59.7 fF and ``delaynet_5_clk`` from 30.0 to 41.3 fF, which had taken the new buffers for the clock gates
+  of crossbar slices 7 and 15 and fill staging cluster 7, so every register below them arrived later. The run also moved fill input slice 6's gate a
+  stage earlier, which takes that stage from the hold of its fill inputs. The committed stage neither moves
+  gates nor splits leaves for them (commit 362b029), and it has not been run. 2d3ec9b's own slew stage was
+  stopped before its new route, so there is no figure to compare with.
 - The stage's last report line failed, because its script was edited while the stage ran, and make then
   deleted the stage's database. The signal slew count after the new route was taken against the 240 ps
   target that the stage sets for the fanout nets, not the limit, and no database was left to count again.
