@@ -81,6 +81,19 @@ Results
 "Before the new route" times the changed nets on estimated wires. The new route itself ran clean, with 0
 violations after pass 6.
 
+The committed stage of commit 362b029 then ran on the same route up to its new route. Since 362b029
+carries 823678a's change to ``flow/clock.tcl``, which the clock tree stage reads, it ran as ``make -o
+build/tl1_1250/route/tl1_route.odb slew`` so that the earlier stages were kept. It split the two leaves of slice
+15's registers and no other, left the same 9 loads, and read setup at SS of -166.9 ps with TNS -2,482.7 ps
+and hold at FF of +11.8 ps before the new route. Hold repair did not reach its 15 ps margin everywhere. Its
+new route had not ended when this record was written.
+
+.. code-block:: text
+
+   slew: 2 clock leaves split
+   slew: hold repaired at slow: setup WNS -166.9 ps, TNS -2482.7 ps, hold WNS 28.3 ps, TNS 0.0 ps
+   slew: hold repaired at fast: setup WNS 88.7 ps, TNS 0.0 ps, hold WNS 11.8 ps, TNS 0.0 ps
+
 What failed or was not checked
 ------------------------------
 
