@@ -48,9 +48,9 @@ proc report_clock_sinks {label} {
 }
 
 # Give the register clock pins over a slew target at SS a leaf buffer of their own, placed at their centre and
-# driven from the net above their leaf's driver, so that they keep their depth in the tree. Legalization moved
-# two registers of crossbar slice 15 about 20 um from their leaf buffer after the tree was built, and on
-# speed-7's routed wires their clock pins stood at 93.3 ps at SS. A leaf whose every sink is over the target is
+# driven from the net above their leaf's driver, so that they keep their depth in the tree. On speed-7's route
+# two registers of crossbar slice 15 stood 20 to 26 um from their leaf buffer, with the leaf's other five sinks
+# within 8 um of it, and their clock pins read 93.3 ps at SS. A leaf whose every sink is over the target is
 # left and reported. Clock gates are left too: in speed-7 the buffer for the gates of crossbar slice 15 and a fill
 # staging cluster hung on a trunk net above many leaves and doubled its wire, from 30.3 fF to 59.7 fF.
 proc split_slow_clock_leaves {target_ps} {

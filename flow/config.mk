@@ -172,7 +172,7 @@ export SLEW_FANOUT_LOADS := 32
 export SLEW_FANOUT_MARGIN := 25
 export SLEW_GROUP_SPAN_UM := 60
 export SLEW_BUFFER := BUFx8_ASAP7_75t_L
-# Clock pin slew at SS, in ps, above which the slew stage gives the pins a leaf buffer of their own. It is
+# Register clock pin slew at SS, in ps, above which the slew stage gives the pins a leaf buffer of their own. It is
 # sign-off's 60 ps at TT less 10%, judged at SS, where the pins are slower: crossbar slice 15's slowest pin read
 # 93.3 ps at SS on speed-7's route and 88.9 ps at TT at sign-off of 2d3ec9b's final database.
 export CLOCK_SLEW_TARGET_PS := 54
