@@ -97,3 +97,40 @@ proc split_slow_clock_leaves {target_ps} {
   }
   return $added
 }
+
+# Move the clock pin of each port register that arrives later than the window after the mean at SS onto the net
+# above its leaf buffer, one stage earlier. On speed-7's route u_xbar.g_slice[6].slice_words[28], the last
+# register of scan chain 13 before scan_out[13], arrived 44.0 ps after the mean behind crossbar slice 6's gate,
+# whose own clock comes through a delay buffer, so moving the gate did not help. A register whose data input has
+# less setup slack than it would lose is left and reported, since the fill input registers' late clock is what
+# gives their inputs time.
+proc advance_late_port_registers {window_ps} {
+  set moved 0
+  foreach item [port_register_offsets] {
+    lassign $item name late
+    if {$late <= $window_ps} {
+      break
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    set clock_pin [$inst findITerm CLK]
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      puts [format "clock: %s %.1f ps after the mean, left, since no buffer drives its leaf" $name $late]
+      continue
+    }
+    set slack [get_property [sta::find_pin "$name/D"] slack_max]
+    if {$slack < $late} {
+      puts [format "clock: %s %.1f ps after the mean, left, since its data input has %.1f ps of setup slack" \
+        $name $late $slack]
+      continue
+    }
+    set leaf [$clock_pin getNet]
+    set parent [[[$driver getInst] findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    incr moved
+    puts [format "clock: %s %.1f ps after the mean, clock pin moved from %s to %s" $name $late \
+      [$leaf getName] [$parent getName]]
+  }
+  return $moved
+}

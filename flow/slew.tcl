@@ -173,6 +173,11 @@ dict for {net names} $loads {
   }
 }
 
+# Move the port registers that arrive late beyond the window up the clock tree
+set window [expr {[get_property [get_clocks clk] period] * $::env(PORT_SKEW_WINDOW_PCT) / 100.0}]
+set advanced [advance_late_port_registers $window]
+puts "slew: $advanced port registers moved up the clock tree"
+
 # Split the clock leaves whose far sinks are over the clock slew target
 set clock_splits [split_slow_clock_leaves $::env(CLOCK_SLEW_TARGET_PS)]
 puts "slew: $clock_splits clock leaves split"
