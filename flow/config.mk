@@ -171,15 +171,17 @@ export SLEW_REPAIR_MARGIN := 10
 export SLEW_FANOUT_LOADS := 32
 export SLEW_FANOUT_MARGIN := 25
 export SLEW_GROUP_SPAN_UM := 60
+# Share of the target, in percent, over which the other loads of a net to be split are taken with it
+export SLEW_COMPANION_PCT := 50
 export SLEW_BUFFER := BUFx8_ASAP7_75t_L
 # Register clock pin slew at SS, in ps, above which the slew stage gives the pins a leaf buffer of their own. It is
 # sign-off's 60 ps at TT less 10%, judged at SS, where the pins are slower: crossbar slice 15's slowest pin read
 # 93.3 ps at SS on speed-7's route and 88.9 ps at TT at sign-off of 2d3ec9b's final database.
 export CLOCK_SLEW_TARGET_PS := 54
 # Window around the mean clock arrival, in percent of the period, within which sign-off holds port registers.
-# The slew stage reports the port registers outside it.
+# The slew stage moves late port registers up the tree and reports those left outside it.
 export PORT_SKEW_WINDOW_PCT := 5
-SLEW_SETTINGS := CLOCK_SLEW_TARGET_PS PORT_SKEW_WINDOW_PCT HOLD_BUFFERS HOLD_MARGIN_PS SLEW_LIMIT_PS SLEW_REPAIR_MARGIN SLEW_FANOUT_LOADS SLEW_FANOUT_MARGIN SLEW_GROUP_SPAN_UM SLEW_BUFFER ECO_SETUP_GUARD_PS RCX_RULES DETAIL_PADDING MAX_DISPLACEMENT FILL_CELLS DONT_USE CLOCK_WIRE_LAYER ROUTING_ADJUSTMENT ROUTE_THREADS DETAIL_ROUTE_ITERATIONS MIN_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+SLEW_SETTINGS := CLOCK_SLEW_TARGET_PS PORT_SKEW_WINDOW_PCT HOLD_BUFFERS HOLD_MARGIN_PS SLEW_LIMIT_PS SLEW_REPAIR_MARGIN SLEW_FANOUT_LOADS SLEW_FANOUT_MARGIN SLEW_GROUP_SPAN_UM SLEW_COMPANION_PCT SLEW_BUFFER ECO_SETUP_GUARD_PS RCX_RULES DETAIL_PADDING MAX_DISPLACEMENT FILL_CELLS DONT_USE CLOCK_WIRE_LAYER ROUTING_ADJUSTMENT ROUTE_THREADS DETAIL_ROUTE_ITERATIONS MIN_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # Route check after detailed routing, with rounds of new routes for the nets under its markers
 export REROUTE_ROUNDS := 2

@@ -56,6 +56,14 @@ set target [expr {$::env(SLEW_LIMIT_PS) * (100 - $::env(SLEW_REPAIR_MARGIN)) / 1
 set fanout_target [expr {$::env(SLEW_LIMIT_PS) * (100 - $::env(SLEW_FANOUT_MARGIN)) / 100.0}]
 set_max_transition $fanout_target [current_design]
 report_check_types -max_slew -violators > $out/slew_target.txt
+# Give the slew at the pin that drives a net, in ps at the worst scene, or 0 when a port drives it
+proc driver_slew {net} {
+  set slew 0
+  foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
 set loads [dict create]
 set judged [dict create]
 set kept 0
@@ -92,8 +100,10 @@ foreach line [split [exec cat $out/slew_target.txt] \n] {
     # limit gets its buffer all the same, since a buffer on a long wire gives back more than its delay. Left for
     # their slack, 59 loads of speed-7's route stood at up to 839 ps, and sign-off of 2d3ec9b's final database
     # read 20 pins over the limit at SS.
+    # The driver's slew counts as well, since an SRAM data pin read 320 ps or less at SS on speed-8's route
+    # while the hold cell that drove it read 402.7 ps at its output.
     if {[get_property $candidate slack_max] < $::env(ECO_SETUP_GUARD_PS)
-        && [get_property $candidate slew_max] <= $::env(SLEW_LIMIT_PS)} {
+        && max([get_property $candidate slew_max], [driver_slew $net]) <= $::env(SLEW_LIMIT_PS)} {
       puts "slew: $load left over the target, since a buffer would cost its setup slack"
       incr kept
       continue
@@ -101,6 +111,26 @@ foreach line [split [exec cat $out/slew_target.txt] \n] {
     dict lappend loads $net $load
   }
 }
+
+# Take the other loads of each net to be split that stand over a share of the target.
+# Split alone, the loads over the target leave the rest on a driver whose wire the new route lays afresh. On
+# speed-8's route net10829 had 7 of its 16 loads over 288 ps, and the 9 left on its BUFx5 went from 173.6 to
+# 283.0 ps on the route to 326.4 to 407.4 ps on the new route.
+set companion_floor [expr {$target * $::env(SLEW_COMPANION_PCT) / 100.0}]
+set companions 0
+dict for {net names} $loads {
+  foreach candidate [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
+    set load [get_full_name $candidate]
+    if {[dict exists $judged $load] || [get_property $candidate slew_max] <= $companion_floor
+        || [get_property $candidate slack_max] < $::env(ECO_SETUP_GUARD_PS)} {
+      continue
+    }
+    dict set judged $load 1
+    dict lappend loads $net $load
+    incr companions
+  }
+}
+puts [format "slew: %d more loads over %.1f ps taken from the same nets" $companions $companion_floor]
 dict for {net load_count} $fanout_nets {
   puts [format "slew: %s with %d loads held to %.1f ps" $net $load_count $fanout_target]
 }
