@@ -68,8 +68,10 @@ puts "eco: [dict get $counts added] cells added, [dict get $counts removed] remo
   [dict get $counts moved] moved, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
-# Fill the rows again before detailed routing, as the global routing stage does
-filler_placement $::env(FILL_CELLS)
+# Fill the rows again before detailed routing, as the global routing stage does, with the plain RVT fillers too.
+# The placer gives a gap the implant of its left neighbour, and after the recovery's swaps speed-8's ECO stopped
+# on DPL-0050 with no RVT filler in the list.
+filler_placement [lsort -unique [concat $::env(FILL_CELLS) $::env(FINAL_FILL_CELLS)]]
 check_placement -verbose
 check_supplies
 
