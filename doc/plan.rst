@@ -684,7 +684,9 @@ holds the roughly 100 flip-flops of the AXI domain. A load takes about 640 shift
 each. Such a net's wire changes most when the block is routed again after the slew stage's splits, and in
 spin-1 the net that feeds the crossbar's slice gates went from 268.0 ps to 330.1 ps of slew at FF, over the
 kit's 320 ps. The slew stage therefore holds a net of 32 loads or more to 240 ps, a quarter under the limit,
-where other nets keep the 10% margin.
+where other nets keep the 10% margin. On a net that it splits, it also takes every other load over half the
+target, since the loads left on the driver get a new wire too. In speed-8 the nine left on one net rose
+from at most 283.0 ps to 407.4 ps.
 
 Floorplan
 ---------
@@ -933,7 +935,10 @@ that crosses the guard and fails unless the stage's check takes it back.
 
 The ECO that follows repairs what is left with swaps of its own, after the power swaps. A hold swap now takes
 a cell one threshold higher, SLVT to LVT or LVT to RVT, and a setup or slew swap takes it to SLVT. Every
-reader of the database after the stage loads the RVT views beside the flow's own.
+reader of the database after the stage loads the RVT views beside the flow's own. At 800 ps the swaps left
+speed-9 at -53.2 ps of setup at SS. The reroute ECO (``ECO_MOVES = reroute``), which adds buffers and
+resizes cells on the extracted wires and routes the changed nets again, read -23.7 ps on the same database
+before its route, and has not been signed off.
 
 Clock structure
 ---------------

@@ -220,10 +220,11 @@ export RECOVER_KEEP_MASTERS := XOR2*_R XNOR2*_R HAxp5*_R
 RECOVER_SETTINGS := FINAL_LIBS FINAL_FAST_LIBS FINAL_LEFS RECOVER_LEF RECOVER_SLOW_LIBS RECOVER_FAST_LIBS RECOVER_SIGNOFF_GUARD_PS RECOVER_TIMER_OFFSET_PS RECOVER_ROUND_MARGINS_PS RECOVER_ROUND_PARTS RECOVER_TRIES RECOVER_KEEP_MASTERS SLEW_LIMIT_PS SLEW_REPAIR_MARGIN DATA_MACRO TAG_MACRO THREADS RCX_RULES
 
 # Timing ECO on the routed database
-# Repair with new buffers and resized cells, then route the changed nets again. On speed-8's recovered database
-# threshold-voltage swaps alone left -64.7 ps of setup at SS, where the resizer reached -23.5 ps before the new
-# route. The swap ECO (ECO_MOVES = swap) keeps every wire.
-export ECO_MOVES := reroute
+# Repair by threshold-voltage swaps alone, which keep every footprint and pin, so the routed wires stand.
+# The swaps left speed-9 at -53.2 ps of setup at SS. The reroute ECO (ECO_MOVES = reroute: new buffers and
+# resized cells, then the router again on the changed nets) read -23.7 ps on speed-9's recovered database
+# before its route, and its route had not ended when this was set, so it has not been signed off.
+export ECO_MOVES := swap
 # Sign-off read full-7's worst fast-corner hold path 6 ps below the ECO's own extraction, so the margin covers it
 export ECO_HOLD_MARGIN_PS := 12
 # Least setup slack, at SS, that a cell keeps before a hold swap slows it
