@@ -462,6 +462,36 @@ The releases, each with its commit and the run that gave its figures, are in the
      - 0
      -
      - speed-7.rst
+   * - speed-8
+     - 2d3ec9b's route, flow of 455ab00
+     - sign-off
+     - -64.7 ps
+     - -0.80 ns
+     - +10.2 ps (FF)
+     - 0
+     - 66
+     - 21,993 um2
+     - speed-8.rst
+   * - speed-9
+     - 2d3ec9b's route, flow of c5421eb
+     - sign-off
+     - -53.2 ps
+     - -0.77 ns
+     - +10.4 ps (FF)
+     - 0
+     - 66
+     - 21,998 um2
+     - speed-8.rst
+   * - speed-10
+     - speed-9's recovery, ECO of 60cbe4d
+     - ECO, before its route
+     - -23.7 ps
+     - -0.12 ns
+     - +12.3 ps (FF)
+     -
+     -
+     -
+     - speed-8.rst
 
 Slacks of the runs from cts-2 to full-3 are those at global route after repair, with propagated clocks.
 full-4's and full-5's slacks are sign-off's, on the extracted layout, and cts-3's are those after the tree's
