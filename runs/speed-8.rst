@@ -60,7 +60,7 @@ same path. The reroute ECO (``ECO_MOVES = reroute``) adds buffers and resizes ce
 and routes the changed nets again. In speed-10 it added 72 cells and resized 89 on speed-9's recovered
 database and read -23.7 ps at SS before its route. Its first run, on speed-8's database, stopped on DPL-0050,
 since its filler list had no RVT filler once the recovery had made cells RVT, and commit 60cbe4d adds them.
-speed-10's route had not ended when the work was handed in, so the flow keeps the swap ECO.
+speed-10's route did not end, so the flow keeps the swap ECO (commit 21d87b0).
 
 Results
 -------
@@ -141,7 +141,10 @@ What failed or was not checked
 
 - Setup at SS is not met in speed-8 or speed-9, and signal slew is not met on 3 pins at SS and 1 at TT and FF
   in speed-9, in both modes. Both items are on the pending list with speed-9's figures.
-- speed-10's ECO stage had not finished its detailed route when the work was handed in, so its setup after
+- speed-10's ECO stage did not finish its detailed route. Its first pass left 3,700 violations and its second
+  1,014, and in its third the router stopped on DRT-1231, since the scan-enable pin of
+  ``u_tag_pipe.u_queue.g_entry[0].stored_word_sel[17]`` had no access point. The flow's detail step then
+  started a second route with that net taken off, and it was stopped there for lack of time. Its setup after
   the route and at sign-off is not known.
 - The pins left over the slew limit lie on nets that the slew stage did not split, such as the scan path
   from ``u_xbar.g_slice[14].slice_words[61]`` into ``u_xbar.g_slice[13].slice_words[51]``, whose input
@@ -151,7 +154,8 @@ What failed or was not checked
 - speed-8's first ECO stage was stopped by hand to free memory for speed-9's detailed route, and ran again
   with the same figures. speed-10's first ECO stage ran on speed-8's recovered database, to -23.5 ps by its
   own estimate, and stopped on DPL-0050. Its second, on speed-9's recovered database, was killed for memory in
-  its detailed route beside a CI rehearsal and speed-9's sign-off, and the third ran alone.
+  its detailed route beside a CI rehearsal and speed-9's sign-off, and the third ran alone until it was
+  stopped in its detailed route.
 - The clock tree stage ran again with commit 823678a's change to ``flow/clock.tcl`` and wrote a database
   equal byte for byte to the one of 2d3ec9b. Its files were given back their earlier dates, so that make kept
   the global route and route stages that 2d3ec9b's flow had made from it.
